@@ -1,0 +1,160 @@
+.. ====================================================================
+.. design_review.rst  Faults found in the block plan and their fixes
+.. ====================================================================
+
+=========================
+hacc: design review table
+=========================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by working concrete cases
+through it. Each row below gives the failing case, its severity, the
+fix taken into the specification and the test or run that covers it.
+Test names are bench runs (``test=...``) of the top-level testbench or
+targets of the project's own scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A bank took one queue entry per clk_div2 cycle, the same as its
+       commit rate. With the peak on two banks each needs 0.6 entries
+       per clk_core cycle, and throughput stayed under 3 hits per cycle
+       whatever the number of pending entries.
+     - high
+     - Each bank takes up to two queue entries per clk_div2 cycle and
+       merges both into its pending entries (spec 5.2).
+     - ``python3 model/sweep.py`` (peak on a four-channel boundary and
+       in one word); ``test=workload`` with the peak on a boundary
+   * - R2
+     - A hit tagged s+1 that the correction moves into slot s arrives
+       after its own link's marker for s, so dropping hits for s from
+       that marker on loses it.
+     - high
+     - A slot closes only after every link's marker for s+1 has
+       drained (spec 6.3). Up to four slots are open.
+     - ``test=slots`` (hits into tag-1 and tag+1, staggered markers)
+   * - R3
+     - hit_ready stayed 1 when the root gate closed, so a hit offered at
+       the next edge was lost on every wake. The gate could also close
+       with a close timer or queue active.
+     - high
+     - hit_ready falls one gated edge before the gate closes, and the
+       idle condition covers every queue, timer and readout (spec 11).
+     - ``test=idle`` (every cycle offset around stop and wake, last
+       slot read out after the links stop)
+   * - R4
+     - The bank RAMs have no reset, so after a core reset new hits add
+       to old counts and an interrupted readout leaves words behind.
+     - high
+     - A clear pass writes zero to every bank word after each core
+       reset, with hit_ready low until it ends (spec 10).
+     - ``test=reset_core`` (mid-traffic and mid-readout, every slot
+       read back); gate-level runs start from random memory
+   * - R5
+     - A core-side phase counter and the divider left reset in a
+       relation that depended on the reset length or scan contents.
+     - high
+     - Core logic takes the phase from the divider's own counter,
+       cleared in the first reset cycle (spec 9.1, 10).
+     - ``test=reset_both`` (odd and even lengths, random start state)
+   * - R6
+     - A core reset during a register read cleared the acknowledge flag
+       and read data while the acknowledge was in its synchronizer.
+     - high
+     - Handshake registers sit on the free-running clock under the
+       register reset only. A request waits for the core (spec 8.1).
+     - ``test=reset_port`` (core reset in each cycle of a read and a
+       write, register reset alone in each cycle of a transfer)
+   * - R7
+     - A one-entry table write overwrote the other three entries of the
+       word, since the table has no write mask.
+     - medium
+     - Whole-word writes from a staging register (spec 8.3).
+     - ``test=tables`` (words written during traffic, read back, all
+       four columns checked)
+   * - R8
+     - The divided path to the far banks exceeded its insertion limit
+       and the clk_core to clk_div2 skew at the far queues was 169 ps.
+     - high
+     - SLVT root structure, LVT tree buffers, no leaf gate on bank RAM
+       clocks, divided trees at most 400 ps, clk_core delayed at the
+       crossing endpoints.
+     - Clock skew and insertion script on the routed design (clock
+       tree stage, not built yet)
+   * - R9
+     - A hit offered at an idle block is taken two cycles late, leaving
+       one spare stage in the latency budget.
+     - medium
+     - Latency counts from the first cycle hit_valid is offered, and
+       the table carries two wake cycles (spec 12).
+     - ``make latency`` (from an awake block and from idle)
+
+2 Cases of the second review
+============================
+
+These cases were found by reading the plan against the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 28 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The last slot of a scan waited for a marker that never came, so
+       the block went idle with it unread.
+     - high
+     - An end flag in the marker word. Once all four links have ended,
+       every open slot closes in order after the close delay (spec 2,
+       6.3).
+     - ``test=slots`` (end of scan) and ``test=idle``
+   * - S2
+     - A link two markers ahead of another needed a fifth open slot.
+       Holding all links instead would deadlock the slowest one.
+     - high
+     - Only the link whose marker would need a slot beyond the
+       slowest link's reach, or a slot not yet free, is held (spec
+       6.2).
+     - ``test=slots`` (link running two ahead)
+   * - S3
+     - A core reset in mid-scan lost the links' marker positions, so a
+       slot never closed and the ring stalled.
+     - high
+     - After a core reset each link discards words until a start
+       marker, which sets its position and the ring's base (spec 6.2).
+     - ``test=reset_core``
+   * - S4
+     - With the zero-loss sums taken after drift subtraction, a
+       unit-gain tracker settled at half the true drift.
+     - medium
+     - The window test and sums use the channel before the drift is
+       subtracted, and the drift is the filtered centroid minus a
+       reference (spec 3.4, 7).
+     - ``test=drift`` (tracking on, known peak offset);
+       ``python3 model/test_model.py``
+
+3 Changes after the plan
+========================
+
+The divided clocks are taken from clock gates on the gated core clock,
+enabled by the divider counter, in place of the counter's own bit. A
+register-driven divided clock gives rising edges one clock-to-output
+after clk_core. In a zero-delay simulation of the RTL or of the netlist
+the divided registers would then sample clk_core data after its
+update, while the balanced silicon samples it before, so simulation
+could not show the crossing's real behaviour. The gate form also
+removes the divider's clock-to-output from the divided trees, which
+helps finding R8. The bypass muxes and the generated clocks on their
+outputs are unchanged.

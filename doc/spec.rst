@@ -1,0 +1,526 @@
+.. ====================================================================
+.. spec.rst  Specification of the hacc histogram accumulator
+.. ====================================================================
+
+=====================================================
+hacc: EELS histogram accumulator, block specification
+=====================================================
+
+1 Design
+========
+
+The block ``hacc`` builds energy-loss histograms from the hits of an
+electron-counting sensor quadrant. Four 64-bit valid/ready links deliver
+hits and pixel-end markers. Four correction lanes look up a per-column
+offset, apply a time-walk correction, assign each hit to a scan slot and
+shift its energy channel by the current drift. A 4-to-16 crossbar routes
+the corrected hits to sixteen histogram banks, merging hits that meet on
+one bank word. Each bank accumulates four saturating 16-bit counts a
+word by read-modify-write on ``clk_div2``. Closed slots stream out on a
+64-bit AXI4-Stream, clearing as they are read. A drift tracker on
+``clk_div4`` follows the zero-loss peak and returns its position to the
+lanes. A request/acknowledge register port on ``clk_reg`` loads the
+tables, windows and settings.
+
+The block is implemented flat on ASAP7 at 1.0625 GHz (941 ps) at the SS
+corner (0.63 V, 100 C) with 5% on-chip variation. It holds 4 table
+macros (``fakeram_256x64``) and 16 bank macros (``fakeregfile_128x64``).
+
+1.1 Parameters
+--------------
+
+The parameters below are fixed at synthesis. ``PENDING_ENTRIES`` is the
+only one the top level exposes.
+
+=====================  =======  ===========================================
+Parameter              Value    Meaning
+=====================  =======  ===========================================
+``PENDING_ENTRIES``    4        pending-increment entries per bank (2 to 8)
+``LANE_FIFO_DEPTH``    12       crossbar FIFO entries per lane
+``QUEUE_DEPTH``        4        bank queue entries
+``BEAT_FIFO_DEPTH``    8        readout beat FIFO entries
+``CLOSE_DELAY``        40       clk_core cycles from close event to close
+``CLEAR_CYCLES``       128      clk_div2 cycles of the clear pass
+=====================  =======  ===========================================
+
+2 Hit and marker words
+======================
+
+Each link word is 64 bits. Bit 63 tells a hit (0) from a pixel-end
+marker (1). Reserved bits are ignored by the block and should be sent
+as zero.
+
+The hit word is laid out as follows.
+
+=========  =======  ============================================
+Bits       Field    Meaning
+=========  =======  ============================================
+63         kind     0 for a hit
+62:55      tag      scan-slot tag of the pixel
+54:45      column   energy column, 0 to 1023
+44:36      row      sensor row (not used by the histograms)
+35:20      toa      time of arrival, unsigned, in time units
+19:10      tot      time over threshold, unsigned
+9:0        -        reserved
+=========  =======  ============================================
+
+The marker word is laid out as follows.
+
+=========  =======  ============================================
+Bits       Field    Meaning
+=========  =======  ============================================
+63         kind     1 for a marker
+62:55      tag      tag of the slot whose pixels have ended
+54         end      end of scan: the link sends no more hits
+53         start    start of scan: sets the link's position
+52:0       -        reserved
+=========  =======  ============================================
+
+A link sends its words in tag order. After its marker for tag ``p`` it
+sends only hits tagged ``p+1`` until its marker for ``p+1``. A scan on
+one link is a start marker, then hits and markers, and finally a marker
+with ``end`` set. The aggregator sends the same start tag on all four
+links. A start marker with tag ``p`` announces that the hits which
+follow carry tag ``p+1``, so it acts as the marker for ``p``. A marker
+may carry ``start`` and ``end`` together (an empty scan).
+
+3 Correction lane
+=================
+
+Each lane handles the words of its own link in order. The lane pipeline
+has five clk_core stages and never stalls. Words leave it into the
+lane's crossbar FIFO.
+
+3.1 Table entry
+---------------
+
+The lane reads table word ``column[9:2]`` of its own table and takes the
+16-bit entry at bits ``16*column[1:0]+15 : 16*column[1:0]``. Bits 15:8
+of the entry are a signed time offset ``toff`` and bits 7:0 a signed
+channel offset ``coff``.
+
+3.2 Time-walk correction
+------------------------
+
+The time-walk is a 32-segment piecewise-linear function of ``tot``.
+Segment ``n = tot[9:5]`` has a signed 16-bit offset ``W_n`` and a
+signed 16-bit slope ``S_n`` (in time units per 32 steps of ``tot``),
+held in the ``WALK`` registers and shared by the four lanes. With
+``f = tot[4:0]``::
+
+    walk = W_n + ((S_n * f) >>> 5)              (17-bit signed)
+    t    = toa - walk - toff                    (20-bit signed)
+
+The product is exact (21-bit signed) and the shift is arithmetic, so
+it rounds toward minus infinity.
+
+3.3 Slot selection
+------------------
+
+Four signed 20-bit window registers, ``T_MIN <= T_LO <= T_HI <= T_MAX``,
+select the slot of the hit from its corrected time.
+
+====================================  ==================  ===========
+Condition                             Slot                Drop reason
+====================================  ==================  ===========
+``t < T_MIN`` or ``t > T_MAX``        none                time
+``T_MIN <= t < T_LO``                 ``tag - 1``         -
+``T_LO <= t <= T_HI``                 ``tag``             -
+``T_HI < t <= T_MAX``                 ``tag + 1``         -
+====================================  ==================  ===========
+
+Slot tags are 8-bit and wrap. The hit is dropped for slot when its slot
+is not open (section 6) at the lane's last stage.
+
+3.4 Channel and drift
+---------------------
+
+The raw channel is ``craw = column + coff`` (12-bit signed). The lanes
+flag a hit as zero-loss when ``ZL_LO <= craw <= ZL_HI``. The channel
+used for the histogram subtracts the rounded drift::
+
+    dround  = (D + 8) >>> 4                     (D in 1/16 channel, 17 bits)
+    channel = craw - dround
+
+A hit with ``channel < 0`` or ``channel > 1023`` is dropped for channel.
+Each lane holds its own copy of ``D``, loaded when the lane takes a
+marker word, so every hit between two markers of one link is corrected
+with one drift value. ``D`` is the tracker's value when ``CTRL.track``
+is 1 and ``DRIFT_SET`` otherwise.
+
+3.5 Drop rules and counters
+---------------------------
+
+The drop checks are applied in the order time, channel, slot. A dropped
+hit increments exactly one counter (``DROP_TIME``, ``DROP_CHANNEL`` or
+``DROP_SLOT``). Words discarded by the link rules of section 6.2 count
+in ``DROP_WORD``. Counters are 32 bits, saturate and clear on any
+write. Every hit that is not dropped counts in ``HIT_COUNT`` when it
+leaves the lane.
+
+4 Histogram map
+===============
+
+Slot ``s`` occupies ring entry ``s[2:0]``. Bank ``b`` holds the channels
+with ``channel[5:2] = b``. Its word address is ``{s[2:0], channel[9:6]}``
+and the count lane within the word is ``channel[1:0]``, at bits
+``16*lane+15 : 16*lane``. Each count is unsigned and saturates at
+65535. The sixteen banks together hold 8 slots of 1,024 channels.
+
+5 Crossbar and banks
+====================
+
+5.1 Crossbar
+------------
+
+Each lane feeds a 12-entry FIFO that is bypassed when empty. In each
+clk_core cycle the crossbar takes the head hit of every lane FIFO that
+can proceed. Heads that fall on one bank word merge into one queue
+entry holding an increment of 0 to 4 for each of the word's four
+counts. Where heads address different words of one bank, the lane
+nearest after the last winner of that bank in the order 0, 1, 2, 3
+wins (round robin per bank) and the others wait. A bank queue takes at
+most one entry per clk_core cycle. The crossbar has two stages:
+arbitration and merge, then the queue write.
+
+A marker at a FIFO head leaves in one cycle without a bank, and is then
+counted as delivered for the closing rule of section 6.3. Because words
+leave each FIFO in order, every hit that a link sent before a marker
+has entered its bank queue when the marker leaves.
+
+hit_ready is the registered credit of the lane: it is 1 when the FIFO
+has room for every word that the link register and lane pipeline may
+still hold (seven words) and one more.
+
+5.2 Bank queues and pending entries
+-----------------------------------
+
+Each bank queue holds 4 entries. It is written on clk_core and read on
+clk_div2 across a single-cycle timed path. In each clk_div2 cycle a bank
+takes up to two entries (the two clk_core writes of that period). Each
+entry merges into a pending entry with the same word address, or else
+takes a free pending entry. The queue gives back-pressure when the
+pending entries cannot take its head; hits are never discarded in the
+bank path.
+
+A pending entry holds a word address and four 8-bit increments. A merge
+that would carry an increment past 255 waits. Each clk_div2 cycle the
+bank commits the oldest pending entry by read-modify-write: read the
+word, add the four increments with saturation at 65535, and write the
+changed counts under the write mask. An increment for a word that is in
+the read-modify-write pipeline is added to the value being written
+(forwarding), so back-to-back commits to one word never lose a count.
+
+5.3 Readout port sharing
+------------------------
+
+The readout reads a word in one clk_div2 cycle and writes it to zero in
+the next. In those two cycles it has priority on the bank's read and
+write ports, and the bank's commit waits one cycle.
+
+6 Slots and readout
+===================
+
+6.1 Ring
+--------
+
+The eight ring entries each hold a state and the full 8-bit tag of the
+slot they carry.
+
+==========  =====================================================
+State       Meaning
+==========  =====================================================
+FREE        holds no slot; its bank words are zero
+OPEN        accepts increments for its tag
+CLOSING     the close timer runs; late increments still land
+CLOSED      waits for readout, in close order
+READING     being streamed and cleared
+==========  =====================================================
+
+A hit's slot is open when the entry ``slot[2:0]`` is OPEN or CLOSING
+with tag equal to ``slot``. Otherwise the hit is dropped for slot.
+
+6.2 Link positions and the hold rule
+------------------------------------
+
+Each link has a position ``pos``, the tag of the last marker it has
+taken, and a state: unsynchronized, synchronized or ended. After a core
+reset every link is unsynchronized and the ring has no base. The
+marker rules are applied where the link register hands the word to the
+lane. A link that is held keeps the word in its register, so its
+hit_ready falls. Other links are not held by it.
+
+==============================  ==========================================
+Word on link i                  Action
+==============================  ==========================================
+any word, unsynchronized        discarded (``DROP_WORD``), except a start
+start marker ``p``, no base     base := p, pos := p, link synchronized
+start marker ``p``, base set    taken if ``p`` = base, else discarded
+marker ``m``, synchronized      taken if ``m`` = pos+1, else discarded
+start marker, synchronized      discarded
+hit, synchronized               passed to the lane
+any word, ended                 held until all four links have ended,
+                                then a start marker starts a new scan
+==============================  ==========================================
+
+Taking a marker ``m`` needs slots ``m`` to ``m+2`` to be open or FREE,
+and opens the FREE ones. A marker is held while any of those entries
+carries another slot, or while ``m > lowest + 1``, where ``lowest`` is
+the lowest position among the synchronized links (an unsynchronized
+link counts at the base). Tags wrap at 256, so positions are compared
+by their 8-bit difference, which stays within a few slots. So no link runs two markers ahead of the
+slowest one, and the slowest link is never held by this rule. A marker
+with ``end`` set is taken by the same rules and then ends the link. A
+link that has ended counts as having delivered every marker.
+
+6.3 Closing
+-----------
+
+A close event for slot ``s`` happens in the cycle in which the last of
+the four links has delivered its marker for ``s+1`` at the crossbar
+FIFO head (section 5.1), or has ended. Slots close in tag order. When
+all four links have ended, every remaining open slot has its close
+event, one a cycle in tag order. The slot enters CLOSING at its close
+event and CLOSED exactly ``CLOSE_DELAY`` = 40 clk_core cycles later.
+
+The close delay is derived from the worst drain of the bank path after
+the marker leaves the FIFO. The last hit of the slot is then at most in
+the crossbar's second stage (1 cycle), followed by the queue write
+(1 cycle). Ahead of it in its bank are at most ``QUEUE_DEPTH`` queue
+entries and ``PENDING_ENTRIES`` pending entries, each committed in one
+clk_div2 cycle (2 clk_core cycles), with one cycle in eight lost to the
+readout. The read-modify-write of its own entry then takes 3 clk_div2
+cycles, and the wait for a clk_div2 edge one more clk_core cycle::
+
+    2 + ceil(2 * (4 + 4 + 1) * 8/7) + 6 + 1 = 2 + 21 + 6 + 1 = 30 cycles
+
+At eight pending entries the same sum gives 39 cycles. The delay is set
+to 40 cycles, which covers every setting from 2 to 8 pending entries,
+with a margin of 10 cycles at the planned four. The bank asserts in
+simulation that no commit addresses a slot that is CLOSED or READING.
+
+6.4 Readout
+-----------
+
+Closed slots are read in close order. A slot streams 256 beats. Beat
+``k`` is bank ``k[3:0]``, word ``{slot[2:0], k[7:4]}``, so it carries
+channels ``4k`` to ``4k+3``, channel ``4k+j`` at ``tdata[16j+15:16j]``.
+``m_axis_tlast`` is 1 on beat 255 and ``m_axis_tuser`` is ``slot[2:0]``
+on every beat. The readout issues two banks each clk_div2 cycle (beats
+``2j`` and ``2j+1``), reads the word and writes zero to it in the next
+cycle, and returns the data on two 64-bit buses into an 8-entry beat
+FIFO on clk_core. It issues only when the FIFO has room for both beats
+including those in flight, so tready stalls never lose a beat. The
+entry becomes FREE when its last word has been cleared.
+
+7 Drift tracker
+===============
+
+For each hit that leaves a lane not dropped and flagged zero-loss, a
+core-side adder sums ``craw - ZL_LO`` and counts the hits over each
+clk_div4 period and hands both sums to the tracker. On clk_div4 the
+tracker sums a frame. A frame ends at each close event. At the frame
+end, if the frame count ``N`` is at least ``DRIFT_MIN`` and above zero,
+the tracker computes, in 1/16 channel::
+
+    C = 16 * ZL_LO + floor(16 * sum / N)
+    e = C - ZL_REF
+    D = D + ((e - D) >>> CTRL.shift)
+
+and clears the frame sums. The sums are cleared at every frame end,
+also when ``N`` is below ``DRIFT_MIN``. A close event ends the frame at
+the end of the clk_div4 period in which it falls. A frame that ends
+while the division of the previous one is still running is added to
+the next frame. The division is sequential on clk_div4 and
+ends before the next frame can end. Because the window test and the
+sums use the channel before the drift is subtracted, ``D`` settles at
+the true displacement of the peak from ``ZL_REF`` and not at half of it.
+``D`` resets to zero.
+
+8 Register port and register map
+================================
+
+8.1 Handshake
+-------------
+
+The controller drives ``reg_addr``, ``reg_we`` and ``reg_wdata`` and
+then raises ``reg_req``. The block performs the access and raises
+``reg_ack``, with ``reg_rdata`` valid for a read. The controller then
+drops ``reg_req`` and the block drops ``reg_ack``. Address and data
+must stay stable while ``reg_req`` is 1. ``reg_req`` is synchronized by
+two stages on the free-running clk_core, and ``reg_ack`` by two stages
+on clk_reg. ``reg_rdata`` is loaded on clk_reg from the read-data
+register, which is stable while the acknowledge flag is set, and holds
+its value until the next read.
+
+A request that meets a core reset waits until the reset and the clear
+pass have ended, and is then performed. A request never gets an
+acknowledge while the core is in reset.
+
+8.2 Register map
+----------------
+
+Addresses are word addresses. Unmapped addresses read as zero and
+ignore writes.
+
+=========  ================  ======  ===========================================
+Address    Name              Access  Fields
+=========  ================  ======  ===========================================
+0x0000     ``ID``            RO      0x48414343
+0x0001     ``CTRL``          RW      [0] track, [6:4] shift
+0x0002     ``STATUS``        RO      [0] ready (reset and clear done), [1] idle
+                                     (data path, without the register access),
+                                     [2] base set, [7:4] links synchronized,
+                                     [11:8] links ended
+0x0003     ``DRIFT_SET``     RW      [15:0] drift in 1/16 channel, signed
+0x0004     ``DRIFT``         RO      [15:0] tracker drift ``D``, signed
+0x0005     ``ZL_WINDOW``     RW      [9:0] ``ZL_LO``, [25:16] ``ZL_HI``
+0x0006     ``ZL_REF``        RW      [13:0] reference, 1/16 channel
+0x0007     ``DRIFT_MIN``     RW      [15:0] least zero-loss hits a frame
+0x0008     ``T_MIN``         RW      [19:0] signed
+0x0009     ``T_LO``          RW      [19:0] signed
+0x000A     ``T_HI``          RW      [19:0] signed
+0x000B     ``T_MAX``         RW      [19:0] signed
+0x0010     ``DROP_TIME``     RO/C    32-bit count
+0x0011     ``DROP_CHANNEL``  RO/C    32-bit count
+0x0012     ``DROP_SLOT``     RO/C    32-bit count
+0x0013     ``DROP_WORD``     RO/C    32-bit count
+0x0014     ``HIT_COUNT``     RO/C    32-bit count
+0x0020+n   ``WALK[n]``       RW      [15:0] ``W_n``, [31:16] ``S_n``, n = 0..31
+0x0100     ``TBL_LO``        RW      staging word [31:0]
+0x0101     ``TBL_HI``        RW      staging word [63:32]
+0x0102     ``TBL_CMD``       WO      [7:0] word, [9:8] lane, [13:12] operation
+=========  ================  ======  ===========================================
+
+Settings reset to zero on a core reset, except ``T_MAX`` which resets to
+0x7FFFF. Writes take effect in one clk_core cycle, so a hit sees a
+register's old or new value whole.
+
+8.3 Table access
+----------------
+
+A table holds four column entries a word and has no write mask, so the
+port writes whole words from the staging register. ``TBL_CMD``
+operations are: 0, write the staging word to the word; 1, read the word
+into the staging register; 2, fill all 256 words of the lane with the
+staging word. Each access takes one cycle of the lane's table port, and
+the lane's input waits for it. A fill takes 256 cycles. The acknowledge
+comes after the access has ended. Tables are not cleared by reset.
+
+9 Clocking
+==========
+
+9.1 Clock structure
+-------------------
+
+The clocks are built from the pins as follows.
+
+==============  ========================================  =====================
+Net             Source                                    Sinks
+==============  ========================================  =====================
+``core_free``   mux(scan_mode: scan_clk, clk_core)        wake, port handshake,
+                                                          reset synchronizers
+``core_gated``  root clock gate, enable from wake         clk_core sinks
+``div2_root``   mux(scan_mode: core_gated, div2 gate)     clk_div2 sinks, banks
+``div4_root``   mux(scan_mode: core_gated, div4 gate)     clk_div4 sinks
+``reg_root``    mux(scan_mode: scan_clk, clk_reg)         clk_reg sinks
+==============  ========================================  =====================
+
+The divider is a two-bit counter on ``core_gated``. Each divided clock
+is taken from a clock gate on ``core_gated`` that its counter state
+enables once every two (or four) cycles, so its rising edges come from
+the same ``core_gated`` edge as the clk_core sinks and its high phase
+is one clk_core high phase. The generated clocks ``clk_div2`` and
+``clk_div4`` are defined on the bypass mux outputs. Core logic takes
+the divided phase from the counter itself, so the relation holds after
+any reset length or scan load. The divider is behind the root gate, so
+a stop leaves it in phase with every core register.
+
+A divider register driving the clock directly would give rising edges
+one clock-to-output later than clk_core. In a zero-delay simulation the
+divided registers would then sample clk_core data after its update,
+unlike the balanced silicon, so the gate form is used.
+
+9.2 Crossings
+-------------
+
+Crossings between clk_core, clk_div2 and clk_div4 are single-cycle
+timed paths: bank queues, readout commands, readout return, window sums,
+frame end and the drift value. clk_reg is asynchronous to all. Its
+crossings are the request, the acknowledge and the reset status, each
+through a two-stage synchronizer, with qualified address and data.
+
+10 Resets
+=========
+
+Both reset pins are active low and asynchronous to every clock. Each is
+sampled by a two-stage synchronizer, and every register then resets
+synchronously.
+
+==============  ============  ===========================================
+Reset           Minimum low   Effect alone
+==============  ============  ===========================================
+``rst_core_n``  2 clk_core    clk_core, clk_div2 and clk_div4 domains,
+                              settings, ring, links, drift; then the
+                              clear pass
+``rst_reg_n``   2 clk_reg     clk_reg domain and the port handshake on
+                              the free-running clk_core
+==============  ============  ===========================================
+
+The minimum low time is two periods of the sampling clock, so that at
+least one sampling edge sees the reset whatever its phase. The core
+reset is held inside the block for 8 clk_core cycles after the
+synchronized pin is released. The divider is held clear while the pin
+is seen low and runs during those 8 cycles, so every clk_div4 register
+sees two of its edges in reset. The root gate is held open throughout. After the core reset ends, the clear pass writes
+zero to all 128 words of every bank in 128 clk_div2 cycles. hit_ready
+stays low and ``m_axis_tvalid`` stays low from the first reset cycle
+until the clear pass has ended. A readout cut by the reset is not
+resumed. The register handshake is not touched by a core reset, and a
+pending access waits for the core as in section 8.1. A register reset
+alone ends a transfer in progress without an acknowledge.
+
+11 Idle and wake
+================
+
+The block is idle when no hit is offered, no register request is
+pending and every lane, FIFO, queue, pending entry, close timer,
+readout, beat FIFO, drift computation and register access is empty.
+The wake unit runs on ``core_free``.
+
+When the block is idle, hit_ready is driven low for one ``core_gated``
+edge. If no hit was accepted on that edge and the block is still idle,
+the root gate closes. Any hit_valid or reg_req opens the gate on the
+next ``core_free`` edge, and hit_ready rises one gated edge after the
+gate has opened. A hit offered to a stopped block is therefore taken
+two cycles after it is first offered.
+
+12 Latency
+==========
+
+The latency from the first cycle in which hit_valid is offered to the
+write of the bank word is counted in clk_core cycles.
+
+=============================  ==========  ======
+Stage                          Clock       Cycles
+=============================  ==========  ======
+Wake from idle                 clk_core    0 or 2
+Link register, lane (5)        clk_core    6
+Crossbar (2), queue write      clk_core    2
+Wait for clk_div2 edge         -           0 to 1
+Merge, read, write (3)         clk_div2    6
+Total                                      14 to 17
+=============================  ==========  ======
+
+The target is 18 cycles without contention. The latency is fixed by
+design, so no queue adds a stage on the uncontended path.
+
+13 Test mode
+============
+
+In scan shift ``scan_mode`` is 1, every register runs on ``scan_clk``
+through the scan muxes and the dividers are bypassed. The scan ports
+``scan_in[15:0]``, ``scan_en`` and ``scan_out[15:0]`` stand in the RTL,
+with the outputs tied low, and are joined to 16 chains of at most 1,500
+flip-flops after placement. Leaf clock gates take ``scan_en`` as their
+test enable and the root gate takes ``scan_mode``.

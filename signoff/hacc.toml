@@ -1,0 +1,46 @@
+# ==================================================================
+#  hacc.toml  Sign-off configuration of the hacc block
+# ==================================================================
+
+include = "signoff/hacc.limits.toml"
+design  = "design.json"
+patience = 4.0
+
+[files]
+synth = "build/syn/hacc.v"
+odb   = "build/flow/6_final.odb"
+gds   = "build/flow/6_final.gds"
+
+# ------------------------------------------------------------------
+#  Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------
+#  Macros
+# ------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
+# ------------------------------------------------------------------
+#  Scan, added after synthesis
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in before placement and stitched after it"
