@@ -1,0 +1,198 @@
+// ==================================================================
+//  hacc_readout.sv  Slot read-and-clear and AXI4-Stream output
+// ==================================================================
+
+module hacc_readout #(
+  parameter int BEAT_FIFO_DEPTH = 8
+) (
+  input  logic          clk,
+  input  logic          core_rst,
+  input  logic          scan_en,
+  input  logic          div2_last,
+
+  input  logic [15:0]   bank_clear_done,
+  output logic          core_ready,
+
+  input  logic          closed_valid,
+  input  logic [2:0]    closed_slot,
+  output logic          read_take,
+  output logic          read_done,
+  output logic [2:0]    read_done_slot,
+
+  output logic [15:0]   bank_read,
+  output logic [6:0]    bank_read_addr,
+  input  logic [1023:0] bank_read_data,
+
+  output logic          m_axis_tvalid,
+  input  logic          m_axis_tready,
+  output logic [63:0]   m_axis_tdata,
+  output logic          m_axis_tlast,
+  output logic [2:0]    m_axis_tuser,
+
+  output logic          busy
+);
+
+  localparam int DEPTH       = BEAT_FIFO_DEPTH;
+  localparam int PTR_WIDTH   = $clog2(DEPTH);
+  localparam int COUNT_WIDTH = $clog2(DEPTH + 1) + 1;
+  localparam int BEAT_WIDTH  = 68;
+
+  function automatic logic [PTR_WIDTH-1:0] advance(input logic [PTR_WIDTH-1:0] ptr);
+    advance = (ptr == PTR_WIDTH'(DEPTH - 1)) ? '0 : ptr + 1'b1;
+  endfunction
+
+  // ------------------------------------------------------------------
+  //  Issue
+  // ------------------------------------------------------------------
+
+  logic                   active;
+  logic [2:0]             slot;
+  logic [6:0]             pair;
+  logic                   command_valid;
+  logic [6:0]             command_pair;
+  logic [2:0]             command_slot;
+  logic                   return_valid;
+  logic [6:0]             return_pair;
+  logic [2:0]             return_slot;
+  logic [COUNT_WIDTH-1:0] count;
+  logic [COUNT_WIDTH-1:0] committed;
+  logic                   room;
+  logic                   issue;
+  logic [6:0]             issue_pair;
+  logic [2:0]             issue_slot;
+
+  // Room for both beats of the new pair behind the beats already in the
+  // FIFO and those of the two pairs in flight. Pops are not counted.
+  assign committed  = count + (return_valid ? COUNT_WIDTH'(2) : '0)
+                            + (command_valid ? COUNT_WIDTH'(2) : '0);
+  assign room       = committed <= COUNT_WIDTH'(DEPTH - 2);
+  assign issue      = div2_last & core_ready & room & (active | closed_valid);
+  assign read_take  = issue & ~active;
+  assign issue_pair = active ? pair : 7'd0;
+  assign issue_slot = active ? slot : closed_slot;
+
+  // Commands change only at clk_div2 edges and hold for a whole period.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      active         <= 1'b0;
+      slot           <= '0;
+      pair           <= '0;
+      command_valid  <= 1'b0;
+      command_pair   <= '0;
+      command_slot   <= '0;
+      return_valid   <= 1'b0;
+      return_pair    <= '0;
+      return_slot    <= '0;
+      bank_read      <= '0;
+      bank_read_addr <= '0;
+      read_done      <= 1'b0;
+      read_done_slot <= '0;
+    end else begin
+      read_done <= div2_last & return_valid & (return_pair == 7'd127);
+      if (div2_last) begin
+        command_valid <= issue;
+        return_valid  <= command_valid;
+        return_pair   <= command_pair;
+        return_slot   <= command_slot;
+        if (return_valid)
+          read_done_slot <= return_slot;
+        if (issue) begin
+          command_pair   <= issue_pair;
+          command_slot   <= issue_slot;
+          bank_read_addr <= {issue_slot, issue_pair[6:3]};
+          active         <= issue_pair != 7'd127;
+          slot           <= issue_slot;
+          pair           <= issue_pair + 7'd1;
+        end
+        for (int b = 0; b < 16; b++)
+          bank_read[b] <= issue & (3'(b >> 1) == issue_pair[2:0]);
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  //  Return buses
+  // ------------------------------------------------------------------
+
+  logic [63:0] even_bus;
+  logic [63:0] odd_bus;
+
+  assign even_bus = bank_read_data[128*return_pair[2:0]      +: 64];
+  assign odd_bus  = bank_read_data[128*return_pair[2:0] + 64 +: 64];
+
+  // ------------------------------------------------------------------
+  //  Beat FIFO
+  // ------------------------------------------------------------------
+
+  logic [BEAT_WIDTH-1:0] beat [DEPTH];
+  logic [PTR_WIDTH-1:0]  write_ptr;
+  logic [PTR_WIDTH-1:0]  write_second;
+  logic [PTR_WIDTH-1:0]  read_ptr;
+  logic                  push;
+  logic                  pop;
+
+  assign push         = div2_last & return_valid;
+  assign pop          = m_axis_tvalid & m_axis_tready;
+  assign write_second = advance(write_ptr);
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_beat
+    logic                  beat_clk;
+    logic                  first;
+    logic [BEAT_WIDTH-1:0] stored;
+
+    assign first = write_ptr == PTR_WIDTH'(e);
+
+    hacc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (core_rst | (push & (first | (write_second == PTR_WIDTH'(e))))),
+      .test_enable (scan_en),
+      .gated_clk   (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+      if (core_rst)
+        stored <= '0;
+      else if (first)
+        stored <= {even_bus, 1'b0, return_slot};
+      else
+        stored <= {odd_bus, return_pair == 7'd127, return_slot};
+    end
+
+    assign beat[e] = stored;
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      write_ptr  <= '0;
+      read_ptr   <= '0;
+      count      <= '0;
+      core_ready <= 1'b0;
+    end else begin
+      if (push)
+        write_ptr <= advance(write_second);
+      if (pop)
+        read_ptr <= advance(read_ptr);
+      count      <= count + (push ? COUNT_WIDTH'(2) : '0) - COUNT_WIDTH'(pop);
+      core_ready <= &bank_clear_done;
+    end
+  end
+
+  assign m_axis_tvalid = count != '0;
+  assign m_axis_tdata  = beat[read_ptr][67:4];
+  assign m_axis_tlast  = beat[read_ptr][3];
+  assign m_axis_tuser  = beat[read_ptr][2:0];
+
+  assign busy = active | command_valid | return_valid | read_done | (count != '0);
+
+  // ------------------------------------------------------------------
+  //  Invariants
+  // ------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!core_rst) begin
+      assert (!(push && count > COUNT_WIDTH'(DEPTH - 2)));
+      assert (count <= COUNT_WIDTH'(DEPTH));
+    end
+  end
+
+endmodule

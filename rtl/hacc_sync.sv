@@ -1,0 +1,22 @@
+// ==================================================================
+//  hacc_sync.sv  Two-stage synchronizer
+// ==================================================================
+
+module hacc_sync (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  // No reset, so the first stage drives nothing but the second
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk) begin
+    stage1 <= d;
+    stage2 <= stage1;
+  end
+
+  assign q = stage2;
+
+endmodule

@@ -1,0 +1,65 @@
+// ==================================================================
+//  hacc_wake.sv  Idle detection and root clock gate control
+// ==================================================================
+
+module hacc_wake (
+  input  logic       clk_free,
+  input  logic       core_rst,
+  input  logic [3:0] hit_valid,
+  input  logic       request,
+  input  logic       core_ready,
+  input  logic       front_busy,
+  input  logic       back_busy,
+  output logic       gate_enable,
+  output logic       ready_block,
+  output logic       datapath_idle
+);
+
+  typedef enum logic [1:0] {
+    RUN,
+    BLOCK,
+    STOP
+  } state_t;
+
+  state_t state;
+  logic   gate_open;
+  logic   idle;
+
+  assign datapath_idle = core_ready && !front_busy && !back_busy && (hit_valid == 4'b0);
+  assign idle          = datapath_idle && !request;
+
+  // Gate sequence
+  // Ready is dropped for one gated edge before the gate closes, so no
+  // hit can be taken on an edge that the core never sees.
+  always_ff @(posedge clk_free) begin
+    if (core_rst) begin
+      state     <= RUN;
+      gate_open <= 1'b1;
+    end else begin
+      case (state)
+        RUN: begin
+          if (idle)
+            state <= BLOCK;
+        end
+        BLOCK: begin
+          if (idle) begin
+            state     <= STOP;
+            gate_open <= 1'b0;
+          end else begin
+            state <= RUN;
+          end
+        end
+        default: begin
+          if (hit_valid != 4'b0 || request) begin
+            state     <= RUN;
+            gate_open <= 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign ready_block = (state == BLOCK);
+  assign gate_enable = gate_open || core_rst;
+
+endmodule
