@@ -1,27 +1,99 @@
 {
   "top": "hacc",
-  "files": [],
+  "files": [
+    "rtl/hacc_sync.sv",
+    "rtl/hacc_clock_gate.sv",
+    "rtl/hacc_root_gate.sv",
+    "rtl/hacc_clock_mux.sv",
+    "rtl/hacc_clocks.sv",
+    "rtl/hacc_resets.sv",
+    "rtl/hacc_wake.sv",
+    "rtl/hacc_regs.sv",
+    "rtl/hacc_table_ram.sv",
+    "rtl/hacc_link_in.sv",
+    "rtl/hacc_lane.sv",
+    "rtl/hacc_drift.sv",
+    "rtl/hacc_xbar.sv",
+    "rtl/hacc_bank_queue.sv",
+    "rtl/hacc_bank_ram.sv",
+    "rtl/hacc_bank.sv",
+    "rtl/hacc_slot_ctrl.sv",
+    "rtl/hacc_readout.sv",
+    "rtl/hacc.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "clk_reg", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 5.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "hacc_tb",
-    "files": [],
+    "files": [
+      "tb/hacc_tb_pkg.sv",
+      "tb/hacc_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=merge +seed=3",
+      "+test=slots +seed=1",
+      "+test=slots +seed=2",
+      "+test=ring +seed=4",
+      "+test=tables +seed=5",
+      "+test=drift +seed=6",
+      "+test=idle +seed=7",
+      "+test=reset_core +seed=8",
+      "+test=reset_port +seed=9",
+      "+test=reset_both +seed=1",
+      "+test=reset_both +seed=2"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/hacc_model.py",
-  "macros": ["fakeram_256x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_hits_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_hits_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

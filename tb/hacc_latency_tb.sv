@@ -1,0 +1,242 @@
+// ==================================================================
+//  hacc_latency_tb.sv  Hit-to-bank-write latency of hacc
+// ==================================================================
+
+`timescale 1ns/1ps
+
+module hacc_latency_tb;
+  import hacc_tb_pkg::*;
+
+  localparam int LIMIT = 18;
+
+  logic         clk_core   = 1'b0;
+  logic         clk_reg    = 1'b0;
+  logic         rst_core_n = 1'b0;
+  logic         rst_reg_n  = 1'b0;
+  logic [3:0]   hit_valid  = '0;
+  logic [255:0] hit_data   = '0;
+  wire  [3:0]   hit_ready;
+  wire          m_axis_tvalid;
+  wire  [63:0]  m_axis_tdata;
+  wire          m_axis_tlast;
+  wire  [2:0]   m_axis_tuser;
+  logic         reg_req    = 1'b0;
+  logic         reg_we     = 1'b0;
+  logic [15:0]  reg_addr   = '0;
+  logic [31:0]  reg_wdata  = '0;
+  wire          reg_ack;
+  wire  [31:0]  reg_rdata;
+  wire  [15:0]  scan_out;
+
+  hacc dut (
+    .hit_valid     (hit_valid),
+    .hit_data      (hit_data),
+    .hit_ready     (hit_ready),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (1'b1),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tuser  (m_axis_tuser),
+    .clk_core      (clk_core),
+    .clk_reg       (clk_reg),
+    .scan_clk      (1'b0),
+    .rst_core_n    (rst_core_n),
+    .rst_reg_n     (rst_reg_n),
+    .reg_req       (reg_req),
+    .reg_we        (reg_we),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .scan_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (16'd0),
+    .scan_out      (scan_out)
+  );
+
+  // ================================================================
+  //  Clocks
+  // ================================================================
+
+  real period_ns = 0.941;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns - 0.470) clk_core = 1'b1;
+      #(0.470) clk_core = 1'b0;
+    end
+  end
+
+  initial begin
+    #3.217;
+    forever #10.0 clk_reg = ~clk_reg;
+  end
+
+  initial begin
+    #200000.0;
+    $display("LATENCY FAIL watchdog");
+    $fatal(1, "latency run timed out");
+  end
+
+  // ================================================================
+  //  Bank write probes
+  // ================================================================
+
+  int      target_bank = 0;
+  realtime write_time  = 0.0;
+  bit      write_seen  = 0;
+
+  function automatic void note_write(int bank);
+    if (bank == target_bank && !write_seen) begin
+      write_seen = 1;
+      write_time = $realtime;
+    end
+  endfunction
+
+`define BANK_PROBE(b) \
+  always @(posedge dut.u_bank``b.u_ram_wrap.u_ram.wclk) \
+    if (dut.u_bank``b.u_ram_wrap.u_ram.wen_in === 1'b1) note_write(b);
+
+  `BANK_PROBE(0)
+  `BANK_PROBE(1)
+  `BANK_PROBE(2)
+  `BANK_PROBE(3)
+  `BANK_PROBE(4)
+  `BANK_PROBE(5)
+  `BANK_PROBE(6)
+  `BANK_PROBE(7)
+  `BANK_PROBE(8)
+  `BANK_PROBE(9)
+  `BANK_PROBE(10)
+  `BANK_PROBE(11)
+  `BANK_PROBE(12)
+  `BANK_PROBE(13)
+  `BANK_PROBE(14)
+  `BANK_PROBE(15)
+
+  // ================================================================
+  //  Register port
+  // ================================================================
+
+  task automatic reg_write(logic [15:0] addr, logic [31:0] data);
+    @(negedge clk_reg);
+    reg_we    = 1'b1;
+    reg_addr  = addr;
+    reg_wdata = data;
+    @(negedge clk_reg);
+    reg_req = 1'b1;
+    while (reg_ack !== 1'b1) @(negedge clk_reg);
+    reg_req = 1'b0;
+    while (reg_ack !== 1'b0) @(negedge clk_reg);
+  endtask
+
+  // ================================================================
+  //  Links
+  // ================================================================
+
+  // word on one link, held until taken; returns the first sampling edge
+  task automatic offer(int link, logic [63:0] word, output realtime first_edge);
+    @(negedge clk_core);
+    hit_valid[link] = 1'b1;
+    hit_data[64*link +: 64] = word;
+    first_edge = $realtime + (period_ns - 0.470);
+    while (hit_ready[link] !== 1'b1) @(negedge clk_core);
+    @(negedge clk_core);
+    hit_valid[link] = 1'b0;
+  endtask
+
+  bit background = 0;
+
+  // light traffic on link 3 to another bank keeps the block awake
+  initial begin
+    realtime unused;
+    forever begin
+      @(negedge clk_core);
+      if (background) begin
+        offer(3, hit_word(11, 32, 0, 0, 0), unused);
+        repeat (3) @(negedge clk_core);
+      end
+    end
+  end
+
+  int worst_awake = -1;
+  int worst_idle  = -1;
+
+  task automatic measure(bit awake, int phase);
+    realtime first_edge;
+    int      cycles;
+    repeat (phase) @(negedge clk_core);
+    if (awake && hit_ready[0] !== 1'b1) begin
+      $display("LATENCY note: block not awake before offer");
+      worst_awake = 99;
+    end
+    write_seen = 0;
+    offer(0, hit_word(11, 1 + phase % 3, 0, 0, 0), first_edge);
+    for (int k = 0; k < 100 && !write_seen; k++) @(negedge clk_core);
+    if (!write_seen) begin
+      $display("LATENCY no bank write seen (%s, phase %0d)", awake ? "awake" : "idle", phase);
+      cycles = 99;
+    end
+    else cycles = int'((write_time - first_edge) / period_ns + 0.5) + 1;
+    $display("LATENCY sample %s phase %0d: %0d cycles", awake ? "awake" : "idle", phase, cycles);
+    if (awake && cycles > worst_awake) worst_awake = cycles;
+    if (!awake && cycles > worst_idle) worst_idle = cycles;
+  endtask
+
+  initial begin
+    realtime unused;
+    logic [63:0] zero_word;
+    #40.0;
+    rst_reg_n = 1'b1;
+    #7.3;
+    rst_core_n = 1'b1;
+
+    // uniform tables, reset windows: a hit at toa 0 lands in its own tag
+    zero_word = '0;
+    reg_write(REG_TBL_LO, zero_word[31:0]);
+    reg_write(REG_TBL_HI, zero_word[63:32]);
+    for (int lane = 0; lane < 4; lane++) reg_write(REG_TBL_CMD, {18'd0, 2'd2, 2'd0, 2'(lane), 8'd0});
+    for (int i = 0; i < 4; i++) begin
+      fork
+        automatic int link = i;
+        offer(link, marker_word(10, 0, 1), unused);
+      join_none
+    end
+    repeat (400) @(negedge clk_core);
+
+    // awake: other bank busy on link 3, four clk_div4 phases
+    background = 1;
+    repeat (50) @(negedge clk_core);
+    for (int phase = 0; phase < 4; phase++) begin
+      measure(1, phase);
+      repeat (40) @(negedge clk_core);
+    end
+    background = 0;
+
+    // from idle: stopped block, four phases
+    for (int phase = 0; phase < 4; phase++) begin
+      int quiet;
+      quiet = 0;
+      for (int k = 0; k < 5000 && quiet < 100; k++) begin
+        @(negedge clk_core);
+        quiet = hit_ready === 4'h0 ? quiet + 1 : 0;
+      end
+      if (quiet < 100) begin
+        $display("LATENCY note: block did not stop");
+        worst_idle = 99;
+      end
+      measure(0, phase);
+    end
+
+    $display("LATENCY awake %0d", worst_awake);
+    $display("LATENCY idle %0d", worst_idle);
+    if (worst_awake < 0 || worst_awake > LIMIT || worst_idle < 0 || worst_idle > LIMIT) begin
+      $display("LATENCY FAIL (limit %0d)", LIMIT);
+      $fatal(1, "latency above limit or not measured");
+    end
+    $display("LATENCY PASS (limit %0d)", LIMIT);
+    $finish;
+  end
+
+endmodule
