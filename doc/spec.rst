@@ -196,15 +196,19 @@ still hold (seven words) and one more.
 -----------------------------------
 
 Each bank queue holds 4 entries. It is written on clk_core and read on
-clk_div2 across a single-cycle timed path. In each clk_div2 cycle a bank
-takes up to two entries (the two clk_core writes of that period). Each
-entry merges into a pending entry with the same word address, or else
-takes a free pending entry. The queue gives back-pressure when the
+clk_div2 across a single-cycle timed path, so an entry written at a
+clk_core edge can be taken at the next clk_div2 edge. At each clk_div2
+edge a bank takes up to two entries, the second only with the first,
+into its input stage. In the next clk_div2 cycle each merges into a
+pending entry with the same word address, or else takes a free pending
+entry. The queue gives back-pressure when the
 pending entries cannot take its head; hits are never discarded in the
 bank path.
 
-A pending entry holds a word address and four 8-bit increments. A merge
-that would carry an increment past 255 waits. Each clk_div2 cycle the
+A pending entry holds a word address and four increments. A merge that
+would carry an increment past its width waits. The entry being
+committed takes no more increments, so a later increment for its word
+takes a new pending entry. Each clk_div2 cycle the
 bank commits the oldest pending entry by read-modify-write: read the
 word, add the four increments with saturation at 65535, and write the
 changed counts under the write mask. An increment for a word that is in
@@ -259,15 +263,26 @@ start marker ``p``, base set    taken if ``p`` = base, else discarded
 marker ``m``, synchronized      taken if ``m`` = pos+1, else discarded
 start marker, synchronized      discarded
 hit, synchronized               passed to the lane
-any word, ended                 held until all four links have ended,
-                                then a start marker starts a new scan
+start marker, ended             held until all four links have ended,
+                                every end marker has left its crossbar
+                                FIFO and every slot of the scan has
+                                closed; the base is then cleared and the
+                                marker starts a new scan
+other word, ended               discarded
 ==============================  ==========================================
 
-Taking a marker ``m`` needs slots ``m`` to ``m+2`` to be open or FREE,
-and opens the FREE ones. A marker is held while any of those entries
+When several links offer start markers in one cycle with no base, the
+lowest-numbered link sets the base. At most one marker is taken in any
+two consecutive clk_core cycles over the whole block, and only after
+it has stood one cycle in the link register, so each decision is taken
+from registered state that the last one left.
+
+Taking a marker ``m`` needs ring entries ``m`` to ``m+2`` to be FREE or
+to carry that slot, and opens the FREE ones. A marker with ``end`` set
+needs and opens no slot, since its link sends no more hits. A marker is held while any of those entries
 carries another slot, or while ``m > lowest + 1``, where ``lowest`` is
 the lowest position among the synchronized links (an unsynchronized
-link counts at the base). Tags wrap at 256, so positions are compared
+link counts at the base, an ended one not at all). Tags wrap at 256, so positions are compared
 by their 8-bit difference, which stays within a few slots. So no link runs two markers ahead of the
 slowest one, and the slowest link is never held by this rule. A marker
 with ``end`` set is taken by the same rules and then ends the link. A

@@ -3,7 +3,7 @@
 // ==================================================================
 
 module hacc #(
-  parameter int PENDING_ENTRIES = 4
+  parameter int PENDING_ENTRIES = 2
 ) (
   // Hit links
   input  logic [3:0]   hit_valid,
@@ -190,6 +190,7 @@ module hacc #(
   // ----------------------------------------------------------------
 
   logic [3:0]   word_valid;
+  logic [3:0]   word_stable;
   logic [3:0]   word_marker;
   logic [31:0]  word_tag;
   logic [3:0]   word_start;
@@ -228,6 +229,7 @@ module hacc #(
       .hit_data     (hit_data[64*i +: 64]), \
       .hit_ready    (hit_ready[i]), \
       .word_valid   (word_valid[i]), \
+      .word_stable  (word_stable[i]), \
       .word_marker  (word_marker[i]), \
       .word_tag     (word_tag[8*i +: 8]), \
       .word_start   (word_start[i]), \
@@ -357,6 +359,7 @@ module hacc #(
     .clk            (clk),
     .core_rst       (core_rst),
     .word_valid     (word_valid),
+    .word_stable    (word_stable),
     .word_marker    (word_marker),
     .word_tag       (word_tag),
     .word_start     (word_start),
@@ -395,6 +398,7 @@ module hacc #(
     logic [1:0]  head_valid``b; \
     logic [13:0] head_addr``b; \
     logic [23:0] head_inc``b; \
+    logic        head_same``b; \
     logic [1:0]  queue_take``b; \
     hacc_bank_queue u_queue``b ( \
       .clk        (clk), \
@@ -408,6 +412,7 @@ module hacc #(
       .head_valid (head_valid``b), \
       .head_addr  (head_addr``b), \
       .head_inc   (head_inc``b), \
+      .head_same  (head_same``b), \
       .take       (queue_take``b), \
       .busy       (queue_busy[b]) \
     ); \
@@ -420,6 +425,7 @@ module hacc #(
       .queue_valid  (head_valid``b), \
       .queue_addr   (head_addr``b), \
       .queue_inc    (head_inc``b), \
+      .queue_same   (head_same``b), \
       .queue_take   (queue_take``b), \
       .readout_read (bank_read[b]), \
       .readout_addr (bank_read_addr), \

@@ -28,56 +28,81 @@ module hacc_drift #(
   output logic        busy
 );
 
-  localparam int SUM_WIDTH = COUNT_WIDTH + 10;
+  localparam int SUM_WIDTH     = COUNT_WIDTH + 10;
   localparam int QUOTIENT_BITS = 14;
 
   // ----------------------------------------------------------------
-  //  Window adder on clk_core
+  //  Cycle and window sums on clk_core
   // ----------------------------------------------------------------
 
+  // The close event is delayed with the cycle sums, so each hit stays in
+  // the frame it would have joined without the extra stage.
   logic [11:0] cycle_sum;
   logic [2:0]  cycle_count;
+  logic        cycle_end;
   logic [13:0] window_sum;
   logic [4:0]  window_count;
   logic        window_end;
-  logic [13:0] handover_sum;
-  logic [4:0]  handover_count;
-  logic        handover_end;
+  logic [9:0]  offset [4];
 
-  always_comb begin
-    cycle_sum   = '0;
-    cycle_count = '0;
-    for (int i = 0; i < 4; i++) begin
-      if (zl_valid[i]) begin
-        cycle_sum   = cycle_sum + 12'(zl_offset[10*i +: 10]);
-        cycle_count = cycle_count + 3'd1;
-      end
+  for (genvar i = 0; i < 4; i++) begin : g_offset
+    assign offset[i] = zl_valid[i] ? zl_offset[10*i +: 10] : 10'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cycle_sum   <= '0;
+      cycle_count <= '0;
+      cycle_end   <= 1'b0;
+    end else begin
+      cycle_sum   <= 12'(offset[0]) + 12'(offset[1]) + 12'(offset[2]) + 12'(offset[3]);
+      cycle_count <= 3'(zl_valid[0]) + 3'(zl_valid[1]) + 3'(zl_valid[2]) + 3'(zl_valid[3]);
+      cycle_end   <= close_event;
     end
   end
 
-  // The hand-over registers load at each clk_div4 edge and are sampled
-  // by the tracker at the next one, a single-cycle path from clk_core.
-  // A close event ends the frame at the end of its clk_div4 period.
+  // The window restarts after every clk_div4 edge
   always_ff @(posedge clk) begin
-    if (rst) begin
-      window_sum     <= '0;
-      window_count   <= '0;
-      window_end     <= 1'b0;
-      handover_sum   <= '0;
-      handover_count <= '0;
-      handover_end   <= 1'b0;
-    end else if (div4_last) begin
-      handover_sum   <= window_sum + 14'(cycle_sum);
-      handover_count <= window_count + 5'(cycle_count);
-      handover_end   <= window_end || close_event;
-      window_sum     <= '0;
-      window_count   <= '0;
-      window_end     <= 1'b0;
+    if (rst || div4_last) begin
+      window_sum   <= '0;
+      window_count <= '0;
+      window_end   <= 1'b0;
     end else begin
       window_sum   <= window_sum + 14'(cycle_sum);
       window_count <= window_count + 5'(cycle_count);
-      window_end   <= window_end || close_event;
+      window_end   <= window_end || cycle_end;
     end
+  end
+
+  // ----------------------------------------------------------------
+  //  Hand-over and settings capture on clk_div4
+  // ----------------------------------------------------------------
+
+  // Every clk_core source of the tracker is captured here first, so the
+  // rest of the tracker has the whole clk_div4 period.
+  logic [13:0]        handover_sum;
+  logic [4:0]         handover_count;
+  logic               handover_end;
+  logic signed [14:0] centroid_base;
+  logic [2:0]         filter_shift;
+  logic [15:0]        frame_minimum;
+
+  always_ff @(posedge clk_div4) begin
+    if (rst) begin
+      handover_sum   <= '0;
+      handover_count <= '0;
+      handover_end   <= 1'b0;
+    end else begin
+      handover_sum   <= window_sum + 14'(cycle_sum);
+      handover_count <= window_count + 5'(cycle_count);
+      handover_end   <= window_end || cycle_end;
+    end
+  end
+
+  always_ff @(posedge clk_div4) begin
+    centroid_base <= $signed({1'b0, zl_lo, 4'b0}) - $signed({1'b0, zl_ref});
+    filter_shift  <= shift;
+    frame_minimum <= drift_min;
   end
 
   // ----------------------------------------------------------------
@@ -103,7 +128,7 @@ module hacc_drift #(
   // A frame that ends while the divider runs is merged into the next
   assign frame_close    = (handover_end || end_pending) && !dividing && !filtering;
   assign frame_accepted = frame_close && (frame_count_next != '0)
-                          && (frame_count_next >= COUNT_WIDTH'(drift_min));
+                          && (frame_count_next >= COUNT_WIDTH'(frame_minimum));
 
   logic [COUNT_WIDTH-1:0]   remainder;
   logic [COUNT_WIDTH-1:0]   divisor;
@@ -115,7 +140,7 @@ module hacc_drift #(
   // Restoring division of 16 * sum by the count, one quotient bit per
   // clk_div4 cycle. The quotient is below 2^14 because every offset is
   // below 1024.
-  assign trial      = {remainder[COUNT_WIDTH-1:0], quotient[QUOTIENT_BITS-1]};
+  assign trial      = {remainder, quotient[QUOTIENT_BITS-1]};
   assign difference = trial - {1'b0, divisor};
 
   always_ff @(posedge clk_div4) begin
@@ -160,13 +185,8 @@ module hacc_drift #(
       quotient  <= {frame_sum_next[9:0], 4'b0};
       divisor   <= frame_count_next;
     end else if (dividing) begin
-      if (!difference[COUNT_WIDTH]) begin
-        remainder <= difference[COUNT_WIDTH-1:0];
-        quotient  <= {quotient[QUOTIENT_BITS-2:0], 1'b1};
-      end else begin
-        remainder <= trial[COUNT_WIDTH-1:0];
-        quotient  <= {quotient[QUOTIENT_BITS-2:0], 1'b0};
-      end
+      remainder <= difference[COUNT_WIDTH] ? trial[COUNT_WIDTH-1:0] : difference[COUNT_WIDTH-1:0];
+      quotient  <= {quotient[QUOTIENT_BITS-2:0], !difference[COUNT_WIDTH]};
     end
   end
 
@@ -174,22 +194,23 @@ module hacc_drift #(
   //  Filter
   // ----------------------------------------------------------------
 
+  // The centroid error lies within [-16383, 32751], and the filter moves D
+  // only between its old value and the error, so D never leaves 16 bits
+  // and needs no saturation.
   logic signed [16:0] centroid_error;
   logic signed [17:0] step_error;
-  logic signed [18:0] drift_sum;
+  logic signed [15:0] drift_sum;
   logic signed [15:0] drift_state;
 
-  assign centroid_error = $signed({3'b0, zl_lo, 4'b0}) + $signed({3'b0, quotient})
-                          - $signed({3'b0, zl_ref});
+  assign centroid_error = 17'(centroid_base) + $signed({3'b0, quotient});
   assign step_error     = 18'(centroid_error) - 18'(drift_state);
-  assign drift_sum      = 19'(drift_state) + 19'(step_error >>> shift);
+  assign drift_sum      = 16'(18'(drift_state) + (step_error >>> filter_shift));
 
   always_ff @(posedge clk_div4) begin
     if (rst)
       drift_state <= '0;
     else if (filtering)
-      drift_state <= (drift_sum > 19'sd32767)  ? 16'sh7fff :
-                     (drift_sum < -19'sd32768) ? 16'sh8000 : drift_sum[15:0];
+      drift_state <= drift_sum;
   end
 
   assign drift = drift_state;
@@ -205,6 +226,6 @@ module hacc_drift #(
       drift_value <= track ? drift_state : drift_set;
   end
 
-  assign busy = window_end || handover_end || end_pending || dividing || filtering;
+  assign busy = cycle_end || window_end || handover_end || end_pending || dividing || filtering;
 
 endmodule

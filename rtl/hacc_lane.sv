@@ -10,7 +10,7 @@ module hacc_lane (
   input  logic          in_valid,
   input  logic          in_lookup,
   /* verilator lint_off UNUSEDSIGNAL */
-  // Row and reserved bits are not used by the lane
+  // Row, start and reserved bits are not used by the lane
   input  logic [63:0]   in_word,
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -55,6 +55,9 @@ module hacc_lane (
   output logic          busy
 );
 
+  // Data registers load on every edge and only the valid bits reset. A
+  // stage's data are meaningful only while its valid bit is set.
+
   // ----------------------------------------------------------------
   //  Table port
   // ----------------------------------------------------------------
@@ -97,30 +100,30 @@ module hacc_lane (
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      s1_marker      <= in_word[63];
-      s1_tag         <= in_word[62:55];
-      s1_end         <= in_word[54];
-      s1_column      <= in_word[54:45];
-      s1_toa         <= in_word[35:20];
-      s1_fraction    <= in_word[14:10];
-      s1_walk_offset <= segment[15:0];
-      s1_walk_slope  <= segment[31:16];
-    end
+    s1_marker      <= in_word[63];
+    s1_tag         <= in_word[62:55];
+    s1_end         <= in_word[54];
+    s1_column      <= in_word[54:45];
+    s1_toa         <= in_word[35:20];
+    s1_fraction    <= in_word[14:10];
+    s1_walk_offset <= segment[15:0];
+    s1_walk_slope  <= segment[31:16];
   end
 
   // ----------------------------------------------------------------
-  //  Stage 2: walk product, table entry
+  //  Stage 2: partial walk products, time less offset, table entry
   // ----------------------------------------------------------------
 
+  // The walk product is split by fraction bits, S * f[2:0] and S * f[4:3],
+  // and the two halves are combined with the time sum in stage 3.
   logic               s2_valid;
   logic               s2_marker;
   logic [7:0]         s2_tag;
   logic               s2_end;
   logic [9:0]         s2_column;
-  logic [15:0]        s2_toa;
-  logic signed [15:0] s2_walk_offset;
-  logic signed [20:0] s2_product;
+  logic signed [17:0] s2_toa_walk;
+  logic signed [18:0] s2_product_low;
+  logic signed [17:0] s2_product_high;
   logic signed [7:0]  s2_time_offset;
   logic signed [7:0]  s2_channel_offset;
   logic [15:0]        entry;
@@ -136,29 +139,36 @@ module hacc_lane (
   end
 
   always_ff @(posedge clk) begin
-    if (s1_valid) begin
-      s2_marker         <= s1_marker;
-      s2_tag            <= s1_tag;
-      s2_end            <= s1_end;
-      s2_column         <= s1_column;
-      s2_toa            <= s1_toa;
-      s2_walk_offset    <= s1_walk_offset;
-      s2_product        <= s1_walk_slope * $signed({1'b0, s1_fraction});
-      s2_time_offset    <= entry[15:8];
-      s2_channel_offset <= entry[7:0];
-    end
+    s2_marker         <= s1_marker;
+    s2_tag            <= s1_tag;
+    s2_end            <= s1_end;
+    s2_column         <= s1_column;
+    s2_toa_walk       <= $signed({2'b0, s1_toa}) - 18'(s1_walk_offset);
+    s2_product_low    <= s1_walk_slope * $signed({1'b0, s1_fraction[2:0]});
+    s2_product_high   <= s1_walk_slope * $signed({1'b0, s1_fraction[4:3]});
+    s2_time_offset    <= entry[15:8];
+    s2_channel_offset <= entry[7:0];
   end
 
   // ----------------------------------------------------------------
-  //  Stage 3: walk, time base, raw channel
+  //  Stage 3: corrected time, raw channel
   // ----------------------------------------------------------------
+
+  // floor((low + 8 * high) / 32) is the sum of the floored parts plus the
+  // carry out of their five low bits.
+  logic signed [13:0] product_low_floor;
+  logic signed [15:0] product_high_floor;
+  logic               fraction_carry;
+
+  assign product_low_floor  = s2_product_low[18:5];
+  assign product_high_floor = s2_product_high[17:2];
+  assign fraction_carry     = (6'(s2_product_low[4:0]) + 6'({s2_product_high[1:0], 3'b0})) >= 6'd32;
 
   logic               s3_valid;
   logic               s3_marker;
   logic [7:0]         s3_tag;
   logic               s3_end;
-  logic signed [16:0] s3_walk;
-  logic signed [19:0] s3_time_base;
+  logic signed [19:0] s3_time;
   logic signed [11:0] s3_craw;
 
   always_ff @(posedge clk) begin
@@ -169,18 +179,16 @@ module hacc_lane (
   end
 
   always_ff @(posedge clk) begin
-    if (s2_valid) begin
-      s3_marker    <= s2_marker;
-      s3_tag       <= s2_tag;
-      s3_end       <= s2_end;
-      s3_walk      <= 17'(s2_walk_offset) + 17'(s2_product >>> 5);
-      s3_time_base <= $signed({4'b0, s2_toa}) - 20'(s2_time_offset);
-      s3_craw      <= $signed({2'b0, s2_column}) + 12'(s2_channel_offset);
-    end
+    s3_marker <= s2_marker;
+    s3_tag    <= s2_tag;
+    s3_end    <= s2_end;
+    s3_time   <= 20'(s2_toa_walk) - 20'(s2_time_offset) - 20'(product_low_floor)
+                 - 20'(product_high_floor) - 20'(fraction_carry);
+    s3_craw   <= $signed({2'b0, s2_column}) + 12'(s2_channel_offset);
   end
 
   // ----------------------------------------------------------------
-  //  Stage 4: corrected time, drift, zero-loss window
+  //  Stage 4: windows, drift, zero-loss window
   // ----------------------------------------------------------------
 
   // The lane's drift copy is loaded when a marker passes this stage, so
@@ -197,16 +205,46 @@ module hacc_lane (
       drift_round <= 13'(drift_biased >>> 4);
   end
 
-  logic               s4_valid;
-  logic               s4_marker;
-  logic [7:0]         s4_tag;
-  logic               s4_end;
-  logic signed [19:0] s4_time;
-  logic signed [13:0] s4_channel;
-  logic               s4_zero_loss;
-  logic [9:0]         s4_zl_offset;
-  logic [7:0]         s4_slot_early;
-  logic [7:0]         s4_slot_late;
+  logic               below_min;
+  logic               below_lo;
+  logic               above_hi;
+  logic               above_max;
+  logic signed [13:0] channel;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Only the sign and the offset bits of the difference are used
+  logic signed [12:0] zl_difference;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [7:0]         slot;
+
+  assign below_min = s3_time < $signed(t_min);
+  assign below_lo  = s3_time < $signed(t_lo);
+  assign above_hi  = s3_time > $signed(t_hi);
+  assign above_max = s3_time > $signed(t_max);
+
+  assign channel       = 14'(s3_craw) - 14'(drift_round);
+  assign zl_difference = 13'(s3_craw) - $signed({3'b0, zl_lo});
+
+  // Markers carry their own tag in the slot field
+  always_comb begin
+    if (s3_marker)
+      slot = s3_tag;
+    else if (below_lo)
+      slot = s3_tag - 8'd1;
+    else if (above_hi)
+      slot = s3_tag + 8'd1;
+    else
+      slot = s3_tag;
+  end
+
+  logic       s4_valid;
+  logic       s4_marker;
+  logic       s4_end;
+  logic [7:0] s4_slot;
+  logic       s4_time_fail;
+  logic       s4_channel_fail;
+  logic [9:0] s4_channel;
+  logic       s4_zero_loss;
+  logic [9:0] s4_zl_offset;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -216,69 +254,27 @@ module hacc_lane (
   end
 
   always_ff @(posedge clk) begin
-    if (s3_valid) begin
-      s4_marker     <= s3_marker;
-      s4_tag        <= s3_tag;
-      s4_end        <= s3_end;
-      s4_time       <= s3_time_base - 20'(s3_walk);
-      s4_channel    <= 14'(s3_craw) - 14'(drift_round);
-      s4_zero_loss  <= (s3_craw >= $signed({2'b0, zl_lo})) && (s3_craw <= $signed({2'b0, zl_hi}));
-      s4_zl_offset  <= 10'(s3_craw - $signed({2'b0, zl_lo}));
-      s4_slot_early <= s3_tag - 8'd1;
-      s4_slot_late  <= s3_tag + 8'd1;
-    end
+    s4_marker       <= s3_marker;
+    s4_end          <= s3_end;
+    s4_slot         <= slot;
+    s4_time_fail    <= below_min || above_max;
+    s4_channel_fail <= channel[13:10] != 4'd0;
+    s4_channel      <= channel[9:0];
+    s4_zero_loss    <= !zl_difference[12] && (s3_craw <= $signed({2'b0, zl_hi}));
+    s4_zl_offset    <= zl_difference[9:0];
   end
 
   // ----------------------------------------------------------------
-  //  Stage 5: windows, channel range, open slot
+  //  Stage 5: open slot, drop decision
   // ----------------------------------------------------------------
 
-  logic       below_min;
-  logic       below_lo;
-  logic       above_hi;
-  logic       above_max;
-  logic       open_early;
-  logic       open_tag;
-  logic       open_late;
-  logic       time_fail;
-  logic       channel_fail;
-  logic       slot_open;
-  logic [2:0] slot;
-
-  function automatic logic slot_is_open(input logic [7:0] candidate,
-                                        input logic [7:0] live,
-                                        input logic [63:0] tags);
-    return live[candidate[2:0]] && (tags[8*candidate[2:0] +: 8] == candidate);
-  endfunction
-
-  assign below_min = s4_time < $signed(t_min);
-  assign below_lo  = s4_time < $signed(t_lo);
-  assign above_hi  = s4_time > $signed(t_hi);
-  assign above_max = s4_time > $signed(t_max);
-
-  // Ring lookups for the three candidates run beside the window compares
-  assign open_early = slot_is_open(s4_slot_early, ring_live, ring_tag);
-  assign open_tag   = slot_is_open(s4_tag, ring_live, ring_tag);
-  assign open_late  = slot_is_open(s4_slot_late, ring_live, ring_tag);
-
-  always_comb begin
-    if (below_lo) begin
-      slot      = s4_slot_early[2:0];
-      slot_open = open_early;
-    end else if (above_hi) begin
-      slot      = s4_slot_late[2:0];
-      slot_open = open_late;
-    end else begin
-      slot      = s4_tag[2:0];
-      slot_open = open_tag;
-    end
-  end
-
-  assign time_fail    = below_min || above_max;
-  assign channel_fail = (s4_channel < 14'sd0) || (s4_channel > 14'sd1023);
-
+  logic slot_open;
   logic hit;
-  assign hit = s4_valid && !s4_marker;
+  logic keep;
+
+  assign slot_open = ring_live[s4_slot[2:0]] && (ring_tag[8*s4_slot[2:0] +: 8] == s4_slot);
+  assign hit       = s4_valid && !s4_marker;
+  assign keep      = hit && !s4_time_fail && !s4_channel_fail && slot_open;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -289,25 +285,23 @@ module hacc_lane (
       hit_out      <= 1'b0;
       zl_valid     <= 1'b0;
     end else begin
-      lane_valid   <= (s4_valid && s4_marker) || (hit && !time_fail && !channel_fail && slot_open);
-      drop_time    <= hit && time_fail;
-      drop_channel <= hit && !time_fail && channel_fail;
-      drop_slot    <= hit && !time_fail && !channel_fail && !slot_open;
-      hit_out      <= hit && !time_fail && !channel_fail && slot_open;
-      zl_valid     <= hit && !time_fail && !channel_fail && slot_open && s4_zero_loss;
+      lane_valid   <= (s4_valid && s4_marker) || keep;
+      drop_time    <= hit && s4_time_fail;
+      drop_channel <= hit && !s4_time_fail && s4_channel_fail;
+      drop_slot    <= hit && !s4_time_fail && !s4_channel_fail && !slot_open;
+      hit_out      <= keep;
+      zl_valid     <= keep && s4_zero_loss;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (s4_valid) begin
-      lane_marker <= s4_marker;
-      lane_tag    <= s4_tag;
-      lane_end    <= s4_end;
-      lane_bank   <= s4_channel[5:2];
-      lane_addr   <= {slot, s4_channel[9:6]};
-      lane_bin    <= s4_channel[1:0];
-      zl_offset   <= s4_zl_offset;
-    end
+    lane_marker <= s4_marker;
+    lane_tag    <= s4_slot;
+    lane_end    <= s4_end;
+    lane_bank   <= s4_channel[5:2];
+    lane_addr   <= {s4_slot[2:0], s4_channel[9:6]};
+    lane_bin    <= s4_channel[1:0];
+    zl_offset   <= s4_zl_offset;
   end
 
   assign busy = s1_valid || s2_valid || s3_valid || s4_valid || lane_valid;

@@ -12,11 +12,15 @@ module hacc_link_in (
 
   // Link
   input  logic        hit_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Row and reserved bits are not used
   input  logic [63:0] hit_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic        hit_ready,
 
   // Request to and answer from the slot control
   output logic        word_valid,
+  output logic        word_stable,
   output logic        word_marker,
   output logic [7:0]  word_tag,
   output logic        word_start,
@@ -35,59 +39,63 @@ module hacc_link_in (
   localparam logic [1:0] ACTION_PASS    = 2'd1;
   localparam logic [1:0] ACTION_DISCARD = 2'd2;
 
-  logic        head_valid;
-  logic [63:0] head_data;
-  logic        skid_valid;
-  logic [63:0] skid_data;
+  // Row and reserved bits are not stored
+  localparam int KEPT_WIDTH = 45;
+
+  logic                  head_valid;
+  logic [KEPT_WIDTH-1:0] head_data;
+  logic                  skid_valid;
+  logic [KEPT_WIDTH-1:0] skid_data;
+  logic [KEPT_WIDTH-1:0] link_kept;
+  logic        lane_open;
   logic        accept;
   logic        leave;
-  logic        head_valid_next;
+  logic        head_load;
   logic        skid_valid_next;
 
   // Word at the head
-  assign word_valid  = head_valid && core_ready && fifo_room && !table_busy;
-  assign word_marker = head_data[63];
-  assign word_tag    = head_data[62:55];
-  assign word_end    = head_data[54];
-  assign word_start  = head_data[53];
+  assign lane_open   = core_ready && fifo_room && !table_busy;
+  assign word_valid  = head_valid && lane_open;
+  assign word_marker = head_data[44];
+  assign word_tag    = head_data[43:36];
+  assign word_end    = head_data[35];
+  assign word_start  = head_data[34];
 
   assign lane_take   = word_valid && (word_action == ACTION_PASS);
-  assign lane_lookup = word_valid && !head_data[63];
-  assign lane_word   = head_data;
+  assign lane_lookup = word_valid && !head_data[44];
+  assign lane_word   = {head_data[44:26], 9'd0, head_data[25:0], 10'd0};
 
-  assign accept = hit_valid && hit_ready;
-  assign leave  = word_valid && (word_action == ACTION_PASS || word_action == ACTION_DISCARD);
+  assign link_kept = {hit_data[63:45], hit_data[35:10]};
+
+  assign accept    = hit_valid && hit_ready;
+  assign leave     = word_valid && (word_action == ACTION_PASS || word_action == ACTION_DISCARD);
+  assign head_load = leave || !head_valid;
+
+  assign skid_valid_next = head_load ? (skid_valid && accept) : (skid_valid || accept);
 
   // Head and skid registers
-  always_comb begin
-    if (leave || !head_valid) begin
-      head_valid_next = skid_valid || accept;
-      skid_valid_next = skid_valid && accept;
-    end else begin
-      head_valid_next = 1'b1;
-      skid_valid_next = skid_valid || accept;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_valid <= 1'b0;
-      skid_valid <= 1'b0;
-      hit_ready  <= 1'b0;
-      drop_word  <= 1'b0;
+      head_valid  <= 1'b0;
+      skid_valid  <= 1'b0;
+      word_stable <= 1'b0;
+      hit_ready   <= 1'b0;
+      drop_word   <= 1'b0;
     end else begin
-      head_valid <= head_valid_next;
-      skid_valid <= skid_valid_next;
-      hit_ready  <= core_ready && fifo_room && !table_busy && !ready_block && !skid_valid_next;
-      drop_word  <= word_valid && (word_action == ACTION_DISCARD);
+      if (head_load)
+        head_valid <= skid_valid || accept;
+      skid_valid  <= skid_valid_next;
+      word_stable <= head_valid && !leave;
+      hit_ready   <= lane_open && !ready_block && !skid_valid_next;
+      drop_word   <= word_valid && (word_action == ACTION_DISCARD);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (leave || !head_valid)
-      head_data <= skid_valid ? skid_data : hit_data;
-    if (accept && (skid_valid || (head_valid && !leave)))
-      skid_data <= hit_data;
+    if (head_load)
+      head_data <= skid_valid ? skid_data : link_kept;
+    if (accept && (skid_valid || !head_load))
+      skid_data <= link_kept;
   end
 
   assign busy = head_valid || skid_valid;

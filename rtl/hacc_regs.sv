@@ -66,6 +66,8 @@ module hacc_regs (
   logic        request_seen;
   logic        pending;
   logic        ack_flag;
+  logic        reset_met;
+  logic        access_allowed;
   logic [31:0] read_hold;
   logic        access_done;
   logic [31:0] read_data;
@@ -76,20 +78,27 @@ module hacc_regs (
     .q   (request_seen)
   );
 
-  // The acknowledge is withheld while the core is in reset, and the
-  // access is then performed once the core is ready again.
+  // The acknowledge is withheld while the core is in reset. A request
+  // that meets a core reset then also waits for the clear pass, while a
+  // request raised after the reset is served at once, so STATUS can be
+  // polled during the clear pass.
   always_ff @(posedge clk_free) begin
     if (port_rst) begin
       pending   <= 1'b0;
       ack_flag  <= 1'b0;
+      reset_met <= 1'b0;
       read_hold <= '0;
     end else begin
       if (!pending && !ack_flag && request_seen)
         pending <= 1'b1;
 
+      if (core_rst && (pending || (request_seen && !ack_flag)))
+        reset_met <= 1'b1;
+
       if (pending && access_done && !core_rst) begin
         pending   <= 1'b0;
         ack_flag  <= 1'b1;
+        reset_met <= 1'b0;
         read_hold <= read_data;
       end
 
@@ -98,7 +107,8 @@ module hacc_regs (
     end
   end
 
-  assign request = request_seen || pending;
+  assign access_allowed = core_ready || !reset_met;
+  assign request        = request_seen || pending;
 
   // ----------------------------------------------------------------
   //  Acknowledge and read data on clk_reg
@@ -112,15 +122,23 @@ module hacc_regs (
     .q   (ack_seen)
   );
 
-  // Read data is stable in read_hold while the acknowledge flag is set
+  // The acknowledge rises only while a request is up. The synchronized
+  // register reset lags the pin by two edges, and an acknowledge of a
+  // transfer cut by that reset can still be on its way through the
+  // synchronizer, so it must not meet the next request. read_hold is
+  // stable while the acknowledge flag is set.
   always_ff @(posedge clk_reg) begin
     if (reg_rst) begin
       reg_ack   <= 1'b0;
       reg_rdata <= '0;
-    end else begin
-      reg_ack <= ack_seen;
-      if (ack_seen && !reg_ack && !reg_we)
-        reg_rdata <= read_hold;
+    end else if (!reg_ack) begin
+      if (ack_seen && reg_req) begin
+        reg_ack <= 1'b1;
+        if (!reg_we)
+          reg_rdata <= read_hold;
+      end
+    end else if (!ack_seen) begin
+      reg_ack <= 1'b0;
     end
   end
 
@@ -149,7 +167,6 @@ module hacc_regs (
   localparam logic [15:0] ADDR_T_HI         = 16'h000A;
   localparam logic [15:0] ADDR_T_MAX        = 16'h000B;
   localparam logic [15:0] ADDR_DROP_TIME    = 16'h0010;
-  localparam logic [15:0] ADDR_HIT_COUNT    = 16'h0014;
   localparam logic [15:0] ADDR_WALK         = 16'h0020;
   localparam logic [15:0] ADDR_TBL_LO       = 16'h0100;
   localparam logic [15:0] ADDR_TBL_HI       = 16'h0101;
@@ -191,7 +208,7 @@ module hacc_regs (
     end else begin
       case (state)
         IDLE: begin
-          if (pending && core_ready)
+          if (pending && access_allowed)
             state <= EXECUTE;
         end
         EXECUTE: begin
@@ -349,31 +366,46 @@ module hacc_regs (
   //  Counters
   // ----------------------------------------------------------------
 
-  logic [19:0]  events;
-  logic [14:0]  increment;
-  logic [159:0] counters;
+  // Each count is split into two halves with the carry between them
+  // registered, so no adder is wider than 16 bits. A read adds a pending
+  // carry back in, and a carry out of the upper half saturates the count.
+  logic        select_walk;
+  logic        select_counter;
+  logic [19:0] events;
+  logic [14:0] increment;
+  logic [79:0] count_low;
+  logic [79:0] count_high;
+  logic [4:0]  count_carry;
+  logic [4:0]  count_full;
 
   assign events = {hit_out, drop_word, drop_slot, drop_channel, drop_time};
 
-  // Event counts are registered first to keep the adder in its own cycle
   for (genvar c = 0; c < 5; c++) begin : g_counter
     logic        clear;
-    logic [32:0] total;
+    logic [16:0] low_sum;
 
-    assign clear = write_strobe && (access_addr == ADDR_DROP_TIME + 16'(c));
-    assign total = {1'b0, counters[32*c +: 32]} + 33'(increment[3*c +: 3]);
+    assign clear   = write_strobe && select_counter && (access_addr[2:0] == 3'(c));
+    assign low_sum = {1'b0, count_low[16*c +: 16]} + 17'(increment[3*c +: 3]);
 
     always_ff @(posedge clk) begin
-      if (core_rst) begin
+      if (core_rst)
         increment[3*c +: 3] <= '0;
-        counters[32*c +: 32] <= '0;
-      end else begin
+      else
         increment[3*c +: 3] <= 3'(events[4*c]) + 3'(events[4*c+1])
                              + 3'(events[4*c+2]) + 3'(events[4*c+3]);
-        if (clear)
-          counters[32*c +: 32] <= '0;
-        else
-          counters[32*c +: 32] <= total[32] ? 32'hFFFF_FFFF : total[31:0];
+    end
+
+    always_ff @(posedge clk) begin
+      if (core_rst || clear) begin
+        count_low[16*c +: 16]  <= '0;
+        count_high[16*c +: 16] <= '0;
+        count_carry[c]         <= 1'b0;
+        count_full[c]          <= 1'b0;
+      end else if (!count_full[c]) begin
+        count_low[16*c +: 16]  <= low_sum[15:0];
+        count_carry[c]         <= low_sum[16];
+        count_high[16*c +: 16] <= count_high[16*c +: 16] + 16'(count_carry[c]);
+        count_full[c]          <= count_carry[c] && (&count_high[16*c +: 16]);
       end
     end
   end
@@ -382,14 +414,44 @@ module hacc_regs (
   //  Read data
   // ----------------------------------------------------------------
 
+  logic [2:0]  counter_index;
+  logic [15:0] counter_low;
+  logic [15:0] counter_high;
+  logic        counter_carry;
+  logic        counter_full;
+  logic [16:0] counter_upper;
+  logic [31:0] counter_value;
   logic [31:0] read_value;
+
+  assign select_walk    = access_addr[15:5] == ADDR_WALK[15:5];
+  assign select_counter = (access_addr[15:3] == ADDR_DROP_TIME[15:3]) && (access_addr[2:0] <= 3'd4);
+  assign counter_index  = access_addr[2:0];
+
+  // Counter read
+  always_comb begin
+    counter_low   = '0;
+    counter_high  = '0;
+    counter_carry = 1'b0;
+    counter_full  = 1'b0;
+    for (int c = 0; c < 5; c++) begin
+      if (counter_index == 3'(c)) begin
+        counter_low   = count_low[16*c +: 16];
+        counter_high  = count_high[16*c +: 16];
+        counter_carry = count_carry[c];
+        counter_full  = count_full[c];
+      end
+    end
+  end
+
+  assign counter_upper = {1'b0, counter_high} + 17'(counter_carry);
+  assign counter_value = (counter_full || counter_upper[16]) ? 32'hFFFF_FFFF : {counter_upper[15:0], counter_low};
 
   always_comb begin
     read_value = '0;
-    if (access_addr[15:5] == ADDR_WALK[15:5]) begin
+    if (select_walk) begin
       read_value = walk_table[32*access_addr[4:0] +: 32];
-    end else if (access_addr >= ADDR_DROP_TIME && access_addr <= ADDR_HIT_COUNT) begin
-      read_value = counters[32*access_addr[2:0] +: 32];
+    end else if (select_counter) begin
+      read_value = counter_value;
     end else begin
       case (access_addr)
         ADDR_ID:        read_value = ID_VALUE;

@@ -9,6 +9,7 @@ module hacc_slot_ctrl #(
   input  logic        core_rst,
 
   input  logic [3:0]  word_valid,
+  input  logic [3:0]  word_stable,
   input  logic [3:0]  word_marker,
   input  logic [31:0] word_tag,
   input  logic [3:0]  word_start,
@@ -55,11 +56,9 @@ module hacc_slot_ctrl #(
   localparam logic [1:0] PASS    = 2'd1;
   localparam logic [1:0] DISCARD = 2'd2;
 
-  localparam int TIMER_WIDTH = $clog2(CLOSE_DELAY);
-
-  ring_state_t            state [8];
-  logic [7:0]             tag   [8];
-  logic [TIMER_WIDTH-1:0] timer [8];
+  // Ring entries keep the upper tag bits, the lower ones are the index
+  ring_state_t            state     [8];
+  logic [4:0]             tag_high  [8];
 
   link_state_t            link_state [4];
   logic [7:0]             pos        [4];
@@ -67,50 +66,37 @@ module hacc_slot_ctrl #(
   logic                   base_valid;
 
   // Delivered positions at the crossbar FIFO heads
-  logic [7:0]             delivered_pos   [4];
+  logic [7:0]             delivered_pos [4];
   logic [3:0]             delivered_ended;
   logic [7:0]             next_close;
 
-  // Closed-slot list
+  // Marker verdicts, one cycle old
+  logic [3:0]             verdict_take;
+  logic [3:0]             verdict_discard;
+  logic                   took_last;
+
+  // Close delay line and closed-slot list
+  logic [CLOSE_DELAY-1:0] close_delay;
+  logic [2:0]             retire_index;
   logic [2:0]             closed_list [8];
-  logic [2:0]             list_read;
   logic [2:0]             list_write;
+  logic [2:0]             list_read;
   logic [3:0]             list_count;
 
   // ------------------------------------------------------------------
-  //  Ring tests
+  //  Ring and link summaries
   // ------------------------------------------------------------------
 
-  function automatic logic slots_free(input logic [7:0] slot);
-    logic [7:0] wanted;
-    logic [2:0] index;
-    slots_free = 1'b1;
-    for (int k = 0; k < 3; k++) begin
-      wanted = slot + 8'(k);
-      index  = wanted[2:0];
-      if (state[index] != FREE &&
-          !((state[index] == OPEN || state[index] == CLOSING) && tag[index] == wanted))
-        slots_free = 1'b0;
-    end
-  endfunction
-
-  // Tag distance of at most one, signed so that tags may wrap
-  function automatic logic within_one(input logic [7:0] ahead, input logic [7:0] behind);
-    logic [7:0] distance;
-    distance   = ahead - behind;
-    within_one = distance[7] | (distance <= 8'd1);
-  endfunction
-
-  logic any_open;
-  logic all_ended;
-  logic fresh;
+  logic [7:0] entry_free;
+  logic [7:0] entry_live;
+  logic       all_ended;
+  logic       fresh;
 
   always_comb begin
-    any_open  = 1'b0;
     all_ended = 1'b1;
     for (int e = 0; e < 8; e++) begin
-      if (state[e] == OPEN)
-        any_open = 1'b1;
+      entry_free[e] = state[e] == FREE;
+      entry_live[e] = (state[e] == OPEN) | (state[e] == CLOSING);
     end
     for (int i = 0; i < 4; i++) begin
       if (link_state[i] != ENDED)
@@ -118,75 +104,175 @@ module hacc_slot_ctrl #(
     end
   end
 
-  // A new scan waits until the previous one has closed every slot, so
-  // its delivered positions are no longer needed when they are reset.
-  assign fresh = ~base_valid | (all_ended & ~any_open);
+  // A new scan waits until the last one has closed every slot and
+  // delivered its end markers, so no old marker reaches the new positions.
+  assign fresh = ~base_valid | (all_ended & (&delivered_ended) & ~(|entry_live));
+
+  // Ring entries slot to slot+2 of a marker
+  function automatic logic [7:0] needed_entries(input logic [2:0] low);
+    for (int e = 0; e < 8; e++)
+      needed_entries[e] = (3'(e) - low) <= 3'd2;
+  endfunction
+
+  function automatic logic [4:0] wanted_high(input logic [7:0] slot, input logic [2:0] e);
+    wanted_high = (e >= slot[2:0]) ? slot[7:3] : slot[7:3] + 5'd1;
+  endfunction
 
   // ------------------------------------------------------------------
-  //  Link rules
+  //  Marker verdicts
   // ------------------------------------------------------------------
 
-  logic [3:0] is_start;
-  logic [7:0] start_tag;
-  logic       start_free;
-  logic [3:0] take;
+  // Positions compared pairwise once, signed so that tags may wrap
+  logic [3:0] lead_ok;
 
   always_comb begin
-    start_tag = '0;
-    for (int i = 3; i >= 0; i--) begin
-      is_start[i] = word_valid[i] & word_marker[i] & word_start[i];
-      if (is_start[i])
-        start_tag = word_tag[8*i +: 8];
+    logic [3:0] ahead [4];
+    logic [3:0] ahead_base;
+    logic [7:0] difference;
+
+    for (int i = 0; i < 4; i++) begin
+      ahead[i][i]   = 1'b0;
+      difference    = pos[i] - base;
+      ahead_base[i] = ~difference[7] & (difference != '0);
+      for (int j = i + 1; j < 4; j++) begin
+        difference  = pos[i] - pos[j];
+        ahead[i][j] = ~difference[7] & (difference != '0);
+        ahead[j][i] = difference[7];
+      end
+    end
+
+    for (int i = 0; i < 4; i++) begin
+      lead_ok[i] = 1'b1;
+      for (int j = 0; j < 4; j++) begin
+        if (link_state[j] == SYNC && ahead[i][j])
+          lead_ok[i] = 1'b0;
+        if (link_state[j] == UNSYNC && ahead_base[i])
+          lead_ok[i] = 1'b0;
+      end
     end
   end
 
-  assign start_free = slots_free(start_tag);
+  logic [3:0] take_next;
+  logic [3:0] discard_next;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      logic [7:0] word;
-      logic       lowest_ok;
+      logic [7:0] slot;
+      logic [7:0] needed;
+      logic       ring_ok;
+      logic       room;
 
-      word      = word_tag[8*i +: 8];
-      lowest_ok = 1'b1;
-      for (int j = 0; j < 4; j++) begin
-        if (link_state[j] == SYNC && !within_one(word, pos[j]))
-          lowest_ok = 1'b0;
-        if (link_state[j] == UNSYNC && !within_one(word, base))
-          lowest_ok = 1'b0;
+      slot    = word_tag[8*i +: 8];
+      needed  = needed_entries(slot[2:0]);
+      ring_ok = 1'b1;
+      for (int e = 0; e < 8; e++) begin
+        if (needed[e] && !entry_free[e] && !(entry_live[e] && tag_high[e] == wanted_high(slot, 3'(e))))
+          ring_ok = 1'b0;
       end
+      room = word_end[i] | ring_ok;
 
-      word_action[2*i +: 2] = HOLD;
-      if (!word_valid[i]) begin
+      take_next[i]    = 1'b0;
+      discard_next[i] = 1'b0;
+      if (word_marker[i]) begin
+        if (fresh) begin
+          take_next[i]    = word_start[i] & room;
+          discard_next[i] = ~word_start[i];
+        end else begin
+          case (link_state[i])
+            UNSYNC: begin
+              if (word_start[i] && slot == base)
+                take_next[i] = room;
+              else
+                discard_next[i] = 1'b1;
+            end
+            SYNC: begin
+              if (word_start[i] || slot != pos[i] + 8'd1)
+                discard_next[i] = 1'b1;
+              else
+                take_next[i] = room & lead_ok[i];
+            end
+            default: discard_next[i] = ~word_start[i];
+          endcase
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      verdict_take    <= '0;
+      verdict_discard <= '0;
+    end else begin
+      verdict_take    <= take_next;
+      verdict_discard <= discard_next;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  //  Link answer
+  // ------------------------------------------------------------------
+
+  // A verdict holds for a word that stayed at the head, unless a marker
+  // was taken in the last cycle and changed the ring or the positions.
+  logic [3:0] usable;
+  logic [3:0] take;
+
+  assign usable = word_valid & word_marker & word_stable & {4{~took_last}};
+
+  always_comb begin
+    take = '0;
+    for (int i = 3; i >= 0; i--) begin
+      if (usable[i] && verdict_take[i])
+        take = 4'b0001 << i;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      if (!word_valid[i])
         word_action[2*i +: 2] = HOLD;
-      end else if (fresh) begin
-        if (!is_start[i])
-          word_action[2*i +: 2] = DISCARD;
-        else if (word != start_tag)
-          word_action[2*i +: 2] = DISCARD;
-        else if (start_free)
-          word_action[2*i +: 2] = PASS;
-      end else begin
-        case (link_state[i])
-          UNSYNC: begin
-            if (!is_start[i] || word != base)
-              word_action[2*i +: 2] = DISCARD;
-            else if (slots_free(word))
-              word_action[2*i +: 2] = PASS;
-          end
-          SYNC: begin
-            if (!word_marker[i])
-              word_action[2*i +: 2] = PASS;
-            else if (word_start[i] || word != pos[i] + 8'd1)
-              word_action[2*i +: 2] = DISCARD;
-            else if (slots_free(word) && lowest_ok)
-              word_action[2*i +: 2] = PASS;
-          end
-          default: word_action[2*i +: 2] = HOLD;
-        endcase
-      end
+      else if (!word_marker[i])
+        word_action[2*i +: 2] = (link_state[i] == SYNC) ? PASS : DISCARD;
+      else if (usable[i] && verdict_discard[i])
+        word_action[2*i +: 2] = DISCARD;
+      else if (take[i])
+        word_action[2*i +: 2] = PASS;
+      else
+        word_action[2*i +: 2] = HOLD;
+    end
+  end
 
-      take[i] = word_valid[i] & word_marker[i] & (word_action[2*i +: 2] == PASS);
+  // Taken marker
+  // Each link prepares the entries it would open and their tags, so the
+  // take only selects among four prepared answers.
+  logic [7:0] take_slot;
+  logic       take_end;
+  logic [7:0] opening;
+  logic [7:0] take_lower;
+  logic [4:0] take_high;
+  logic [4:0] take_high_next;
+
+  always_comb begin
+    take_slot      = '0;
+    take_end       = 1'b0;
+    opening        = '0;
+    take_lower     = '0;
+    take_high      = '0;
+    take_high_next = '0;
+    for (int i = 0; i < 4; i++) begin
+      logic [7:0] slot;
+      logic [7:0] lower;
+
+      slot = word_tag[8*i +: 8];
+      for (int e = 0; e < 8; e++)
+        lower[e] = 3'(e) >= slot[2:0];
+
+      take_slot      = take_slot | ({8{take[i]}} & slot);
+      take_end       = take_end | (take[i] & word_end[i]);
+      opening        = opening | ({8{take[i] & ~word_end[i]}} & needed_entries(slot[2:0]) & entry_free);
+      take_lower     = take_lower | ({8{take[i]}} & lower);
+      take_high      = take_high | ({5{take[i]}} & slot[7:3]);
+      take_high_next = take_high_next | ({5{take[i]}} & (slot[7:3] + 5'd1));
     end
   end
 
@@ -197,48 +283,41 @@ module hacc_slot_ctrl #(
   logic [2:0] close_index;
   logic [7:0] close_after;
   logic       close_now;
+  logic       retire;
 
   assign close_index = next_close[2:0];
   assign close_after = next_close + 8'd1;
 
-  // The markers leaving the FIFO heads in this cycle count at once.
+  // The markers leaving the FIFO heads in this cycle count at once. A
+  // link delivers its markers one by one, so a marker passes the slot
+  // only by equal tag, and the ordered compare stays on the registers.
   always_comb begin
-    close_now = base_valid & (state[close_index] == OPEN) & (tag[close_index] == next_close);
+    close_now = base_valid & (state[close_index] == OPEN) &
+                (tag_high[close_index] == next_close[7:3]);
     for (int j = 0; j < 4; j++) begin
-      logic [7:0] head_pos;
-      logic       ended;
+      logic passed;
 
-      head_pos = marker_out[j] ? marker_out_tag[8*j +: 8] : delivered_pos[j];
-      ended    = delivered_ended[j] | (marker_out[j] & marker_out_end[j]);
-      if (!ended && $signed(head_pos - close_after) < 0)
+      passed = delivered_ended[j] | ($signed(delivered_pos[j] - close_after) >= 0) |
+               (marker_out[j] & (marker_out_end[j] | (marker_out_tag[8*j +: 8] == close_after)));
+      if (!passed)
         close_now = 1'b0;
     end
   end
+
+  // Slots close in ring order and all wait CLOSE_DELAY cycles, so a
+  // delay line and one retire index replace a timer per entry. A scan
+  // starts with no slot closing, which lets it set the index.
+  assign retire = close_delay[CLOSE_DELAY-1];
 
   // ------------------------------------------------------------------
   //  State update
   // ------------------------------------------------------------------
 
-  logic       list_push;
-  logic [2:0] list_push_index;
-
-  always_comb begin
-    list_push       = 1'b0;
-    list_push_index = '0;
-    for (int e = 0; e < 8; e++) begin
-      if (state[e] == CLOSING && timer[e] == '0) begin
-        list_push       = 1'b1;
-        list_push_index = 3'(e);
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (core_rst) begin
       for (int e = 0; e < 8; e++) begin
-        state[e] <= FREE;
-        tag[e]   <= '0;
-        timer[e] <= '0;
+        state[e]    <= FREE;
+        tag_high[e] <= '0;
       end
       for (int i = 0; i < 4; i++) begin
         link_state[i]    <= UNSYNC;
@@ -250,8 +329,13 @@ module hacc_slot_ctrl #(
       base            <= '0;
       next_close      <= '0;
       close_event     <= 1'b0;
+      took_last       <= 1'b0;
+      close_delay     <= '0;
+      retire_index    <= '0;
     end else begin
       close_event <= close_now;
+      took_last   <= |take;
+      close_delay <= {close_delay[CLOSE_DELAY-2:0], close_now};
 
       // Delivered markers
       for (int j = 0; j < 4; j++) begin
@@ -264,15 +348,16 @@ module hacc_slot_ctrl #(
       // Links
       if (fresh) begin
         if (|take) begin
-          base_valid <= 1'b1;
-          base       <= start_tag;
-          next_close <= start_tag;
+          retire_index    <= take_slot[2:0];
+          base_valid      <= 1'b1;
+          base            <= take_slot;
+          next_close      <= take_slot;
+          delivered_ended <= '0;
           for (int i = 0; i < 4; i++) begin
-            pos[i]             <= start_tag;
-            delivered_pos[i]   <= start_tag;
-            delivered_ended[i] <= 1'b0;
+            pos[i]           <= take_slot;
+            delivered_pos[i] <= take_slot;
             if (take[i])
-              link_state[i] <= word_end[i] ? ENDED : SYNC;
+              link_state[i] <= take_end ? ENDED : SYNC;
             else
               link_state[i] <= UNSYNC;
           end
@@ -280,42 +365,29 @@ module hacc_slot_ctrl #(
       end else begin
         for (int i = 0; i < 4; i++) begin
           if (take[i]) begin
-            pos[i]        <= word_tag[8*i +: 8];
-            link_state[i] <= word_end[i] ? ENDED : SYNC;
+            pos[i]        <= take_slot;
+            link_state[i] <= take_end ? ENDED : SYNC;
           end
         end
       end
 
       // Openings
-      for (int i = 0; i < 4; i++) begin
-        if (take[i]) begin
-          for (int k = 0; k < 3; k++) begin
-            logic [7:0] slot;
-            slot = word_tag[8*i +: 8] + 8'(k);
-            if (state[slot[2:0]] == FREE) begin
-              state[slot[2:0]] <= OPEN;
-              tag[slot[2:0]]   <= slot;
-            end
-          end
+      for (int e = 0; e < 8; e++) begin
+        if (opening[e]) begin
+          state[e]    <= OPEN;
+          tag_high[e] <= take_lower[e] ? take_high : take_high_next;
         end
       end
 
-      // Close event and timers
+      // Close event, close delay and readout
       if (close_now) begin
         state[close_index] <= CLOSING;
-        timer[close_index] <= TIMER_WIDTH'(CLOSE_DELAY - 1);
         next_close         <= close_after;
       end
-      for (int e = 0; e < 8; e++) begin
-        if (state[e] == CLOSING) begin
-          if (timer[e] == '0)
-            state[e] <= CLOSED;
-          else
-            timer[e] <= timer[e] - 1'b1;
-        end
+      if (retire) begin
+        state[retire_index] <= CLOSED;
+        retire_index        <= retire_index + 1'b1;
       end
-
-      // Readout
       if (read_take)
         state[closed_slot] <= READING;
       if (read_done)
@@ -329,19 +401,19 @@ module hacc_slot_ctrl #(
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      list_read  <= '0;
       list_write <= '0;
+      list_read  <= '0;
       list_count <= '0;
       for (int n = 0; n < 8; n++)
         closed_list[n] <= '0;
     end else begin
-      if (list_push) begin
-        closed_list[list_write] <= list_push_index;
+      if (retire) begin
+        closed_list[list_write] <= retire_index;
         list_write              <= list_write + 1'b1;
       end
       if (read_take)
         list_read <= list_read + 1'b1;
-      list_count <= list_count + 4'(list_push) - 4'(read_take);
+      list_count <= list_count + 4'(retire) - 4'(read_take);
     end
   end
 
@@ -355,13 +427,15 @@ module hacc_slot_ctrl #(
   // The base is reported only while a scan is in progress
   assign base_set = ~fresh;
 
+  // A close event needs a marker at a FIFO head or a closing slot, both
+  // busy already, so close_now is left out to keep the wake path short.
   always_comb begin
-    busy = close_now;
+    busy = 1'b0;
     for (int e = 0; e < 8; e++) begin
-      ring_live[e]       = (state[e] == OPEN) | (state[e] == CLOSING);
+      ring_live[e]       = entry_live[e];
       slot_retired[e]    = (state[e] == CLOSED) | (state[e] == READING);
-      ring_tag[8*e +: 8] = tag[e];
-      if (state[e] != FREE && state[e] != OPEN)
+      ring_tag[8*e +: 8] = {tag_high[e], 3'(e)};
+      if (!entry_free[e] && state[e] != OPEN)
         busy = 1'b1;
     end
     for (int i = 0; i < 4; i++) begin
@@ -379,7 +453,9 @@ module hacc_slot_ctrl #(
       assert (!(read_take && !closed_valid));
       assert (!(read_take && state[closed_slot] != CLOSED));
       assert (!(read_done && state[read_done_slot] != READING));
-      assert (!(list_push && list_count == 4'd8));
+      assert (!(retire && state[retire_index] != CLOSING));
+      assert ($countones(take) <= 1);
+      assert (!(took_last && |take));
     end
   end
 

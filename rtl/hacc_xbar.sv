@@ -39,49 +39,100 @@ module hacc_xbar #(
   // Word format: [13] marker, hit {bank, addr, bin}, marker {end, tag}
   localparam int WORD_WIDTH = 14;
 
-  logic [WORD_WIDTH-1:0] in_word   [4];
-  logic [WORD_WIDTH-1:0] cur_word  [4];
-  logic [3:0]            head_valid;
-  logic [3:0]            cur_valid;
-  logic [3:0]            cur_hit;
-  logic [3:0]            leave;
-  logic [3:0]            go;
-  logic [3:0]            won;
-  logic [3:0]            request;
-  logic [3:0]            cur_bank  [4];
-  logic [6:0]            cur_addr  [4];
-  logic [1:0]            cur_bin   [4];
+  logic [3:0]  head_valid;
+  logic [3:0]  cur_valid;
+  logic [3:0]  cur_marker;
+  logic [3:0]  cur_hit;
+  logic [3:0]  cur_end;
+  logic [7:0]  cur_tag     [4];
+  logic [3:0]  cur_bank    [4];
+  logic [15:0] bank_onehot [4];
+  logic [6:0]  cur_addr    [4];
+  logic [1:0]  cur_bin     [4];
+  logic [3:0]  leave;
 
   // ------------------------------------------------------------------
   //  Lane FIFOs
   // ------------------------------------------------------------------
 
   // Each FIFO is a head register in front of a circular store. An empty
-  // FIFO passes the lane word straight to arbitration.
+  // FIFO passes the lane word straight to arbitration, so arbitration
+  // takes the lane fields directly and not through the packed word.
   for (genvar i = 0; i < 4; i++) begin : g_lane
+    logic [WORD_WIDTH-1:0]  in_word;
     logic [WORD_WIDTH-1:0]  head_word;
     logic [WORD_WIDTH-1:0]  store [STORE_DEPTH];
     logic [PTR_WIDTH-1:0]   store_read;
     logic [PTR_WIDTH-1:0]   store_write;
     logic [COUNT_WIDTH-1:0] store_count;
-    logic [COUNT_WIDTH-1:0] store_count_next;
-    logic                   head_next_valid;
-    logic                   push;
+    logic                   store_used;
+    logic                   store_write_enable;
     logic                   pop;
+    logic [COUNT_WIDTH-1:0] count_stay;
+    logic [COUNT_WIDTH-1:0] count_leave;
+    logic [COUNT_WIDTH-1:0] count_next;
+    logic [COUNT_WIDTH-1:0] fill_in;
+    logic [WORD_WIDTH-1:0]  stay_word;
+    logic [WORD_WIDTH-1:0]  leave_word;
+    logic [WORD_WIDTH-1:0]  head_stay;
+    logic [WORD_WIDTH-1:0]  head_next;
+    logic                   head_left;
+    logic                   head_valid_next;
+    logic [PTR_WIDTH-1:0]   read_step;
+    logic [PTR_WIDTH-1:0]   read_leave;
+    logic                   select_next;
+    logic                   select_stay;
+    logic                   select_lane;
 
-    assign in_word[i] = lane_marker[i] ?
-                        {1'b1, 3'd0, lane_end[i], 1'b0, lane_tag[8*i +: 8]} :
-                        {1'b0, lane_bank[4*i +: 4], lane_addr[7*i +: 7], lane_bin[2*i +: 2]};
+    assign in_word = lane_marker[i] ?
+                     {1'b1, 3'd0, lane_end[i], 1'b0, lane_tag[8*i +: 8]} :
+                     {1'b0, lane_bank[4*i +: 4], lane_addr[7*i +: 7], lane_bin[2*i +: 2]};
 
-    assign cur_valid[i] = head_valid[i] | lane_valid[i];
-    assign cur_word[i]  = head_valid[i] ? head_word : in_word[i];
+    // The head is held for both outcomes of the last arbitration and
+    // chosen after the register, so arbitration drives only pointers.
+    assign head_word = head_left ? head_next : head_stay;
 
-    assign push = lane_valid[i] & head_valid[i] & ~(leave[i] & (store_count == '0));
-    assign pop  = leave[i] & head_valid[i] & (store_count != '0);
+    // Current word
+    assign cur_valid[i]  = head_valid[i] | lane_valid[i];
+    assign cur_marker[i] = head_valid[i] ? head_word[13] : lane_marker[i];
+    assign cur_end[i]    = head_valid[i] ? head_word[9] : lane_end[i];
+    assign cur_tag[i]    = head_valid[i] ? head_word[7:0] : lane_tag[8*i +: 8];
+    assign cur_addr[i]   = head_valid[i] ? head_word[8:2] : lane_addr[7*i +: 7];
+    assign cur_bin[i]    = head_valid[i] ? head_word[1:0] : lane_bin[2*i +: 2];
 
-    assign store_count_next = store_count + COUNT_WIDTH'(push) - COUNT_WIDTH'(pop);
-    assign head_next_valid  = head_valid[i] ? (~leave[i] | (store_count != '0) | lane_valid[i])
-                                            : (lane_valid[i] & ~leave[i]);
+    // Bank and hit start the arbitration path, so they take their own
+    // copies of the head selects and skip the head multiplexer.
+    assign cur_bank[i] = ({4{select_next}} & head_next[12:9]) |
+                         ({4{select_stay}} & head_stay[12:9]) |
+                         ({4{select_lane}} & lane_bank[4*i +: 4]);
+    assign cur_hit[i]  = (select_next & ~head_next[13]) |
+                         (select_stay & ~head_stay[13]) |
+                         (select_lane & lane_valid[i] & ~lane_marker[i]);
+
+    always_comb begin
+      for (int b = 0; b < 16; b++)
+        bank_onehot[i][b] = cur_bank[i] == 4'(b);
+    end
+
+    // A lane word behind a valid head always enters the store, so the
+    // write side does not wait for arbitration. When the head leaves an
+    // empty store, that word is read out again at once.
+    assign store_write_enable = lane_valid[i] & head_valid[i];
+    assign pop                = leave[i] & (store_used | store_write_enable);
+
+    // Store count, room and head, both outcomes of arbitration prepared
+    assign count_stay      = store_count + COUNT_WIDTH'(store_write_enable);
+    assign count_leave     = store_used ? count_stay - 1'b1 : '0;
+    assign count_next      = leave[i] ? count_leave : count_stay;
+    assign fill_in         = store_count + COUNT_WIDTH'(head_valid[i]) + COUNT_WIDTH'(lane_valid[i]);
+    assign head_valid_next = leave[i] ? (head_valid[i] & (store_used | lane_valid[i]))
+                                      : (head_valid[i] | lane_valid[i]);
+    assign read_step       = (store_read == PTR_WIDTH'(STORE_DEPTH - 1)) ? '0 : store_read + 1'b1;
+    assign read_leave      = (store_used | store_write_enable) ? read_step : store_read;
+
+    // Next head for both outcomes
+    assign stay_word  = head_valid[i] ? head_word : in_word;
+    assign leave_word = store_used ? store[store_read] : in_word;
 
     // Store entries
     for (genvar e = 0; e < STORE_DEPTH; e++) begin : g_store
@@ -90,17 +141,14 @@ module hacc_xbar #(
 
       hacc_clock_gate u_gate (
         .clk         (clk),
-        .enable      (core_rst | (push & (store_write == PTR_WIDTH'(e)))),
+        .enable      (store_write_enable & (store_write == PTR_WIDTH'(e))),
         .test_enable (scan_en),
         .gated_clk   (store_clk)
       );
 
-      always_ff @(posedge store_clk) begin
-        if (core_rst)
-          stored <= '0;
-        else
-          stored <= in_word[i];
-      end
+      // Entries are read only after a write, so they have no reset
+      always_ff @(posedge store_clk)
+        stored <= in_word;
 
       assign store[e] = stored;
     end
@@ -109,30 +157,40 @@ module hacc_xbar #(
     always_ff @(posedge clk) begin
       if (core_rst) begin
         head_valid[i] <= 1'b0;
-        head_word     <= '0;
+        head_left     <= 1'b0;
+        select_next   <= 1'b0;
+        select_stay   <= 1'b0;
+        select_lane   <= 1'b1;
         store_read    <= '0;
         store_write   <= '0;
         store_count   <= '0;
+        store_used    <= 1'b0;
         fifo_room[i]  <= 1'b0;
       end else begin
-        head_valid[i] <= head_next_valid;
-        if (pop)
-          head_word <= store[store_read];
-        else if (lane_valid[i] & (~head_valid[i] | leave[i]))
-          head_word <= in_word[i];
+        head_valid[i] <= head_valid_next;
+        head_left     <= leave[i];
+        select_next   <= head_valid_next & leave[i];
+        select_stay   <= head_valid_next & ~leave[i];
+        select_lane   <= ~head_valid_next;
 
-        if (pop)
-          store_read <= (store_read == PTR_WIDTH'(STORE_DEPTH - 1)) ? '0 : store_read + 1'b1;
-        if (push)
+        store_read <= leave[i] ? read_leave : store_read;
+        if (store_write_enable)
           store_write <= (store_write == PTR_WIDTH'(STORE_DEPTH - 1)) ? '0 : store_write + 1'b1;
-        store_count  <= store_count_next;
-        fifo_room[i] <= (store_count_next + COUNT_WIDTH'(head_next_valid)) <= COUNT_WIDTH'(ROOM_LIMIT);
+        store_count  <= count_next;
+        store_used   <= leave[i] ? (count_leave != '0) : (count_stay != '0);
+        fifo_room[i] <= leave[i] ? (fill_in <= COUNT_WIDTH'(ROOM_LIMIT + 1))
+                                 : (fill_in <= COUNT_WIDTH'(ROOM_LIMIT));
       end
     end
 
     always_ff @(posedge clk) begin
+      head_stay <= stay_word;
+      head_next <= leave_word;
+    end
+
+    always_ff @(posedge clk) begin
       if (!core_rst) begin
-        assert (!(push && !pop && store_count == COUNT_WIDTH'(STORE_DEPTH)));
+        assert (!(store_write_enable && !pop && store_count == COUNT_WIDTH'(STORE_DEPTH)));
         assert (head_valid[i] || store_count == '0);
       end
     end
@@ -142,22 +200,17 @@ module hacc_xbar #(
   //  Arbitration and merge
   // ------------------------------------------------------------------
 
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      cur_hit[i]  = cur_valid[i] & ~cur_word[i][13];
-      cur_bank[i] = cur_word[i][12:9];
-      cur_addr[i] = cur_word[i][8:2];
-      cur_bin[i]  = cur_word[i][1:0];
-      request[i]  = cur_hit[i] & queue_room[cur_bank[i]];
-    end
-  end
-
-  logic [1:0] last_winner [16];
-  logic [3:0] same_bank   [4];
-  logic [3:0] same_word   [4];
+  logic [1:0]  last_winner [16];
+  logic [15:0] beats       [4][4];
+  logic [3:0]  same_bank   [4];
+  logic [3:0]  same_word   [4];
+  logic [3:0]  room;
+  logic [3:0]  won;
+  logic [3:0]  go;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
+      room[i] = cur_hit[i] & (|(bank_onehot[i] & queue_room));
       for (int j = 0; j < 4; j++) begin
         same_bank[i][j] = cur_bank[i] == cur_bank[j];
         same_word[i][j] = same_bank[i][j] & (cur_addr[i] == cur_addr[j]);
@@ -165,21 +218,32 @@ module hacc_xbar #(
     end
   end
 
-  // Round robin per bank: the lane nearest after the bank's last winner
+  // Round robin per bank: the lane nearest after the bank's last winner.
+  // beats[j][i][b] says lane j comes before lane i in bank b.
+  always_comb begin
+    for (int b = 0; b < 16; b++) begin
+      for (int i = 0; i < 4; i++) begin
+        for (int j = 0; j < 4; j++) begin
+          logic [1:0] rank_i;
+          logic [1:0] rank_j;
+          rank_i = 2'(i) - last_winner[b] - 2'd1;
+          rank_j = 2'(j) - last_winner[b] - 2'd1;
+          beats[j][i][b] = rank_j < rank_i;
+        end
+      end
+    end
+  end
+
+  // Lanes of one bank share its room, so room gates only the result
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      logic [1:0] pointer;
-      logic [1:0] rank_i;
-      logic [1:0] rank_j;
-
-      pointer = last_winner[cur_bank[i]];
-      rank_i  = 2'(i) - pointer - 2'd1;
-      won[i]  = request[i];
+      logic blocked;
+      blocked = 1'b0;
       for (int j = 0; j < 4; j++) begin
-        rank_j = 2'(j) - pointer - 2'd1;
-        if (j != i && request[j] && same_bank[i][j] && rank_j < rank_i)
-          won[i] = 1'b0;
+        if (j != i && cur_hit[j] && same_bank[i][j] && (|(bank_onehot[i] & beats[j][i])))
+          blocked = 1'b1;
       end
+      won[i] = room[i] & ~blocked;
     end
   end
 
@@ -189,9 +253,25 @@ module hacc_xbar #(
       go[i] = 1'b0;
       for (int j = 0; j < 4; j++) begin
         if (won[j] && same_word[i][j])
-          go[i] = request[i];
+          go[i] = 1'b1;
       end
-      leave[i] = cur_valid[i] & (cur_word[i][13] | go[i]);
+      go[i]    = go[i] & room[i];
+      leave[i] = cur_valid[i] & (cur_marker[i] | go[i]);
+    end
+  end
+
+  // Increments of the entry that each lane would write if it wins
+  logic [3:0][2:0] entry_inc [4];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      entry_inc[i] = '0;
+      for (int j = 0; j < 4; j++) begin
+        for (int c = 0; c < 4; c++) begin
+          if (cur_hit[j] && same_word[i][j] && cur_bin[j] == 2'(c))
+            entry_inc[i][c] = entry_inc[i][c] + 3'd1;
+        end
+      end
     end
   end
 
@@ -201,9 +281,9 @@ module hacc_xbar #(
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      marker_out[i]            = cur_valid[i] & cur_word[i][13];
-      marker_out_tag[8*i +: 8] = cur_word[i][7:0];
-      marker_out_end[i]        = cur_word[i][9];
+      marker_out[i]            = cur_valid[i] & cur_marker[i];
+      marker_out_tag[8*i +: 8] = cur_tag[i];
+      marker_out_end[i]        = cur_end[i];
     end
   end
 
@@ -211,62 +291,41 @@ module hacc_xbar #(
   //  Queue write stage
   // ------------------------------------------------------------------
 
+  // The entry is held once per lane and selected per bank by the bank's
+  // last winner, which is the lane that wrote it.
+  logic [6:0]      winner_addr [4];
+  logic [3:0][2:0] winner_inc  [4];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      winner_addr[i] <= cur_addr[i];
+      winner_inc[i]  <= entry_inc[i];
+    end
+  end
+
   for (genvar b = 0; b < 16; b++) begin : g_bank
-    logic            next_valid;
-    logic [6:0]      next_addr;
-    logic [3:0][2:0] next_inc;
-    logic            entry_clk;
-    logic [6:0]      entry_addr;
-    logic [3:0][2:0] entry_inc;
+    logic [3:0] bank_won;
 
     always_comb begin
-      next_valid = 1'b0;
-      next_addr  = '0;
-      next_inc   = '0;
-      for (int i = 0; i < 4; i++) begin
-        if (won[i] && cur_bank[i] == 4'(b)) begin
-          next_valid = 1'b1;
-          next_addr  = cur_addr[i];
-        end
-        for (int c = 0; c < 4; c++) begin
-          if (go[i] && cur_bank[i] == 4'(b) && cur_bin[i] == 2'(c))
-            next_inc[c] = next_inc[c] + 3'd1;
-        end
-      end
+      for (int i = 0; i < 4; i++)
+        bank_won[i] = won[i] & bank_onehot[i][b];
     end
-
-    hacc_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (core_rst | next_valid),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      if (core_rst) begin
-        entry_addr <= '0;
-        entry_inc  <= '0;
-      end else begin
-        entry_addr <= next_addr;
-        entry_inc  <= next_inc;
-      end
-    end
-
-    assign queue_addr[7*b +: 7]  = entry_addr;
-    assign queue_inc[12*b +: 12] = entry_inc;
 
     always_ff @(posedge clk) begin
       if (core_rst) begin
         queue_valid[b] <= 1'b0;
         last_winner[b] <= 2'd3;
       end else begin
-        queue_valid[b] <= next_valid;
+        queue_valid[b] <= |bank_won;
         for (int i = 0; i < 4; i++) begin
-          if (won[i] && cur_bank[i] == 4'(b))
+          if (bank_won[i])
             last_winner[b] <= 2'(i);
         end
       end
     end
+
+    assign queue_addr[7*b +: 7]  = winner_addr[last_winner[b]];
+    assign queue_inc[12*b +: 12] = winner_inc[last_winner[b]];
   end
 
   assign busy = (|head_valid) | (|queue_valid);

@@ -86,14 +86,14 @@ module xprop_tb;
       if (^{hit_ready, m_axis_tvalid, m_axis_tlast} === 1'bx) begin
         unknowns++;
         if (unknowns <= 10)
-          $display("XPROP %0t ns: hit_ready %b m_axis_tvalid %b m_axis_tlast %b",
-                   $time / 1000.0, hit_ready, m_axis_tvalid, m_axis_tlast);
+          $display("XPROP %0.3f ns: hit_ready %b m_axis_tvalid %b m_axis_tlast %b",
+                   $realtime, hit_ready, m_axis_tvalid, m_axis_tlast);
       end
     end
     if (reg_edges == SETTLE && ^reg_ack === 1'bx) begin
       unknowns++;
       if (unknowns <= 10)
-        $display("XPROP %0t ns: reg_ack %b", $time / 1000.0, reg_ack);
+        $display("XPROP %0.3f ns: reg_ack %b", $realtime, reg_ack);
     end
   end
 
