@@ -1,0 +1,338 @@
+# ==================================================================
+#  flow.mk  Synthesis, floorplan, placement and scan of hacc
+# ==================================================================
+#
+# Run from the repository root: make -f flow/flow.mk place
+#
+# Each stage has a key file holding the hashes of its inputs and the
+# values of its settings. A key is rewritten only when that content
+# changes, so a stage reruns when an input changes, not when a file is
+# merely touched, and the stages after it follow.
+
+SHELL := /bin/bash
+
+# ------------------------------------------------------------------
+#  Tools and kit
+# ------------------------------------------------------------------
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+OPENROAD     ?= openroad
+YOSYS        ?= yosys
+THREADS      ?= 8
+
+# ------------------------------------------------------------------
+#  Inputs and outputs
+# ------------------------------------------------------------------
+
+SYNTH_NETLIST := build/syn/hacc.v
+NETLIST       ?= $(SYNTH_NETLIST)
+SDC           ?= constraints/func.sdc
+SCAN_SWAP     ?= flow/scan_swap.tcl
+BUILD_DIR     ?= build/flow
+
+# ------------------------------------------------------------------
+#  Settings by stage
+# ------------------------------------------------------------------
+
+# Floorplan
+#   CORE_UTIL          cells and macros over the core, from the block plan
+#   DIE_SIZE           "width height" in um, empty to size from the netlist
+#   TABLE_CHANNEL      lane logic between the pins of a table pair, um
+#   MACRO_HALO         rows kept clear around each macro for pin escape, um
+#   FLOORPLAN_CORNERS  Liberty for the tie and scan cells only
+CORE_UTIL         ?= 0.53
+DIE_SIZE          ?=
+TABLE_CHANNEL     ?= 12.0
+MACRO_HALO        ?= 1.08
+FLOORPLAN_CORNERS ?= ss
+
+# Placement
+#   PLACE_DENSITY      below 0.65, so that repair and scan have room to grow
+#   SETUP_MARGIN       ps kept for the clock tree's skew and legalization
+#   PLACE_CORNERS      setup is the only repair before the tree, so SS alone
+PLACE_DENSITY     ?= 0.60
+SETUP_MARGIN      ?= 20
+PLACE_CORNERS     ?= ss
+
+export FLOW_HOME PLATFORM_DIR THREADS NETLIST SDC SCAN_SWAP BUILD_DIR
+export CORE_UTIL DIE_SIZE TABLE_CHANNEL MACRO_HALO PLACE_DENSITY SETUP_MARGIN
+
+RUN_OPENROAD = $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS)
+KEYS         = $(BUILD_DIR)/keys
+LOGS         = $(BUILD_DIR)/logs
+
+.PHONY: synth floorplan place check clean FORCE
+FORCE:
+
+synth:     $(SYNTH_NETLIST)
+floorplan: $(BUILD_DIR)/floorplan.odb $(BUILD_DIR)/floorplan.png
+place:     $(BUILD_DIR)/place.odb $(BUILD_DIR)/place.png
+
+# Rewrite $@ from the hashes of files $(1) and the settings $(2), only
+# when the result differs from what is there.
+define write_key
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) ; echo '$(2)' ; } > $@.new
+	@if cmp -s $@.new $@ ; then rm $@.new ; else mv $@.new $@ ; echo "$(@F): inputs changed" ; fi
+endef
+
+# ------------------------------------------------------------------
+#  Synthesis
+# ------------------------------------------------------------------
+
+RTL_FILES = $(shell find rtl -type f 2>/dev/null | sort)
+
+# A netlist that is there before the first key was written is taken as
+# current, so the first run does not repeat a finished synthesis.
+$(KEYS)/synth.key: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum flow/synth.tcl design.json $(RTL_FILES) ; echo 'PENDING_ENTRIES=$(PENDING_ENTRIES)' ; } > $@.new
+	@if cmp -s $@.new $@ ; then rm $@.new ; \
+	 elif [ ! -e $@ ] && [ -e $(SYNTH_NETLIST) ] ; then mv $@.new $@ ; touch -r $(SYNTH_NETLIST) $@ ; \
+	 else mv $@.new $@ ; echo "$(@F): inputs changed" ; fi
+
+$(SYNTH_NETLIST): $(KEYS)/synth.key
+	@mkdir -p $(LOGS)
+	$(YOSYS) -c flow/synth.tcl -l $(LOGS)/synth.log
+
+# ------------------------------------------------------------------
+#  Floorplan
+# ------------------------------------------------------------------
+
+FLOORPLAN_FILES = $(NETLIST) $(SDC) flow/common.tcl flow/floorplan.tcl flow/pdn.tcl \
+                  $(wildcard $(SCAN_SWAP))
+
+$(KEYS)/floorplan.key: $(NETLIST) FORCE
+	$(call write_key,$(FLOORPLAN_FILES),$(PLATFORM_DIR) $(CORE_UTIL) [$(DIE_SIZE)] $(TABLE_CHANNEL) $(MACRO_HALO) $(FLOORPLAN_CORNERS))
+
+$(BUILD_DIR)/floorplan.odb: export CORNERS = $(FLOORPLAN_CORNERS)
+$(BUILD_DIR)/floorplan.odb: $(KEYS)/floorplan.key
+	@mkdir -p $(LOGS)
+	$(RUN_OPENROAD) -log $(LOGS)/floorplan.log flow/floorplan.tcl
+
+# ------------------------------------------------------------------
+#  Placement
+# ------------------------------------------------------------------
+
+PLACE_FILES = $(BUILD_DIR)/floorplan.odb $(SDC) flow/common.tcl flow/place.tcl
+
+$(KEYS)/place.key: $(BUILD_DIR)/floorplan.odb FORCE
+	$(call write_key,$(PLACE_FILES),$(PLACE_DENSITY) $(SETUP_MARGIN) $(PLACE_CORNERS))
+
+$(BUILD_DIR)/place.odb: export CORNERS = $(PLACE_CORNERS)
+$(BUILD_DIR)/place.odb: $(KEYS)/place.key
+	@mkdir -p $(LOGS)
+	$(RUN_OPENROAD) -log $(LOGS)/place.log flow/place.tcl
+
+# ------------------------------------------------------------------
+#  Pictures
+# ------------------------------------------------------------------
+
+# Drawn off screen by the GUI, one for each checkpoint
+define picture
+$$(KEYS)/$(1).image.key: $$(BUILD_DIR)/$(1).odb FORCE
+	$$(call write_key,$$(BUILD_DIR)/$(1).odb flow/image.tcl,)
+
+$$(BUILD_DIR)/$(1).png: $$(KEYS)/$(1).image.key
+	IMAGE_STAGE=$(1) QT_QPA_PLATFORM=offscreen $$(OPENROAD) -gui -no_init -no_splash -no_settings \
+	    -threads $$(THREADS) -log $$(LOGS)/$(1).image.log flow/image.tcl
+endef
+$(eval $(call picture,floorplan))
+$(eval $(call picture,place))
+
+# ------------------------------------------------------------------
+#  Checks
+# ------------------------------------------------------------------
+
+CHECK_ODB ?= $(BUILD_DIR)/place.odb
+
+check:
+	CHECK_ODB=$(CHECK_ODB) $(RUN_OPENROAD) flow/check_floorplan.tcl
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+# ------------------------------------------------------------------
+#  Clock tree
+# ------------------------------------------------------------------
+
+# Settings
+#   CTS_CORNERS          setup at SS, hold at SS and FF
+#   HOLD_MARGIN          ps of hold kept at both corners
+#   HOLD_BUFFER_PERCENT  cap on hold buffers, percent of the instances
+#   CTS_REPAIR_TNS       percent of failing endpoints that setup repair works on
+#   CTS_SETUP_PASSES     setup repair passes
+#   CROSSING_SKEW        ps between clk_core and the divided clocks at crossings
+#   CROSSING_MARGIN      ps of that kept for routing
+#   CROSSING_ROUNDS      delay stages at most on one crossing group
+#   CORE_LATENCY_MAX     clk_core insertion limit, ps at SS
+#   DIVIDED_LATENCY_MAX  clk_div2 and clk_div4 insertion limit, ps at SS
+CTS_CORNERS         ?= ss ff
+HOLD_MARGIN         ?= 10
+HOLD_BUFFER_PERCENT ?= 20
+CTS_REPAIR_TNS      ?= 100
+CTS_SETUP_PASSES    ?= 100
+CROSSING_SKEW       ?= 80
+CROSSING_MARGIN     ?= 20
+CROSSING_ROUNDS     ?= 8
+CORE_LATENCY_MAX    ?= 350
+DIVIDED_LATENCY_MAX ?= 420
+
+# Scan stitching, where it has run, is the tree's input
+CTS_INPUT = $(if $(wildcard $(BUILD_DIR)/scan.odb),$(BUILD_DIR)/scan.odb,$(BUILD_DIR)/place.odb)
+
+export HOLD_MARGIN HOLD_BUFFER_PERCENT CTS_REPAIR_TNS CTS_SETUP_PASSES CROSSING_SKEW
+export CROSSING_MARGIN CROSSING_ROUNDS CORE_LATENCY_MAX DIVIDED_LATENCY_MAX
+
+.PHONY: cts route final clock_report
+
+cts: $(BUILD_DIR)/cts.odb
+
+CTS_FILES = $(CTS_INPUT) $(SDC) flow/common.tcl flow/stage_reports.tcl flow/cts.tcl
+
+$(KEYS)/cts.key: $(CTS_INPUT) FORCE
+	$(call write_key,$(CTS_FILES),$(CTS_CORNERS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(CTS_REPAIR_TNS) $(CTS_SETUP_PASSES) $(CROSSING_SKEW) $(CROSSING_MARGIN) $(CROSSING_ROUNDS) $(CORE_LATENCY_MAX))
+
+$(BUILD_DIR)/cts.odb: export CORNERS = $(CTS_CORNERS)
+$(BUILD_DIR)/cts.odb: $(KEYS)/cts.key
+	@mkdir -p $(LOGS)
+	$(RUN_OPENROAD) -log $(LOGS)/cts.log flow/cts.tcl
+
+# ------------------------------------------------------------------
+#  Routing
+# ------------------------------------------------------------------
+
+# Settings
+#   ROUTE_CORNERS     corners of the slack reports
+#   ROUTE_ADJUST_M2   share of M2 tracks kept from the global router
+#   ROUTE_ADJUST_M3   share of M3 tracks kept from the global router
+#   ROUTE_THREADS     detailed router threads, fixed for repeatable results
+#   ROUTE_END_ITER    detailed router iterations at most
+ROUTE_CORNERS   ?= ss ff
+ROUTE_ADJUST_M2 ?= 0.5
+ROUTE_ADJUST_M3 ?= 0.35
+ROUTE_THREADS   ?= 8
+ROUTE_END_ITER  ?= 64
+
+export ROUTE_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_THREADS ROUTE_END_ITER
+
+route: $(BUILD_DIR)/route.odb
+
+ROUTE_FILES = $(BUILD_DIR)/cts.odb $(SDC) flow/common.tcl flow/stage_reports.tcl flow/route.tcl
+
+$(KEYS)/route.key: $(BUILD_DIR)/cts.odb FORCE
+	$(call write_key,$(ROUTE_FILES),$(ROUTE_CORNERS) $(ROUTE_ADJUST_M2) $(ROUTE_ADJUST_M3) $(ROUTE_THREADS) $(ROUTE_END_ITER))
+
+$(BUILD_DIR)/route.odb: export CORNERS = $(ROUTE_CORNERS)
+$(BUILD_DIR)/route.odb: $(KEYS)/route.key
+	@mkdir -p $(LOGS)
+	$(RUN_OPENROAD) -log $(LOGS)/route.log flow/route.tcl
+
+# ------------------------------------------------------------------
+#  Fill and GDS
+# ------------------------------------------------------------------
+
+# Settings
+#   KLAYOUT           layout tool for streaming
+#   GDS_ALLOW_EMPTY   cells streamed empty: both SRAM models have no GDS
+KLAYOUT         ?= klayout
+GDS_ALLOW_EMPTY ?= fake.*
+
+KLAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+CELL_GDS     = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+final: $(BUILD_DIR)/6_final.gds
+
+FINAL_FILES = $(BUILD_DIR)/route.odb flow/common.tcl flow/final.tcl
+
+$(KEYS)/final.key: $(BUILD_DIR)/route.odb FORCE
+	$(call write_key,$(FINAL_FILES),)
+
+$(BUILD_DIR)/6_final.odb: export CORNERS = ss
+$(BUILD_DIR)/6_final.odb: $(KEYS)/final.key
+	@mkdir -p $(LOGS)
+	$(RUN_OPENROAD) -log $(LOGS)/final.log flow/final.tcl
+
+# The technology file is written beside the DEF, because KLayout finds
+# its LEF files relative to the DEF's folder and drops the vias, with a
+# warning only, where it can't.
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(BUILD_DIR)/klayout.lyt \
+	    --lef-files $(KLAYOUT_LEFS) --reference-dir $(BUILD_DIR)
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(KLAYOUT) -zz -rd design_name=hacc \
+	    -rd in_def=$(BUILD_DIR)/6_final.def -rd in_files="$(CELL_GDS)" -rd seal_file= \
+	    -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 || \
+	    { tail -20 $(LOGS)/gds.log ; rm -f $@ ; exit 1 ; }
+	@if grep '^Warning' $(LOGS)/gds.log | grep -qv 'DEF UNITS' ; then \
+	    grep '^Warning' $(LOGS)/gds.log | head ; rm -f $@ ; exit 1 ; fi
+
+# ------------------------------------------------------------------
+#  Clock report
+# ------------------------------------------------------------------
+
+# Settings
+#   CLOCK_STAGE      checkpoint measured: route or 6_final extracted, cts estimated
+#   CLOCK_CORNERS    one session a corner and mode
+#   SKEW_TARGET      ps within each clock
+#   CLOCK_SLEW_MAX   clock-pin slew at TT, ps
+CLOCK_STAGE    ?= route
+CLOCK_CORNERS  ?= ss ff tt
+CLOCK_MODES    ?= func shift
+SKEW_TARGET    ?= 80
+CLOCK_SLEW_MAX ?= 60
+FUNC_SDC       ?= $(SDC)
+SHIFT_SDC      ?= constraints/shift.sdc
+
+export SKEW_TARGET CLOCK_SLEW_MAX FUNC_SDC SHIFT_SDC
+
+# Every session runs, and a missed target or a failed session fails the
+# target at the end.
+clock_report: $(BUILD_DIR)/$(CLOCK_STAGE).odb
+	@mkdir -p $(LOGS)
+	@rm -f $(BUILD_DIR)/reports/clock_*.txt
+	@status=0 ; \
+	for mode in $(CLOCK_MODES) ; do \
+	    for corner in $(CLOCK_CORNERS) ; do \
+	        CORNERS=$$corner CLOCK_MODE=$$mode CLOCK_STAGE=$(CLOCK_STAGE) \
+	            $(RUN_OPENROAD) -log $(LOGS)/clock_$${mode}_$$corner.log flow/clock_report.tcl \
+	            > /dev/null 2>&1 || { status=1 ; echo "clock report $$mode $$corner: failed or missed" ; } ; \
+	        cat $(BUILD_DIR)/reports/clock_$${mode}_$$corner.txt 2>/dev/null ; \
+	    done ; \
+	done ; \
+	exit $$status
+
+# ------------------------------------------------------------------
+#  Scan
+# ------------------------------------------------------------------
+
+# Stitching
+#   SCAN_CORNERS       Liberty read with the checkpoint; nothing is timed
+SCAN_CORNERS  ?= ss
+XPROP_NETLIST ?= $(SYNTH_NETLIST)
+
+.PHONY: scan scan-sim xprop
+
+scan: $(BUILD_DIR)/scan.odb
+
+SCAN_FILES = $(BUILD_DIR)/place.odb $(SDC) flow/common.tcl flow/scan_stitch.tcl
+
+$(KEYS)/scan.key: $(BUILD_DIR)/place.odb FORCE
+	$(call write_key,$(SCAN_FILES),$(SCAN_CORNERS))
+
+$(BUILD_DIR)/scan.odb: export CORNERS = $(SCAN_CORNERS)
+$(BUILD_DIR)/scan.odb: $(KEYS)/scan.key
+	@mkdir -p $(LOGS)
+	$(RUN_OPENROAD) -log $(LOGS)/scan.log flow/scan_stitch.tcl
+
+# Shift test of the stitched netlist, and the unknown-state check after
+# reset, by default of the synthesized netlist
+scan-sim: $(BUILD_DIR)/scan.odb
+	tests/scan_shift.sh $(BUILD_DIR)/scan.v $(BUILD_DIR)/scan_chains.txt
+
+xprop: $(XPROP_NETLIST)
+	tests/xprop.sh $(XPROP_NETLIST)
