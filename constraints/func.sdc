@@ -141,3 +141,7 @@ set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 # they stay constrained in this mode.
 set_input_delay  {*}$core_reference 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_reference 0 [get_ports {scan_out[*]}]
+
+# scan_clk reaches only the scan muxes, which case analysis holds on
+# the functional clocks. A zero delay keeps the port within check_setup.
+set_input_delay 0 -clock clk_core [get_ports scan_clk]

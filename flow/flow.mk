@@ -115,7 +115,7 @@ $(BUILD_DIR)/floorplan.odb: $(KEYS)/floorplan.key
 #  Placement
 # ------------------------------------------------------------------
 
-PLACE_FILES = $(BUILD_DIR)/floorplan.odb $(SDC) flow/common.tcl flow/place.tcl
+PLACE_FILES = $(BUILD_DIR)/floorplan.odb $(SDC) flow/common.tcl flow/place.tcl flow/check_log.sh
 
 $(KEYS)/place.key: $(BUILD_DIR)/floorplan.odb FORCE
 	$(call write_key,$(PLACE_FILES),$(PLACE_DENSITY) $(SETUP_MARGIN) $(PLACE_CORNERS))
@@ -124,6 +124,7 @@ $(BUILD_DIR)/place.odb: export CORNERS = $(PLACE_CORNERS)
 $(BUILD_DIR)/place.odb: $(KEYS)/place.key
 	@mkdir -p $(LOGS)
 	$(RUN_OPENROAD) -log $(LOGS)/place.log flow/place.tcl
+	flow/check_log.sh $(LOGS)/floorplan.log $(LOGS)/place.log
 
 # ------------------------------------------------------------------
 #  Pictures

@@ -78,6 +78,9 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+# Untimed endpoints and ports, read from the log by check_log.sh
+check_setup -verbose
+
 save_checkpoint place
 write_def $build_dir/place.def
 

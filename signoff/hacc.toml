@@ -44,3 +44,43 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in before placement and stitched after it"
+
+# ------------------------------------------------------------------
+#  Ports the specification gives no budget
+# ------------------------------------------------------------------
+
+# Clock, reset and scan pins, driven from the chip like the others
+[[timing.port]]
+name    = "clk_*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name    = "rst_*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name    = "scan_*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+# In shift the tester holds the functional pins, so only their drive
+# and load stand
+[[timing.port]]
+name    = "hit_*"
+modes   = ["shift"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name    = "m_axis_*"
+modes   = ["shift"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name    = "reg_*"
+modes   = ["shift"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 3

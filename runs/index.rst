@@ -1,0 +1,30 @@
+.. ====================================================================
+.. index.rst  Run table of the hacc block
+.. ====================================================================
+
+========
+hacc runs
+========
+
+Each run below was made from the commit it names. Slack is setup slack
+at SS with 5% derates and the specification's uncertainty, in ps. Until
+the clock tree is built the clocks are ideal, and hold is read only from
+the tree on. Overflow is the global router's total, DRC the router's
+violation count, and area the standard-cell area without macros.
+
+=====  ============================  =========  =======  ========  ====  ========  ===  ==========
+Run    Stage reached                 Commit     WNS      TNS       Hold  Overflow  DRC  Area um2
+=====  ============================  =========  =======  ========  ====  ========  ===  ==========
+r01    synthesis, PENDING_ENTRIES 4  349e36b    -226     -559,813  +9    -         -    11,661
+r02    placement, RTL in rework      (none)     -27.3    -197      -     0         -    9,939
+r03    placement, PENDING_ENTRIES 2  362bb24    +16.0    0         -     0         -    9,964
+=====  ============================  =========  =======  ========  ====  ========  ===  ==========
+
+Records of the runs that decided something:
+
+- ``r01_first_synthesis.rst``: the first synthesis at full size, which
+  set PENDING_ENTRIES and sent the bank crossing back to the RTL.
+- ``r02_first_placement.rst``: the first placement, which moved the
+  core reset into each bank.
+- ``r03_placement.rst``: placement of the reworked RTL, the trial
+  netlist of the first milestone.
