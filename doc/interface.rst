@@ -2,9 +2,9 @@
 .. interface.rst  Ports, registers and their observable behaviour
 .. ====================================================================
 
-=================================
+==================================
 hacc: interface and port behaviour
-=================================
+==================================
 
 1 Ports
 =======

@@ -2,9 +2,9 @@
 .. index.rst  Run table of the hacc block
 .. ====================================================================
 
-========
+=========
 hacc runs
-========
+=========
 
 Each run below was made from the commit it names. Slack is setup slack
 at SS with 5% derates and the specification's uncertainty, in ps. Until

@@ -2,9 +2,9 @@
 .. r01_first_synthesis.rst  First synthesis at full size
 .. ====================================================================
 
-===========================
+==============================
 r01: first synthesis (349e36b)
-===========================
+==============================
 
 The whole RTL was synthesized with ``flow/synth.tcl`` at SS against
 LVT and RVT cells, PENDING_ENTRIES at the planned 4, and timed with

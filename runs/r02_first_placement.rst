@@ -2,9 +2,9 @@
 .. r02_first_placement.rst  First placement of the full netlist
 .. ====================================================================
 
-=========================================
+========================================
 r02: first placement (RTL during rework)
-=========================================
+========================================
 
 The flow ran through placement on a netlist taken while the RTL rework
 of r01 was in progress, so no commit holds its RTL. The die came out at

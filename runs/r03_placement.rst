@@ -2,9 +2,9 @@
 .. r03_placement.rst  Placement of the trial netlist
 .. ====================================================================
 
-====================================
+===================================
 r03: placement of the trial netlist
-====================================
+===================================
 
 The RTL of commit 5a76944 (PENDING_ENTRIES 2) went through synthesis,
 floorplan and placement with the flow of commit 362bb24
