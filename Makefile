@@ -30,7 +30,7 @@ model:
 # ------------------------------------------------------------------
 
 sign-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 early: $(BUILD_DIR)/place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD_DIR)/place.odb

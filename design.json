@@ -64,7 +64,7 @@
       "+test=workload",
       "+test=merge +seed=3",
       "+test=slots +seed=1",
-      "+test=slots +seed=2",
+      "+test=banks +seed=2",
       "+test=ring +seed=4",
       "+test=tables +seed=5",
       "+test=drift +seed=6",

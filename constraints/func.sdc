@@ -137,11 +137,11 @@ set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 # ------------------------------------------------------------------
 
 # The chains are idle with scan_en low, but the scan flops still check
-# their SI pins. The chain ends take a zero budget on clk_core so that
-# they stay constrained in this mode.
-set_input_delay  {*}$core_reference 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_reference 0 [get_ports {scan_out[*]}]
-
-# scan_clk reaches only the scan muxes, which case analysis holds on
-# the functional clocks. A zero delay keeps the port within check_setup.
-set_input_delay 0 -clock clk_core [get_ports scan_clk]
+# their SI pins, and scan_clk reaches the scan muxes that case analysis
+# holds. The scan pins take a 300 ps budget on clk_core so that they
+# stay constrained in this mode.
+set scan_inputs [get_ports {scan_in[*] scan_clk}]
+set_input_delay  {*}$core_reference -max 300 $scan_inputs
+set_input_delay  {*}$core_reference -min 0   $scan_inputs
+set_output_delay {*}$core_reference -max 300 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_reference -min 0   [get_ports {scan_out[*]}]

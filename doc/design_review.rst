@@ -158,3 +158,17 @@ could not show the crossing's real behaviour. The gate form also
 removes the divider's clock-to-output from the divided trees, which
 helps finding R8. The bypass muxes and the generated clocks on their
 outputs are unchanged.
+
+A bank takes a queue entry only when a pending entry is sure to be free
+for it whatever its word, so the take compares no address. Comparing
+the queue heads with the pending entries inside the crossing's single
+clk_core period missed timing by 226 ps at SS. The cost is that one
+link alternating between two words of one bank runs at about half rate
+with two pending entries (``test=banks`` holds it to that). The
+workload still sustains 3.47 hits per cycle, and the cycle model,
+which follows the same rule, gives 3.49.
+
+PENDING_ENTRIES is 2 in place of the planned 4. At 4 the first
+synthesis gave 99,996 cells against a placed plan of about 50,000, and
+the cycle model gives more than 3.0 hits per cycle at 2 in every case
+of the sweep (specification, section 12.1).

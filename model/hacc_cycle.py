@@ -12,7 +12,7 @@ READY_FREE      = 8
 QUEUE_DEPTH     = 4
 TAKES_PER_DIV2  = 2
 TAKE_AGE        = 1
-INCREMENT_MAX   = 255
+TAKE_STOP       = 16
 LANE_DELAY      = 6
 RMW_DELAY       = 2
 WAKE_CYCLES     = 2
@@ -145,20 +145,29 @@ class CycleModel:
             for ident in idents:
                 self.written[ident] = edge + RMW_DELAY
 
+        # A head is taken only when a free entry is sure to hold it,
+        # whatever its word, so the take needs no address compare. A
+        # second head of the first one's word needs no entry of its own.
+        # Takes stop while any pending count has reached TAKE_STOP.
+        free = self.pending_entries - len(bank.pending)
+        if any(count >= TAKE_STOP for entry in bank.pending for count in entry[1]):
+            return
+        previous = None
         for _ in range(TAKES_PER_DIV2):
             if not bank.queue or bank.queue[0][0] > edge - self.take_age:
                 break
             _, address, increments, idents = bank.queue[0]
+            need = 0 if address == previous else 1
+            if free < need:
+                break
+            free -= need
+            previous = address
             match = next((entry for entry in bank.pending if entry[0] == address), None)
             if match is not None:
-                if any(old + new > INCREMENT_MAX for old, new in zip(match[1], increments)):
-                    break
                 match[1] = [old + new for old, new in zip(match[1], increments)]
                 match[2].extend(idents)
-            elif len(bank.pending) < self.pending_entries:
-                bank.pending.append([address, list(increments), list(idents)])
             else:
-                break
+                bank.pending.append([address, list(increments), list(idents)])
             bank.queue.popleft()
 
     def outstanding(self):

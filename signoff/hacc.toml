@@ -60,6 +60,27 @@ name    = "rst_*"
 driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
+# Chain ends and the shift clock carry a 300 ps budget in func, where
+# the chains are idle, and the tester's 2 ns in shift
+[[timing.port]]
+name      = "scan_in*"
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 3
+input_ns  = [0.0, 0.3]
+
+[[timing.port]]
+name      = "scan_out*"
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 3
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name      = "scan_clk"
+modes     = ["func"]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 3
+input_ns  = [0.0, 0.3]
+
 [[timing.port]]
 name    = "scan_*"
 driver  = "BUFx2_ASAP7_75t_R"

@@ -534,6 +534,7 @@ module hacc_tb;
   longint accept_cycle   [4];
   int     accept_delay   [4];
   longint words_taken    [4];
+  longint stall_cycles   [4];
   longint hits_taken;
   bit     links_enabled = 0;
   bit     trace = 0;
@@ -548,6 +549,7 @@ module hacc_tb;
       end
       hit_valid[i] = link_offering[i];
       hit_data[64*i +: 64] = link_offering[i] ? link_q[i][0] : {$urandom, $urandom};
+      if (link_offering[i] && hit_ready[i] !== 1'b1) stall_cycles[i]++;
       if (link_offering[i] && hit_ready[i] === 1'b1) begin
         if (trace) $display("[%0.3f ns] link %0d takes %016h", $realtime, i, link_q[i][0]);
         if (!link_q[i][0][63]) hits_taken++;
@@ -764,8 +766,9 @@ module hacc_tb;
     wait (!port_go);
   endtask
 
+  // reg_wdata is don't-care on a read, so it is driven at random
   task automatic reg_read(logic [15:0] addr, output logic [31:0] data);
-    reg_transfer(0, addr, '0, data);
+    reg_transfer(0, addr, $urandom, data);
   endtask
 
   task automatic reg_check(logic [15:0] addr, string what = "");
@@ -795,8 +798,8 @@ module hacc_tb;
     logic [31:0] got;
     reg_read(REG_STATUS, got);
     if (got[0] !== 1'b1 || (base < 2 && got[2] !== base[0]) || got[7:4] !== synced || got[11:8] !== ended)
-      fail($sformatf("STATUS %s: ready %b base %b synced %b ended %b, expected 1 %b %b %b",
-                     where, got[0], got[2], got[7:4], got[11:8], base, synced, ended));
+      fail($sformatf("STATUS %s: ready %b base %b synced %b ended %b, expected 1 %s %b %b",
+                     where, got[0], got[2], got[7:4], got[11:8], base == 2 ? "x" : $sformatf("%0d", base), synced, ended));
   endtask
 
   task automatic wait_core_ready(int limit_us = 20);
@@ -856,6 +859,8 @@ module hacc_tb;
     reg_write(REG_TBL_LO, value[31:0]);
     reg_write(REG_TBL_HI, value[63:32]);
     reg_write(REG_TBL_CMD, {18'd0, 2'd0, 2'd0, 2'(lane), 8'(word)});
+    reg_check(REG_TBL_LO, "after a table write");
+    reg_check(REG_TBL_HI, "after a table write");
   endtask
 
   task automatic table_check(int lane, int word);
@@ -870,6 +875,14 @@ module hacc_tb;
       fail($sformatf("table lane %0d word %0d: read 0x%016h, expected 0x%016h", lane, word, {high, low}, expect_word));
   endtask
 
+  task automatic table_fill(int lane, logic [63:0] value);
+    reg_write(REG_TBL_LO, value[31:0]);
+    reg_write(REG_TBL_HI, value[63:32]);
+    reg_write(REG_TBL_CMD, {18'd0, 2'd2, 2'd0, 2'(lane), 8'd0});
+    reg_check(REG_TBL_LO, "after a table fill");
+    reg_check(REG_TBL_HI, "after a table fill");
+  endtask
+
   task automatic fill_tables(int special_words);
     int toff [4];
     int coff [4];
@@ -880,10 +893,7 @@ module hacc_tb;
         toff[j] = model.fill_toff[lane];
         coff[j] = model.fill_coff[lane];
       end
-      model.staging = table_word(toff, coff);
-      reg_write(REG_TBL_LO, model.staging[31:0]);
-      reg_write(REG_TBL_HI, model.staging[63:32]);
-      reg_write(REG_TBL_CMD, {18'd0, 2'd2, 2'd0, 2'(lane), 8'd0});
+      table_fill(lane, table_word(toff, coff));
     end
     for (int lane = 0; lane < 4; lane++) begin
       for (int k = 0; k < special_words; k++) begin
@@ -1192,6 +1202,170 @@ module hacc_tb;
   endtask
 
   // ================================================================
+  //  Test: every bank under pressure, link status one link at a time
+  // ================================================================
+
+  function automatic void send_channel(int link, int tag, int kind, int bank, int word, int lane);
+    send(link, model.make_hit(link, tag, kind, model.column_for(link, 64 * word + 4 * bank + lane)));
+  endfunction
+
+  // random order of 0 to size-1
+  function automatic void permute(output int order [16], input int size);
+    for (int k = 0; k < 16; k++) order[k] = k;
+    for (int k = size - 1; k > 0; k--) begin
+      int j;
+      int held;
+      j        = $urandom_range(k);
+      held     = order[k];
+      order[k] = order[j];
+      order[j] = held;
+    end
+  endfunction
+
+  task automatic test_banks();
+    int          tag;
+    int          order [16];
+    int          banks [16];
+    logic [31:0] got;
+    logic [3:0]  synced;
+    logic [3:0]  ended;
+    int          r;
+    int          count;
+    longint      stalls_before [4];
+    power_on();
+    configure_standard(0);
+    tag = $urandom_range(255);
+    tready_pct = 100;
+    for (int i = 0; i < 4; i++) link_rate[i] = 100;
+
+    // links started one at a time in random order
+    check_status(4'h0, 4'h0, 0, "before start");
+    permute(order, 4);
+    synced = '0;
+    for (int k = 0; k < 4; k++) begin
+      send_marker(order[k], tag, 0, 1);
+      wait_links_empty(20);
+      synced[order[k]] = 1'b1;
+      check_status(synced, 4'h0, 1, $sformatf("after start of link %0d", order[k]));
+    end
+
+    // One bank a link, first one word, then two words alternating. The
+    // bank takes both heads at each clk_div2 edge, merged or into a free
+    // pending entry, so no back-pressure may reach the link once awake.
+    permute(banks, 16);
+    r = 1;
+    for (int round = 0; round < 8; round++) begin
+      bit two_words;
+      two_words = round % 2;
+      wait_links_empty(80);
+      for (int i = 0; i < 4; i++) send_channel(i, tag + r, K_TAG, banks[4 * (round / 2) + i], $urandom_range(15), $urandom_range(3));
+      wait_links_empty(4);
+      for (int i = 0; i < 4; i++) stalls_before[i] = stall_cycles[i];
+      for (int i = 0; i < 4; i++) begin
+        int first_word;
+        int second_word;
+        first_word  = $urandom_range(15);
+        second_word = two_words ? (first_word + 1 + $urandom_range(14)) % 16 : first_word;
+        for (int h = 0; h < 100; h++)
+          send_channel(i, tag + r, K_TAG, banks[4 * (round / 2) + i], h % 2 ? second_word : first_word, $urandom_range(3));
+      end
+      wait_links_empty(0);
+      for (int i = 0; i < 4; i++)
+        // one word merges at full rate; two words alternating may run at half rate (spec 5.2)
+        if (stall_cycles[i] - stalls_before[i] > (two_words ? 100 : 2))
+          fail($sformatf("%s stream to bank %0d held link %0d for %0d of 100 words", two_words ? "two-word" : "one-word",
+                         banks[4 * (round / 2) + i], i, stall_cycles[i] - stalls_before[i]));
+    end
+    for (int i = 0; i < 4; i++) send_marker(i, tag + r);
+    r++;
+
+    // every bank in turn from all links, words of three slots, merges in every count lane
+    permute(banks, 16);
+    for (int b = 0; b < 16; b++) begin
+      for (int h = 0; h < 40; h++) begin
+        int shared_word;
+        int shared_lane;
+        shared_word = $urandom_range(15);
+        shared_lane = $urandom_range(3);
+        for (int i = 0; i < 4; i++) begin
+          int kind;
+          kind = $urandom_range(5) == 0 ? K_EARLY : $urandom_range(4) == 0 ? K_LATE : K_TAG;
+          if ($urandom_range(99) < 40) send_channel(i, tag + r, K_TAG, banks[b], shared_word, $urandom_range(2) == 0 ? shared_lane : 1);
+          else send_channel(i, tag + r, kind, banks[b], $urandom_range(15), $urandom_range(3));
+        end
+      end
+      if (b % 4 == 3) begin
+        for (int i = 0; i < 4; i++) send_marker(i, tag + r);
+        r++;
+      end
+    end
+
+    // A hot bin chained commit after commit, then a few other words of its
+    // bank. The readout is throttled so that its reads of the bank come at
+    // irregular times, between and during the chains.
+    tready_pct = 30;
+    permute(banks, 16);
+    for (int b = 0; b < 16; b++) begin
+      for (int burst = 0; burst < 8; burst++) begin
+        int hot_word;
+        int hot_lane;
+        hot_word = $urandom_range(15);
+        hot_lane = $urandom_range(3);
+        count = $urandom_range(36, 20);
+        for (int h = 0; h < count; h++)
+          for (int i = 0; i < 4; i++) send_channel(i, tag + r, K_TAG, banks[b], hot_word, hot_lane);
+        count = $urandom_range(4, 1);
+        for (int h = 0; h < count; h++)
+          for (int i = 0; i < 4; i++)
+            send_channel(i, tag + r, $urandom_range(3) == 0 ? K_LATE : K_TAG, banks[b], $urandom_range(15), $urandom_range(3));
+      end
+      if (b % 2 == 1) begin
+        for (int i = 0; i < 4; i++) send_marker(i, tag + r);
+        r++;
+      end
+    end
+    wait_links_empty(20);
+    tready_pct = 100;
+    wait_readout();
+    check_counters("after bank pressure");
+
+    // links ended one at a time in random order
+    for (int i = 0; i < 4; i++) send_hits(i, tag + r, 20);
+    wait_links_empty(20);
+    permute(order, 4);
+    ended = '0;
+    for (int k = 0; k < 3; k++) begin
+      send_marker(order[k], tag + r, 1);
+      wait_links_empty(20);
+      ended[order[k]]  = 1'b1;
+      synced[order[k]] = 1'b0;
+      check_status(synced, ended, 1, $sformatf("after end of link %0d", order[k]));
+    end
+    send_marker(order[3], tag + r, 1);
+    wait_links_empty(20);
+    wait_readout();
+    check_status(4'h0, 4'hF, 2, "after end of scan");
+    check_counters("after end of scan");
+
+    // a new scan started from the highest link down; the state the other
+    // links report until their own start is left open
+    tag = $urandom_range(255);
+    synced = '0;
+    for (int k = 3; k >= 0; k--) begin
+      send_marker(k, tag, 0, 1);
+      wait_links_empty(20);
+      synced[k] = 1'b1;
+      reg_read(REG_STATUS, got);
+      if (got[2] !== 1'b1 || got[7:4] !== synced || (got[11:8] & synced) !== 4'h0)
+        fail($sformatf("STATUS after restart of link %0d: base %b synced %b ended %b, expected 1 %b", k, got[2], got[7:4], got[11:8], synced));
+    end
+    random_rounds(tag + 1, 2, 20, 60, 1);
+    wait_links_empty(20);
+    wait_readout();
+    check_counters("after second scan");
+  endtask
+
+  // ================================================================
   //  Test: ring full with the readout held
   // ================================================================
 
@@ -1265,6 +1439,7 @@ module hacc_tb;
       if (got !== 32'h0) fail($sformatf("unmapped address 0x%04h reads 0x%08h", addr, got));
     end
     check_settings("after unmapped writes");
+    check_settings("read again");
 
     // words of unsynchronized links and wrong markers
     tag = $urandom_range(255);
@@ -1333,7 +1508,9 @@ module hacc_tb;
           reg_write(REG_ZL_REF, 32'($urandom_range(16383)));
           reg_write(REG_DRIFT_MIN, 32'($urandom_range(65535)));
           reg_write(REG_CTRL, {25'd0, 3'($urandom_range(7)), 4'd0});
+          for (int k = 0; k < 3; k++) reg_check(REG_CTRL, "read repeatedly");
           check_settings("under traffic");
+          check_settings("under traffic, read again");
         end
         3, 4: begin
           for (int lane = 2 * (r - 3); lane < 2 * (r - 3) + 2; lane++) begin
@@ -1377,6 +1554,18 @@ module hacc_tb;
     reg_write(REG_HIT_COUNT, 32'h0);
     check_counters("after clearing");
     for (int lane = 0; lane < 4; lane++) table_check(lane, 0);
+
+    // fill one lane after a read of another word
+    begin
+      int lane;
+      lane = $urandom_range(3);
+      for (int j = 0; j < 4; j++) begin toff[j] = $urandom_range(40) - 20; coff[j] = $urandom_range(10) - 5; end
+      table_check(lane, $urandom_range(255));
+      table_fill(lane, table_word(toff, coff));
+      table_check(lane, $urandom_range(255));
+      table_write(lane, words[lane][0], model.table_mem[3 - lane][words[3 - lane][1]]);
+      table_check(lane, words[lane][0]);
+    end
     for (int i = 0; i < 4; i++) send_hits(i, tag + 10, 40);
     finish_scan(tag + 10, "at end of scan");
   endtask
@@ -1826,6 +2015,7 @@ module hacc_tb;
       accept_cycle[i]    = 0;
       accept_delay[i]    = 0;
       words_taken[i]     = 0;
+      stall_cycles[i]    = 0;
       for (int w = 0; w < 256; w++) model.reserved_word[i][w] = 0;
     end
     foreach (model.reserved_segment[n]) model.reserved_segment[n] = 0;
@@ -1838,6 +2028,7 @@ module hacc_tb;
       "merge":      begin watchdog_ns = 60000.0;  test_merge();       end
       "slots":      begin watchdog_ns = 60000.0;  test_slots();       end
       "ring":       begin watchdog_ns = 60000.0;  test_ring();        end
+      "banks":      begin watchdog_ns = 80000.0;  test_banks();       end
       "tables":     begin watchdog_ns = 80000.0;  test_tables();      end
       "drift":      begin watchdog_ns = 80000.0;  test_drift();       end
       "idle":       begin watchdog_ns = 60000.0;  test_idle();        end

@@ -16,20 +16,12 @@ mkdir -p "$build"
 #  Runs
 # ------------------------------------------------------------------
 
-runs=(
-  "+test=workload"
-  "+test=merge +seed=3"
-  "+test=slots +seed=1"
-  "+test=slots +seed=2"
-  "+test=ring +seed=4"
-  "+test=tables +seed=5"
-  "+test=drift +seed=6"
-  "+test=idle +seed=7"
-  "+test=reset_core +seed=8"
-  "+test=reset_port +seed=9"
-  "+test=reset_both +seed=1"
-  "+test=reset_both +seed=2"
-)
+# the runs are those of design.json, so the two lists cannot differ
+mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+if [ ${#runs[@]} -eq 0 ]; then
+  echo "no bench runs found in design.json"
+  exit 1
+fi
 
 # ------------------------------------------------------------------
 #  Build

@@ -32,8 +32,8 @@ measurement, with the run or command that made it (runs are listed in
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock period at SS | 941 ps, setup met | WNS +16.0 ps at placement, ideal clocks | r03 |
-| Sustained throughput | at least 3.0 hits per cycle | 3.54 hits per cycle | bench `test=workload` at 5a76944 |
-| Hit latency, uncontended | at most 18 cycles | 15 awake, 15 from idle | `make latency` at 5a76944 |
+| Sustained throughput | at least 3.0 hits per cycle | 3.47 hits per cycle (model 3.49) | bench `test=workload` |
+| Hit latency, uncontended | at most 18 cycles | 15 awake, 15 from idle | `make latency` |
 | Placed cells | about 50,000 (estimate) | 80,353 with taps; 72,786 synthesized | r03 |
 | Utilization | 53% at the start | 53.6% floorplan, 57.8% placed | r03 |
 | SLVT share | at most 35% of cells | 1.7% at placement | r03 |
@@ -41,11 +41,24 @@ measurement, with the run or command that made it (runs are listed in
 | Skew and insertion | 80 ps; 350 ps and 420 ps | tree not built yet | open |
 | Idle power | at most 15% of full load | not measured yet | open |
 | Static IR drop | at most 3% per rail | not analysed yet | open |
-| Bench coverage | 90% of lines and branches | passed | `signoff --only coverage` at 5a76944 |
-| Mutants | 85% and 70% caught | 80% of all (24 of 30), control passed | `signoff --only mutants` at 5a76944 |
+| Bench coverage | 90% of lines and branches | 99.6% of lines, 98.3% of branches | `signoff --only coverage` |
+| Mutants | 85% and 70% caught | 27 of 30 and 20 of 20 | `signoff --only mutants` |
 
 Open items of the sign-off command stand in `signoff/pending` with
 their figures.
+
+Known weaknesses:
+
+- With two pending entries, one link alternating between two words of
+  one bank is taken at about half rate, since a bank takes a queue entry
+  only when an entry is sure to be free whatever its word
+  (specification, section 5.2). The mixed workload is not limited.
+- Three mutants of the sign-off draw survive (27 of 30 caught, above
+  the bar): the bank's room-for-two flag held true, the read-modify-write
+  sum's room check, and one increment bit of a queue entry held at 1.
+  The bench reaches none of their cases yet.
+- The placed design holds about 80,000 cells against the plan's
+  estimate of about 50,000.
 
 ## Use
 
