@@ -494,7 +494,8 @@ least one sampling edge sees the reset whatever its phase. The core
 reset is held inside the block for 8 clk_core cycles after the
 synchronized pin is released. The divider is held clear while the pin
 is seen low and runs during those 8 cycles, so every clk_div4 register
-sees two of its edges in reset. The root gate is held open throughout. After the core reset ends, the clear pass writes
+sees two of its edges in reset. The root gate opens in the cycle after
+the reset is seen and stays open throughout. After the core reset ends, the clear pass writes
 zero to all 128 words of every bank in 128 clk_div2 cycles. hit_ready
 stays low and ``m_axis_tvalid`` stays low from the first reset cycle
 until the clear pass has ended. A readout cut by the reset is not

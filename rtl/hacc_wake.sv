@@ -59,7 +59,10 @@ module hacc_wake (
     end
   end
 
+  // The gate's enable comes straight from one register, so that it can
+  // sit beside the root gate. A core reset opens the gate one cycle
+  // after it is seen, well inside the reset's stretch.
   assign ready_block = (state == BLOCK);
-  assign gate_enable = gate_open || core_rst;
+  assign gate_enable = gate_open;
 
 endmodule
