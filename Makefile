@@ -9,7 +9,7 @@ include flow/flow.mk
 SIGNOFF ?= signoff
 CONFIG  ?= signoff/hacc.toml
 
-.PHONY: bench latency model early sign-function ci
+.PHONY: bench model early sign-function ci
 
 # ------------------------------------------------------------------
 #  Simulation and model
@@ -17,9 +17,6 @@ CONFIG  ?= signoff/hacc.toml
 
 bench:
 	tests/bench.sh
-
-latency:
-	tests/latency.sh
 
 model:
 	python3 model/test_model.py

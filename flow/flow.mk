@@ -162,8 +162,9 @@ clean:
 #   CTS_CORNERS          setup at SS, hold at SS and FF
 #   HOLD_MARGIN          ps of hold kept at both corners
 #   HOLD_BUFFER_PERCENT  cap on hold buffers, percent of the instances
+#   HOLD_PASSES          hold repair passes, 0 to skip
 #   CTS_REPAIR_TNS       percent of failing endpoints that setup repair works on
-#   CTS_SETUP_PASSES     setup repair passes
+#   CTS_SETUP_PASSES     setup repair passes, 0 to skip
 #   CROSSING_SKEW        ps between clk_core and the divided clocks at crossings
 #   CROSSING_MARGIN      ps of that kept for routing
 #   CROSSING_ROUNDS      delay stages at most on one crossing group
@@ -172,6 +173,7 @@ clean:
 CTS_CORNERS         ?= ss ff
 HOLD_MARGIN         ?= 10
 HOLD_BUFFER_PERCENT ?= 20
+HOLD_PASSES         ?= 100
 CTS_REPAIR_TNS      ?= 100
 CTS_SETUP_PASSES    ?= 100
 CROSSING_SKEW       ?= 80
@@ -183,7 +185,7 @@ DIVIDED_LATENCY_MAX ?= 420
 # Scan stitching, where it has run, is the tree's input
 CTS_INPUT = $(if $(wildcard $(BUILD_DIR)/scan.odb),$(BUILD_DIR)/scan.odb,$(BUILD_DIR)/place.odb)
 
-export HOLD_MARGIN HOLD_BUFFER_PERCENT CTS_REPAIR_TNS CTS_SETUP_PASSES CROSSING_SKEW
+export HOLD_MARGIN HOLD_BUFFER_PERCENT HOLD_PASSES CTS_REPAIR_TNS CTS_SETUP_PASSES CROSSING_SKEW
 export CROSSING_MARGIN CROSSING_ROUNDS CORE_LATENCY_MAX DIVIDED_LATENCY_MAX
 
 .PHONY: cts route final clock_report
@@ -193,7 +195,7 @@ cts: $(BUILD_DIR)/cts.odb
 CTS_FILES = $(CTS_INPUT) $(SDC) flow/common.tcl flow/stage_reports.tcl flow/cts.tcl
 
 $(KEYS)/cts.key: $(CTS_INPUT) FORCE
-	$(call write_key,$(CTS_FILES),$(CTS_CORNERS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(CTS_REPAIR_TNS) $(CTS_SETUP_PASSES) $(CROSSING_SKEW) $(CROSSING_MARGIN) $(CROSSING_ROUNDS) $(CORE_LATENCY_MAX))
+	$(call write_key,$(CTS_FILES),$(CTS_CORNERS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(HOLD_PASSES) $(CTS_REPAIR_TNS) $(CTS_SETUP_PASSES) $(CROSSING_SKEW) $(CROSSING_MARGIN) $(CROSSING_ROUNDS) $(CORE_LATENCY_MAX))
 
 $(BUILD_DIR)/cts.odb: export CORNERS = $(CTS_CORNERS)
 $(BUILD_DIR)/cts.odb: $(KEYS)/cts.key
@@ -337,3 +339,52 @@ scan-sim: $(BUILD_DIR)/scan.odb
 
 xprop: $(XPROP_NETLIST)
 	tests/xprop.sh $(XPROP_NETLIST)
+
+# ------------------------------------------------------------------
+#  Own targets
+# ------------------------------------------------------------------
+
+# Settings
+#   OWN_ODB            database measured: the final one, else the placed one
+#   POWER_NETLIST      its netlist; when there is none, one is written from it
+#   POWER_RATIO_MAX    idle over full-load standard-cell power, at TT
+#   POWER_THREADS      both activity runs at once, then the power session
+#   SLVT_MAX_PCT       SLVT cells, percent of the logic cells
+#   UTIL_MIN_PCT       below this the core is larger than the block plan needs
+#   UTIL_MAX_PCT       above this the channels between the macros do not route
+FINAL_ODB       := $(wildcard $(BUILD_DIR)/6_final.odb)
+OWN_ODB         ?= $(if $(FINAL_ODB),$(FINAL_ODB),$(BUILD_DIR)/place.odb)
+POWER_NETLIST   ?= $(wildcard $(basename $(OWN_ODB)).v)
+POWER_RATIO_MAX ?= 0.15
+POWER_THREADS   ?= 4
+SLVT_MAX_PCT    ?= 35
+UTIL_MIN_PCT    ?= 50
+UTIL_MAX_PCT    ?= 70
+
+RUN_CHECK = $(OPENROAD) -exit -no_init -no_splash -threads 1
+
+.PHONY: power-ratio vt-share utilization latency own-targets
+
+power-ratio:
+	POWER_RATIO_MAX=$(POWER_RATIO_MAX) THREADS=$(POWER_THREADS) \
+	    tests/power_ratio.sh $(OWN_ODB) $(POWER_NETLIST)
+
+vt-share:
+	OWN_ODB=$(OWN_ODB) SLVT_MAX_PCT=$(SLVT_MAX_PCT) $(RUN_CHECK) flow/vt_share.tcl
+
+utilization:
+	OWN_ODB=$(OWN_ODB) UTIL_MIN_PCT=$(UTIL_MIN_PCT) UTIL_MAX_PCT=$(UTIL_MAX_PCT) \
+	    $(RUN_CHECK) flow/utilization.tcl
+
+latency:
+	tests/latency.sh
+
+# Every target runs, and any failure fails the whole at the end
+own-targets:
+	@$(if $(FINAL_ODB),echo "own targets on $(OWN_ODB)",echo "own targets on $(OWN_ODB): no final database yet")
+	@status=0 ; \
+	for target in vt-share utilization latency power-ratio ; do \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target OWN_ODB=$(OWN_ODB) \
+	        || { status=1 ; echo "$$target: failed" ; } ; \
+	done ; \
+	exit $$status
