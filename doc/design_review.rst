@@ -134,7 +134,8 @@ These cases were found by reading the plan against the requirements.
      - high
      - After a core reset each link discards words until a start
        marker, which sets its position and the ring's base (spec 6.2).
-     - ``test=reset_core``
+     - ``test=reset_core`` (the old scan's hits and markers go on after
+       the reset and are counted as discarded until the start markers)
    * - S4
      - With the zero-loss sums taken after drift subtraction, a
        unit-gain tracker settled at half the true drift.

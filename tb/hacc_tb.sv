@@ -1763,6 +1763,14 @@ module hacc_tb;
       while (hit_ready !== 4'h0 && $realtime < core_reset_fall + 4.0 * period_ns) @(negedge clk_core);
       if (hit_ready !== 4'h0) fail("hit_ready high four cycles into a core reset");
 
+      // the aggregator carries on with the old scan, so those words must
+      // be discarded until each link's start marker (review case S3)
+      for (int i = 0; i < 4; i++) begin
+        send(i, hit_word(tag + 1, $urandom_range(1023), 0, 0, 0));
+        send_marker(i, tag + 1);
+        send(i, hit_word(tag + 2, $urandom_range(1023), 0, 0, 0));
+      end
+
       // new scan offered through the reset with reset settings
       tag = $urandom_range(255);
       for (int i = 0; i < 4; i++) link_rate[i] = 100;
