@@ -591,10 +591,14 @@ test enable and the root gate takes ``scan_mode``.
 ------------
 
 The outline is a 3:2 rectangle sized at 53% utilization of the
-standard cells and macros of the synthesized netlist. With 8,715 um2 of
+standard cells and macros of the synthesized netlist. With 8,730 um2 of
 cells at two pending entries and 7,303 um2 of macros, the die is
 217.08 x 144.72 um and the core 212.76 x 140.40 um (2.16 um margin).
 Data flows from west to east.
+
+The RTL is frozen at commit ac6cdef, and with it the outline above,
+which the sign-off configuration holds as a goal. After the freeze an
+RTL change needs a reason from a report, a review or a failing test.
 
 14.2 Macros, pins and grid
 --------------------------

@@ -37,12 +37,14 @@ BUILD_DIR     ?= build/flow
 
 # Floorplan
 #   CORE_UTIL          cells and macros over the core, from the block plan
-#   DIE_SIZE           "width height" in um, empty to size from the netlist
+#   DIE_SIZE           "width height" in um, fixed at RTL freeze from the
+#                      53% sizing of the frozen RTL's synthesis; empty to
+#                      size from the netlist
 #   TABLE_CHANNEL      lane logic between the pins of a table pair, um
 #   MACRO_HALO         rows kept clear around each macro for pin escape, um
 #   FLOORPLAN_CORNERS  Liberty for the tie and scan cells only
 CORE_UTIL         ?= 0.53
-DIE_SIZE          ?=
+DIE_SIZE          ?= 217.08 144.72
 TABLE_CHANNEL     ?= 12.0
 MACRO_HALO        ?= 1.08
 FLOORPLAN_CORNERS ?= ss

@@ -105,3 +105,17 @@ name    = "reg_*"
 modes   = ["shift"]
 driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 3
+
+# ------------------------------------------------------------------
+#  Outline, fixed at RTL freeze
+# ------------------------------------------------------------------
+
+[[goal]]
+figure = "die_width_um"
+min    = 217.08
+max    = 217.08
+
+[[goal]]
+figure = "die_height_um"
+min    = 144.72
+max    = 144.72

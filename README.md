@@ -25,6 +25,10 @@ The design is **not signed off**. The trial netlist is placed and meets
 setup at SS with ideal clocks. Clock trees, routing, GDS and the whole
 sign-off run are the next stage of work.
 
+RTL freeze: the RTL is frozen at commit ac6cdef. The outline is fixed
+with it: die 217.08 x 144.72 um, core 212.76 x 140.40 um (3:2, 53% of
+the frozen RTL's synthesized cells and macros).
+
 The table gives each target of the specification against its latest
 measurement, with the run or command that made it (runs are listed in
 `runs/index.rst`).
