@@ -9,7 +9,7 @@ include flow/flow.mk
 SIGNOFF ?= signoff
 CONFIG  ?= signoff/hacc.toml
 
-.PHONY: bench model early sign-function ci
+.PHONY: bench model early sign-function ci signoff
 
 # ------------------------------------------------------------------
 #  Simulation and model
@@ -37,3 +37,17 @@ early: $(BUILD_DIR)/place.odb
 # ------------------------------------------------------------------
 
 ci: sign-function place check early
+
+# ------------------------------------------------------------------
+#  Whole sign-off
+# ------------------------------------------------------------------
+
+# From a clean checkout to GDS, then the project's own scripts and the
+# sign-off command. Every step runs, and any failure fails the target.
+signoff: final
+	@status=0 ; \
+	for target in scan-sim xprop clock_report own-targets ; do \
+	    $(MAKE) --no-print-directory $$target || { status=1 ; echo "$$target: failed" ; } ; \
+	done ; \
+	$(SIGNOFF) run $(CONFIG) -j 8 || status=1 ; \
+	exit $$status

@@ -145,3 +145,9 @@ set_input_delay  {*}$core_reference -max 300 $scan_inputs
 set_input_delay  {*}$core_reference -min 0   $scan_inputs
 set_output_delay {*}$core_reference -max 300 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_reference -min 0   [get_ports {scan_out[*]}]
+
+# The chain of the clk_reg registers ends on a scan_out pin timed on
+# clk_core, so its last stage crosses clocks here. It is bounded like
+# the other clk_reg crossings and has no hold check.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_ports {scan_out[*]}]
+set_false_path -hold -from [get_clocks clk_reg] -to [get_ports {scan_out[*]}]

@@ -18,6 +18,7 @@ Run    Stage reached                 Commit     WNS      TNS       Hold  Overflo
 r01    synthesis, PENDING_ENTRIES 4  349e36b    -226     -559,813  +9    -         -    11,661
 r02    placement, RTL in rework      (none)     -27.3    -197      -     0         -    9,939
 r03    placement, PENDING_ENTRIES 2  362bb24    +16.0    0         -     0         -    9,964
+r04    clock tree, frozen RTL        ac6cdef    -129.6   -6,916    -183  -         -    -
 =====  ============================  =========  =======  ========  ====  ========  ===  ==========
 
 Records of the runs that decided something:
@@ -28,3 +29,5 @@ Records of the runs that decided something:
   core reset into each bank.
 - ``r03_placement.rst``: placement of the reworked RTL, the trial
   netlist of the first milestone.
+- ``r04_clock_tree.rst``: the first clock tree of the frozen RTL,
+  which showed what the tree must still balance.

@@ -1,0 +1,394 @@
+# ==================================================================
+#  cts.tcl  Clock trees, crossing balance and timing repair
+# ==================================================================
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/stage_reports.tcl
+
+# Scan stitching, where it has run, comes between placement and the tree
+set input [expr {[file exists $build_dir/scan.odb] ? "scan" : "place"}]
+open_checkpoint $input
+set block [ord::get_db_block]
+set start [clock seconds]
+puts "clock tree from $input.odb"
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# The platform's clock wire is an average of 51 ohm/um; the trees are
+# routed on M4 to M7, so they are sized with M5 (19 ohm/um).
+set_wire_rc -clock -layer M5
+
+set report_file $report_dir/cts.txt
+file delete $report_file
+
+# ------------------------------------------------------------------
+#  Root structure
+# ------------------------------------------------------------------
+
+# Scan muxes, root gate, divider gates and bypass muxes sit next to the
+# clock pins at the south edge, with the divider counter beside them.
+set root_cells {}
+set divider_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^u_clocks\.u_(core_mux|root_gate|div2_gate|div4_gate|div2_mux|div4_mux|reg_mux)\.u_(icg|ao|inv)$} $name]} {
+        lappend root_cells $inst
+    } elseif {[string match u_clocks.* $name]} {
+        lappend divider_cells $inst
+    }
+}
+if {[llength $root_cells] != 11} {
+    utl::error FLW 20 "expected 11 root clock cells, found [llength $root_cells]"
+}
+
+# Every root cell is SLVT
+foreach inst $root_cells {
+    set master [[$inst getMaster] getName]
+    if {![string match *_SL $master]} {
+        set fast [[ord::get_db] findMaster [regsub {_[A-Z]+$} $master _SL]]
+        $inst swapMaster $fast
+        puts "root cell [$inst getName]: $master to [$fast getName]"
+    }
+}
+
+set pin_x {}
+foreach port {clk_core clk_reg scan_clk} {
+    set box [[$block findBTerm $port] getBBox]
+    lappend pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set root_x [expr {round([tcl::mathop::+ {*}$pin_x] / 3.0)}]
+set root_y [expr {[[$block getCoreArea] yMin] + [dbu 1.0]}]
+foreach inst [concat $root_cells $divider_cells] {
+    $inst setPlacementStatus PLACED
+    $inst setLocation $root_x $root_y
+}
+detailed_placement
+foreach inst $root_cells {
+    $inst setPlacementStatus FIRM
+    puts [format "root cell %-32s %-22s at %7.2f %6.2f" [$inst getName] \
+              [[$inst getMaster] getName] {*}[lmap v [$inst getLocation] {microns $v}]]
+}
+
+# ------------------------------------------------------------------
+#  SRAM clock pins
+# ------------------------------------------------------------------
+
+# The builder puts macro pins on a tree of their own, clocked well apart
+# from the registers. They are taken off the clock nets here and hung on
+# the register trees once those are built.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} {
+            continue
+        }
+        lappend macro_clock_pins [list $iterm [$net getName]]
+        $iterm disconnect
+    }
+}
+puts "SRAM clock pins off the tree: [llength $macro_clock_pins]"
+
+# ------------------------------------------------------------------
+#  Root taps
+# ------------------------------------------------------------------
+
+# The divider gates and bypass muxes take the gated clock straight from
+# the root gate. Left on its net, the tree builder would clock them at
+# the leaf level of clk_core and the divided trees would start there.
+# They are taken off for the build and put back on the root net after.
+set root_taps {}
+foreach pin {u_div2_gate.u_icg/CLK u_div4_gate.u_icg/CLK u_div2_mux.u_ao/A1 u_div4_mux.u_ao/A1} {
+    set iterm [$block findITerm u_clocks.$pin]
+    lappend root_taps $iterm
+    $iterm disconnect
+}
+
+# ------------------------------------------------------------------
+#  Clock trees
+# ------------------------------------------------------------------
+
+# LVT buffers throughout. Leaf clusters of at most 20 sinks within 40 um
+# keep the clock-pin slew near 30 ps at SS, half the sign-off limit.
+# No non-default rule is applied, because repair after the tree stopped
+# on one (ODB-0445).
+clock_tree_synthesis \
+    -root_buf BUFx16f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -sink_clustering_enable \
+    -sink_clustering_size 20 \
+    -sink_clustering_max_diameter 40 \
+    -apply_ndr none \
+    -repair_clock_nets
+puts "clock_tree_synthesis: [expr {[clock seconds] - $start}] s"
+
+set root_net [[$block findITerm u_clocks.u_root_gate.u_icg/GCLK] getNet]
+foreach iterm $root_taps {
+    $iterm connect $root_net
+}
+
+# Sequential loads of a clock net
+proc drives_registers {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]
+            && [regexp {^(SDF|DFF|ASYNC_DFF)} [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Leaf buffers of the tree below a root net, without crossing any gate
+proc leaf_buffers {root_net} {
+    set leaves {}
+    set pending [list $root_net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            # Dummy loads from level balancing drive nothing
+            set out_net [[$inst findITerm Y] getNet]
+            if {$out_net eq "NULL"} {
+                continue
+            }
+            if {[drives_registers $out_net]} {
+                lappend leaves $inst
+            }
+            lappend pending $out_net
+        }
+    }
+    return $leaves
+}
+
+# Each SRAM gets a buffer of its own at the leaf level of its clock's
+# tree, fed from the net that feeds the nearest leaf buffer. No leaf
+# gate drives an SRAM clock pin.
+set pins_by_macro [dict create]
+foreach entry $macro_clock_pins {
+    lassign $entry iterm root_net
+    dict lappend pins_by_macro "[[$iterm getInst] getName] $root_net" $iterm
+}
+set leaves_by_root [dict create]
+dict for {key iterms} $pins_by_macro {
+    lassign $key macro_name root_net
+    if {![dict exists $leaves_by_root $root_net]} {
+        dict set leaves_by_root $root_net [leaf_buffers [$block findNet $root_net]]
+    }
+    set box [[lindex $iterms 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    set best 1e18
+    foreach leaf [dict get $leaves_by_root $root_net] {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $leaf
+        }
+    }
+    if {$nearest eq ""} {
+        utl::error FLW 21 "no leaf buffer on $root_net for $macro_name"
+    }
+    set feed [[$nearest findITerm A] getNet]
+    set pin_names {}
+    foreach iterm $iterms {
+        $iterm connect $feed
+        lappend pin_names "$macro_name/[[$iterm getMTerm] getName]"
+    }
+    # Just outside the pin edge, where the halo leaves rows free
+    set macro [$block findInst $macro_name]
+    set macro_box [$macro getBBox]
+    if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+        set buffer_x [expr {[$macro_box xMin] - [dbu 2.0]}]
+    } else {
+        set buffer_x [expr {[$macro_box xMax] + [dbu 2.0]}]
+    }
+    set buffer_name [string map {. _} $macro_name]_clkbuf
+    insert_buffer -net [$feed getName] -load_pins [get_pins $pin_names] \
+        -buffer_cell BUFx6f_ASAP7_75t_L -location [list [microns $buffer_x] [microns $pin_y]] \
+        -buffer_name $buffer_name -net_name ${buffer_name}_net
+    puts "$macro_name: [llength $pin_names] clock pins on $buffer_name, fed beside [$nearest getName]"
+}
+
+# ------------------------------------------------------------------
+#  Propagated clocks
+# ------------------------------------------------------------------
+
+# Port budgets count from the mean register arrival once the tree is built
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+
+report_clock_latency > $report_dir/cts_latency_built.txt
+
+# ------------------------------------------------------------------
+#  Crossing balance
+# ------------------------------------------------------------------
+
+# Clock pins of the clk_core registers and of the divided registers and
+# SRAMs on the crossing paths, in both directions
+proc crossing_clock_pins {} {
+    set core {}
+    set divided {}
+    foreach {from to} {clk_core {clk_div2 clk_div4} {clk_div2 clk_div4} clk_core} {
+        set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] \
+                       -path_delay max -group_path_count 1000000 -endpoint_path_count 4]
+        foreach path $paths {
+            if {[catch {get_cells -of_objects [get_property $path startpoint]} launch_cell]} {
+                continue
+            }
+            set launch [lindex [get_pins -of_objects $launch_cell -filter "is_register_clock==1"] 0]
+            if {[catch {get_cells -of_objects [get_property $path endpoint]} capture_cell]} {
+                continue
+            }
+            set capture [lindex [get_pins -of_objects $capture_cell -filter "is_register_clock==1"] 0]
+            if {$launch eq "" || $capture eq ""} {
+                continue
+            }
+            if {$from eq "clk_core"} {
+                lappend core $launch
+                lappend divided $capture
+            } else {
+                lappend divided $launch
+                lappend core $capture
+            }
+        }
+    }
+    return [list [lsort -unique $core] [lsort -unique $divided]]
+}
+
+proc clock_arrival {pin} {
+    return [get_property $pin arrival_max_rise]
+}
+
+# clk_core is delayed at its crossing registers to lie within the window
+# below the latest divided arrival on the crossings. A leaf gate that
+# clocks a crossing register is delayed at its clock input, so that its
+# group moves as one. The delay is a chain of LVT buffers, one stage a
+# round, on the net feeding each group. The insertion limit of clk_core
+# caps the chain.
+set crossing_window   [expr {$::env(CROSSING_SKEW) - $::env(CROSSING_MARGIN)}]
+set core_latency_max  $::env(CORE_LATENCY_MAX)
+set delay_stages 0
+for {set round 1} {$round <= $::env(CROSSING_ROUNDS)} {incr round} {
+    lassign [crossing_clock_pins] core_pins divided_pins
+    if {![llength $core_pins] || ![llength $divided_pins]} {
+        break
+    }
+    set divided_arrivals [lmap pin $divided_pins {clock_arrival $pin}]
+    set latest [tcl::mathfunc::max {*}$divided_arrivals]
+    set earliest [tcl::mathfunc::min {*}$divided_arrivals]
+
+    # Delay points, grouped by the net that feeds them
+    set groups [dict create]
+    set early 0
+    foreach pin $core_pins {
+        set arrival [clock_arrival $pin]
+        if {$arrival >= $latest - $crossing_window || $arrival >= $core_latency_max - 20.0} {
+            continue
+        }
+        incr early
+        set point $pin
+        set driver [get_pins -of_objects [get_nets -of_objects $point] -filter "direction==output"]
+        if {[llength $driver] && [string match ICG* [get_property [get_cells -of_objects $driver] ref_name]]} {
+            set point [get_pins -of_objects [get_cells -of_objects $driver] -filter "lib_pin_name==CLK"]
+        }
+        dict set groups [get_full_name [get_nets -of_objects $point]] $point 1
+    }
+    puts [format "crossing round %d: divided %.1f to %.1f ps, %d of %d clk_core pins early, %d groups" \
+              $round $earliest $latest $early [llength $core_pins] [dict size $groups]]
+    if {![dict size $groups]} {
+        break
+    }
+    set index 0
+    dict for {net_name points} $groups {
+        set pins [dict keys $points]
+        set sum_x 0
+        set sum_y 0
+        foreach pin $pins {
+            lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [llength $pins]
+        set name crossing_delay_${round}_$index
+        insert_buffer -net $net_name -load_pins $pins -buffer_cell BUFx2_ASAP7_75t_L \
+            -location [list [microns [expr {$sum_x / $count}]] [microns [expr {$sum_y / $count}]]] \
+            -buffer_name $name -net_name ${name}_net
+        incr index
+        incr delay_stages
+    }
+    estimate_parasitics -placement
+}
+puts "crossing delay stages: $delay_stages"
+detailed_placement
+estimate_parasitics -placement
+
+report_clock_latency > $report_dir/cts_latency_balanced.txt
+write_slack_table $report_file tree
+puts "crossing balance: [expr {[clock seconds] - $start}] s"
+
+# ------------------------------------------------------------------
+#  Timing repair
+# ------------------------------------------------------------------
+
+# Setup at SS first, then hold at SS and FF together. With both corners
+# loaded, a divided clock takes the SS latency up to its gate at FF too,
+# so hold on the divided crossings is repaired somewhat pessimistically.
+# At 100,000 cells and -500 ps, setup repair took over half a minute an
+# endpoint. No passes skips it.
+if {$::env(CTS_SETUP_PASSES) > 0} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS) \
+        -max_passes $::env(CTS_SETUP_PASSES)
+    puts "repair_timing setup: [expr {[clock seconds] - $start}] s"
+}
+
+# At 100,000 cells, hold repair on 4,400 failing endpoints had not ended
+# its first iteration after 25 minutes. No passes skips it.
+if {$::env(HOLD_PASSES) > 0} {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
+        -max_passes $::env(HOLD_PASSES)
+    puts "repair_timing hold: [expr {[clock seconds] - $start}] s"
+}
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+save_checkpoint cts
+puts "cts checkpoint: [expr {[clock seconds] - $start}] s"
+
+# ------------------------------------------------------------------
+#  Reports
+# ------------------------------------------------------------------
+
+write_slack_table $report_file repaired
+
+set report [open $report_file a]
+puts $report [format "%-28s %10d" "crossing delay stages" $delay_stages]
+dict for {master count} [clock_cell_counts] {
+    puts $report [format "%-28s %10d" "clock net drivers $master" $count]
+}
+puts $report ""
+close $report
+
+report_clock_latency > $report_dir/cts_latency.txt
+report_clock_skew > $report_dir/cts_skew.txt
+report_checks -path_delay max -group_path_count 5 -format end >> $report_file
+report_checks -path_delay min -group_path_count 5 -format end >> $report_file
+report_checks -path_delay max -fields {slew cap fanout} -digits 1 > $report_dir/cts_worst_path.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/cts_drv.txt
+puts "cts total: [expr {[clock seconds] - $start}] s"
+exec cat $report_file >@ stdout

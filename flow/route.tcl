@@ -1,0 +1,87 @@
+# ==================================================================
+#  route.tcl  Global and detailed routing
+# ==================================================================
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/stage_reports.tcl
+
+set ::clock_tree_built 1
+open_checkpoint cts
+set block [ord::get_db_block]
+set start [clock seconds]
+
+set report_file $report_dir/route.txt
+file delete $report_file
+
+# ------------------------------------------------------------------
+#  Global route
+# ------------------------------------------------------------------
+
+# Signals on M2 to M7, clocks on M4 to M7 as the tree was sized.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# M2 carries the rails' followpins and most pin access, so half of its
+# tracks are kept from the global router; M3 keeps a third for the
+# detailed router's escapes. M4 to M7 stay at the platform's 0.25.
+set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUST_M2)
+set_global_routing_layer_adjustment M3 $::env(ROUTE_ADJUST_M3)
+set_global_routing_layer_adjustment M4-M7 0.25
+
+pin_access
+if {[catch {global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose} message]} {
+    write_db $build_dir/route_failed.odb
+    utl::error FLW 30 "global route overflow, see route_congestion.rpt: $message"
+}
+puts "global route: [expr {[clock seconds] - $start}] s"
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+write_slack_table $report_file grt
+write_guides $build_dir/route.guide
+
+# ------------------------------------------------------------------
+#  Detailed route
+# ------------------------------------------------------------------
+
+# A fixed thread count keeps the result repeatable from run to run.
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route \
+    -output_drc $report_dir/route_drc.rpt \
+    -output_maze $build_dir/route_maze.log \
+    -droute_end_iter $::env(ROUTE_END_ITER) \
+    -verbose 1
+puts "detailed route: [expr {[clock seconds] - $start}] s"
+
+set markers 0
+if {[file exists $report_dir/route_drc.rpt]} {
+    set drc [open $report_dir/route_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type} [read $drc]]
+    close $drc
+}
+
+save_checkpoint route
+puts "route checkpoint: [expr {[clock seconds] - $start}] s"
+
+# ------------------------------------------------------------------
+#  Reports
+# ------------------------------------------------------------------
+
+set report [open $report_file a]
+puts $report [format "%-28s %10d" "router markers" $markers]
+puts $report ""
+close $report
+
+# Extracted after the checkpoint is written, because extraction drops
+# the router's patches from the database.
+set_thread_count $::env(THREADS)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/route.spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $build_dir/route.spef
+}
+write_slack_table $report_file routed
+report_clock_skew > $report_dir/route_skew.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/route_drv.txt
+puts "route total: [expr {[clock seconds] - $start}] s"
+exec cat $report_file >@ stdout
