@@ -6,10 +6,13 @@ include = "signoff/hacc.limits.toml"
 design  = "design.json"
 patience = 4.0
 
+[vars]
+flow = "build/flow"
+
 [files]
 synth = "build/syn/hacc.v"
-odb   = "build/flow/6_final.odb"
-gds   = "build/flow/6_final.gds"
+odb   = "$flow/6_final.odb"
+gds   = "$flow/6_final.gds"
 
 # ------------------------------------------------------------------
 #  Modes
@@ -119,3 +122,57 @@ max    = 217.08
 figure = "die_height_um"
 min    = 144.72
 max    = 144.72
+
+# ------------------------------------------------------------------
+#  Crossings and structure
+# ------------------------------------------------------------------
+
+# The controller drives the port on clk_reg, so inside the clk_reg
+# domain the write flag is a synchronous input
+[[crossing]]
+scheme = "other"
+from   = ["reg_we"]
+to     = ["u_regs.reg_rdata"]
+reason = "reg_we is launched on clk_reg by the controller and held through the transfer; the clk_reg read-data register times it against its 8 ns budget"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["reg_req"]
+to     = ["u_regs.u_request_sync.stage1"]
+reason = "the register request enters the free-running core clock through two stages"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["reg_we", "reg_addr", "reg_wdata"]
+reason = "held by the controller while reg_req is high and taken only after the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.ack_flag"]
+reason = "the acknowledge flag enters clk_reg through two stages"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.read_hold"]
+to     = ["u_regs.reg_rdata"]
+reason = "the read data are held while the acknowledge flag is set and loaded after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_core_n"]
+to     = ["u_resets.u_core_sync.stage1"]
+reason = "the core reset pin is sampled by a two-stage synchronizer on the free-running core clock"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_reg_n"]
+to     = ["u_resets.u_port_sync.stage1", "u_resets.u_reg_sync.stage1"]
+reason = "the register reset pin is sampled by one synchronizer on each of its two clocks"
+
+# Row and reserved bits of every link word are not used by the histograms
+[[allow]]
+what   = "unread_input"
+names  = ["hit_data[0]", "hit_data[1]", "hit_data[2]", "hit_data[3]", "hit_data[4]", "hit_data[5]", "hit_data[6]", "hit_data[7]", "hit_data[8]", "hit_data[9]", "hit_data[36]", "hit_data[37]", "hit_data[38]", "hit_data[39]", "hit_data[40]", "hit_data[41]", "hit_data[42]", "hit_data[43]", "hit_data[44]", "hit_data[64]", "hit_data[65]", "hit_data[66]", "hit_data[67]", "hit_data[68]", "hit_data[69]", "hit_data[70]", "hit_data[71]", "hit_data[72]", "hit_data[73]", "hit_data[100]", "hit_data[101]", "hit_data[102]", "hit_data[103]", "hit_data[104]", "hit_data[105]", "hit_data[106]", "hit_data[107]", "hit_data[108]", "hit_data[128]", "hit_data[129]", "hit_data[130]", "hit_data[131]", "hit_data[132]", "hit_data[133]", "hit_data[134]", "hit_data[135]", "hit_data[136]", "hit_data[137]", "hit_data[164]", "hit_data[165]", "hit_data[166]", "hit_data[167]", "hit_data[168]", "hit_data[169]", "hit_data[170]", "hit_data[171]", "hit_data[172]", "hit_data[192]", "hit_data[193]", "hit_data[194]", "hit_data[195]", "hit_data[196]", "hit_data[197]", "hit_data[198]", "hit_data[199]", "hit_data[200]", "hit_data[201]", "hit_data[228]", "hit_data[229]", "hit_data[230]", "hit_data[231]", "hit_data[232]", "hit_data[233]", "hit_data[234]", "hit_data[235]", "hit_data[236]"]
+reason = "the row and reserved fields of the hit word are not used by the histograms"
