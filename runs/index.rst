@@ -19,6 +19,7 @@ r01    synthesis, PENDING_ENTRIES 4  349e36b    -226     -559,813  +9    -      
 r02    placement, RTL in rework      (none)     -27.3    -197      -     0         -    9,939
 r03    placement, PENDING_ENTRIES 2  362bb24    +16.0    0         -     0         -    9,964
 r04    clock tree, frozen RTL        ac6cdef    -129.6   -6,916    -183  -         -    -
+r05    route and GDS, frozen RTL     136595b    -139.1   -9,290    -164  0         0    -
 =====  ============================  =========  =======  ========  ====  ========  ===  ==========
 
 Records of the runs that decided something:
@@ -31,3 +32,4 @@ Records of the runs that decided something:
   netlist of the first milestone.
 - ``r04_clock_tree.rst``: the first clock tree of the frozen RTL,
   which showed what the tree must still balance.
+- ``r05_first_route.rst``: the first routed design and GDS.

@@ -157,6 +157,15 @@ from   = ["u_regs.read_hold"]
 to     = ["u_regs.reg_rdata"]
 reason = "the read data are held while the acknowledge flag is set and loaded after the synchronized acknowledge"
 
+# The clk_reg chain's last stage drives a scan_out pin, which func
+# times on clk_core and sets no use for
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["u_regs.reg_rdata"]
+to     = ["scan_out"]
+reason = "the last stage of the clk_reg scan chain drives scan_out, which carries no data with scan_en low; the path is bounded by set_max_delay in func.sdc"
+
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]

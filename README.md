@@ -12,44 +12,50 @@ port on its own clock loads the tables and settings. The block is
 implemented flat on ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C, 5% OCV)
 with 4 table macros and 16 bank macros.
 
-![Placed block, run r03](doc/images/place.png)
+![Routed block, run r05](doc/images/layout.png)
 
-Placed block of run r03 (picture drawn by `flow/image.tcl`, reduced to
-600 pixels): correction tables in facing pairs at the west corners,
-bank macros in facing pairs along the north and south edges, link pins
-on the west edge, the stream at the east edge.
+Routed and filled block of run r05 (picture drawn by `flow/image.tcl`,
+reduced to 600 pixels): correction tables in facing pairs at the west
+corners, bank macros in facing pairs along the north and south edges,
+link pins on the west edge, the stream at the east edge.
 
 ## Status
 
-The design is **not signed off**. The trial netlist is placed and meets
-setup at SS with ideal clocks. Clock trees, routing, GDS and the whole
-sign-off run are the next stage of work.
+The design is **not signed off**. The frozen RTL has been taken
+through synthesis, placement, scan stitching, clock tree, routing and
+fill to a GDS (runs r04 and r05), stage by stage in one build folder;
+`make signoff` has not yet been run end to end from a clean checkout.
+The whole sign-off run on that layout (r06) passes 24 checks, among them bench,
+coverage, mutants, gate-level simulation, equivalence, DRC, LVS,
+routing, power and IR drop. It misses setup and hold slack, clock-pin
+skew at the shift-mode scan port and slew on 176 pins, all traced to a
+clock tree that is not yet balanced. Each miss stands in
+`signoff/pending` with its figure.
 
 RTL freeze: the RTL is frozen at commit ac6cdef. The outline is fixed
 with it: die 217.08 x 144.72 um, core 212.76 x 140.40 um (3:2, 53% of
 the frozen RTL's synthesized cells and macros).
 
 The table gives each target of the specification against its latest
-measurement, with the run or command that made it (runs are listed in
-`runs/index.rst`).
+measurement and the run that made it (`runs/index.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock period at SS | 941 ps, setup met | WNS +16.0 ps at placement, ideal clocks | r03 |
-| Sustained throughput | at least 3.0 hits per cycle | 3.47 hits per cycle (model 3.49) | bench `test=workload` |
-| Hit latency, uncontended | at most 18 cycles | 15 awake, 15 from idle | `make latency` |
-| Placed cells | about 50,000 (estimate) | 80,353 with taps; 72,786 synthesized | r03 |
-| Utilization | 53% at the start | 53.6% floorplan, 57.8% placed | r03 |
-| SLVT share | at most 35% of cells | 1.7% at placement | r03 |
-| Setup and hold, both modes, SS and FF | met | hold and shift not judged before the tree | open |
-| Skew and insertion | 80 ps; 350 ps and 420 ps | tree not built yet | open |
-| Idle power | at most 15% of full load | not measured yet | open |
-| Static IR drop | at most 3% per rail | not analysed yet | open |
-| Bench coverage | 90% of lines and branches | 99.6% of lines, 98.3% of branches | `signoff --only coverage` |
-| Mutants | 85% and 70% caught | 27 of 30 and 20 of 20 | `signoff --only mutants` |
-
-Open items of the sign-off command stand in `signoff/pending` with
-their figures.
+| Setup at SS, func | met at 941 ps | WNS -139 ps, 271 endpoints | r06 |
+| Hold at SS, TT, FF, both modes | met | worst -190 ps (shift, scan_out[4]); -77 ps func SS | r06 |
+| Skew within a domain | 80 ps | clk_core 96 ps, clk_div2 67 ps, clk_div4 25 ps at SS; scan_clk 414 ps | r05, `make clock_report` |
+| Skew across crossing endpoints | 80 ps | 132 ps at SS | r05, `make clock_report` |
+| Insertion delay | 350 ps clk_core, 420 ps divided | 469 ps and 519 ps at SS | r05, `make clock_report` |
+| Sustained throughput | at least 3.0 hits per cycle | 3.47 hits per cycle (model 3.49) | r06 bench |
+| Hit latency, uncontended | at most 18 cycles | 15 awake, 15 from idle | `make latency` at c5c69f5 |
+| Idle power | at most 15% of full load | 2.0% (0.42 mW idle) | `make own-targets` on r05 |
+| SLVT share | at most 35% of cells | 1.9% | `make own-targets` on r05 |
+| Static IR drop | at most 3% per rail | passed | r06 |
+| Placed cells | about 50,000 (estimate) | 80,594 placed with taps; 73,023 synthesized | r04 |
+| Utilization | 53% at the start | 53.7% floorplan, 60.8% final | r05 |
+| Routing | M1 to M7, no violation | 0 overflow, 0 router violations, 566 mm | r05, r06 |
+| Bench coverage | 90% of lines and branches | passed | r06 |
+| Mutants | 85% and 70% caught | 27 of 30 and 20 of 20 | r06 |
 
 Known weaknesses:
 
@@ -63,6 +69,11 @@ Known weaknesses:
   The bench reaches none of their cases yet.
 - The placed design holds about 80,000 cells against the plan's
   estimate of about 50,000.
+- The macros have typical-only timing views, so paths through them are
+  estimates, and the bank macros have no layout (they are black boxes
+  in DRC and LVS).
+- The hand-off views other than the netlist, GDS and SDC (LEF, Liberty,
+  SPEF of the block) are not yet built by the Makefile.
 
 ## Use
 
@@ -87,6 +98,11 @@ Other targets:
 | `make synth`, `make floorplan`, `make place` | flow stages, each redone when its inputs' content changes |
 | `make check` | floorplan, pin and scan-flop check of the placed database |
 | `make early` | `signoff run --early` on the placed database |
+| `make scan`, `make cts`, `make route`, `make final` | scan stitching, clock tree, routing, fill and GDS |
+| `make scan-sim`, `make xprop` | chain flush on the scan-inserted netlist; four-state reset check |
+| `make clock_report` | skew, insertion and clock slew per corner and mode |
+| `make own-targets` | SLVT share, utilization, latency and idle power ratio |
+| `make signoff` | the whole chain to GDS, the scripts above and `signoff run` |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
