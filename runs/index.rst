@@ -19,7 +19,9 @@ r01    synthesis, PENDING_ENTRIES 4  349e36b    -226     -559,813  +9    -      
 r02    placement, RTL in rework      (none)     -27.3    -197      -     0         -    9,939
 r03    placement, PENDING_ENTRIES 2  362bb24    +16.0    0         -     0         -    9,964
 r04    clock tree, frozen RTL        ac6cdef    -129.6   -6,916    -183  -         -    -
-r05    route and GDS, frozen RTL     136595b    -139.1   -9,290    -164  0         0    -
+r05    route and GDS, frozen RTL     136595b    -139.1   -9,290    -164  0         0    10,723
+r06    sign-off of r05               7ac940b    -139.1   -         -190  0         0    10,723
+r07    clock tree trials, r04 input  (none)     -215.2   -         -91   -         -    -
 =====  ============================  =========  =======  ========  ====  ========  ===  ==========
 
 Records of the runs that decided something:
@@ -33,3 +35,6 @@ Records of the runs that decided something:
 - ``r04_clock_tree.rst``: the first clock tree of the frozen RTL,
   which showed what the tree must still balance.
 - ``r05_first_route.rst``: the first routed design and GDS.
+- ``r06_signoff.rst``: the whole sign-off run on r05, with every miss.
+- ``r07_clock_tree_balance.rst``: trials of the tree stage that balance
+  it, and the RTL change they call for.
