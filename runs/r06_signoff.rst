@@ -51,3 +51,8 @@ misses cross from the register port's address into its read
 multiplexer and from the queues into the banks, and the hold misses sit
 on the same crossings and on scan paths: all follow from the tree's
 insertion and skew, which are the next work.
+
+A second whole run (``--record``, commit 7ac940b), with that crossing
+listed and the misses above in ``signoff/pending``, gave ``SIGNOFF OPEN
+hacc (not signed off): 25 passed; open: slack, clocks, electrical``,
+with the same figures, which ``runs/signoff.csv`` now holds.

@@ -30,7 +30,8 @@ coverage, mutants, gate-level simulation, equivalence, DRC, LVS,
 routing, power and IR drop. It misses setup and hold slack, clock-pin
 skew at the shift-mode scan port and slew on 176 pins, all traced to a
 clock tree that is not yet balanced. Each miss stands in
-`signoff/pending` with its figure.
+`signoff/pending` with its figure, and the repeated run gives SIGNOFF
+OPEN (25 passed; open: slack, clocks, electrical).
 
 RTL freeze: the RTL is frozen at commit ac6cdef. The outline is fixed
 with it: die 217.08 x 144.72 um, core 212.76 x 140.40 um (3:2, 53% of
