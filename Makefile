@@ -29,14 +29,16 @@ model:
 sign-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
 
-early: $(BUILD_DIR)/place.odb
-	$(SIGNOFF) run $(CONFIG) --early $(BUILD_DIR)/place.odb
+# On the placed database with its scan chains stitched, so that the
+# exceptions on the chain ends match their paths
+early: $(BUILD_DIR)/scan.odb
+	$(SIGNOFF) run $(CONFIG) --early $(BUILD_DIR)/scan.odb
 
 # ------------------------------------------------------------------
 #  Continuous integration
 # ------------------------------------------------------------------
 
-ci: sign-function place check early
+ci: sign-function place scan check early
 
 # ------------------------------------------------------------------
 #  Whole sign-off

@@ -86,8 +86,8 @@ It runs `signoff run signoff/hacc.toml --only lock,design,bench,mutants`,
 the flow through placement (which stops on an SDC name that matches
 nothing, an untimed endpoint or port, an illegal macro or an
 unconnected supply), the floorplan and scan check
-(`flow/check_floorplan.tcl`) and the early sign-off run on the placed
-database.
+(`flow/check_floorplan.tcl`), scan stitching and the early sign-off run
+on the placed, stitched database.
 
 Other targets:
 
@@ -98,7 +98,7 @@ Other targets:
 | `make model` | the reference model's tests and its throughput sweep |
 | `make synth`, `make floorplan`, `make place` | flow stages, each redone when its inputs' content changes |
 | `make check` | floorplan, pin and scan-flop check of the placed database |
-| `make early` | `signoff run --early` on the placed database |
+| `make early` | `signoff run --early` on the placed, stitched database |
 | `make scan`, `make cts`, `make route`, `make final` | scan stitching, clock tree, routing, fill and GDS |
 | `make scan-sim`, `make xprop` | chain flush on the scan-inserted netlist; four-state reset check |
 | `make clock_report` | skew, insertion and clock slew per corner and mode |
