@@ -511,6 +511,10 @@ pending and every lane, FIFO, queue, pending entry, close timer,
 readout, beat FIFO, drift computation and register access is empty.
 The wake unit runs on ``core_free``.
 
+The wake unit registers the busy flags of the block, so it sees them
+one cycle late, while hit_valid and reg_req are read directly. Because
+a block that is not busy and takes neither a hit nor a request stays
+not busy, the late flags still decide correctly.
 When the block is idle, hit_ready is driven low for one ``core_gated``
 edge. If no hit was accepted on that edge and the block is still idle,
 the root gate closes. Any hit_valid or reg_req opens the gate on the
@@ -571,7 +575,7 @@ four-entry queues set the limit.
 PENDING_ENTRIES is therefore 2, the setting nearest the placed-cell
 plan (section 14.3). The testbench's workload at this setting measures
 3.47 hits per cycle with the peak on a boundary and readout draining,
-and the latency run measures 13 to 15 cycles from an awake block and 15
+and the latency run measures 13 to 15 cycles from an awake block and 16
 from idle.
 
 13 Test mode
@@ -599,6 +603,10 @@ Data flows from west to east.
 The RTL is frozen at commit ac6cdef, and with it the outline above,
 which the sign-off configuration holds as a goal. After the freeze an
 RTL change needs a reason from a report, a review or a failing test.
+One such change has been made: the wake unit's busy flags are
+registered (section 11), because the clock tree report of run r07
+showed the gate register's input missing setup by 215 ps once that
+register is clocked beside the root gate.
 
 14.2 Macros, pins and grid
 --------------------------

@@ -23,10 +23,27 @@ module hacc_wake (
 
   state_t state;
   logic   gate_open;
+  logic   busy_q;
   logic   idle;
 
   assign datapath_idle = core_ready && !front_busy && !back_busy && (hit_valid == 4'b0);
-  assign idle          = datapath_idle && !request;
+
+  // The busy flags are registered before the gate sequence uses them.
+  // Their reduction spans the banks and queues, and the gate register
+  // is clocked beside the root gate, ahead of the tree: read directly,
+  // the reduction missed that register's setup by 215 ps (run r07).
+  // The lag is safe because the unit reads hit_valid and request
+  // unregistered: a block that is not busy after one edge and takes
+  // neither a hit nor a request on the next is not busy after it, so
+  // two idle edges in a row still mean two quiet cycles of the core.
+  always_ff @(posedge clk_free) begin
+    if (core_rst)
+      busy_q <= 1'b1;
+    else
+      busy_q <= !core_ready || front_busy || back_busy;
+  end
+
+  assign idle = !busy_q && (hit_valid == 4'b0) && !request;
 
   // Gate sequence
   // Ready is dropped for one gated edge before the gate closes, so no
