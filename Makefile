@@ -48,7 +48,7 @@ ci: sign-function place scan check early
 # sign-off command. Every step runs, and any failure fails the target.
 signoff: final
 	@status=0 ; \
-	for target in scan-sim xprop clock_report own-targets ; do \
+	for target in scan-sim xprop clock_report own-targets views ; do \
 	    $(MAKE) --no-print-directory $$target || { status=1 ; echo "$$target: failed" ; } ; \
 	done ; \
 	$(SIGNOFF) run $(CONFIG) -j 8 || status=1 ; \

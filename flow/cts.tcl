@@ -51,6 +51,42 @@ foreach inst $root_cells {
     }
 }
 
+# The root gate drives the core tree and the divider taps. At x2 its
+# output slew was 100 ps at SS, which cost the first tree stage 60 ps.
+set root_gate [$block findInst u_clocks.u_root_gate.u_icg]
+$root_gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+
+# Leaf gates in LVT, like the tree buffers
+set leaf_gates {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] && $inst ni $root_cells} {
+        lappend leaf_gates $inst
+        if {$master ne "ICGx2_ASAP7_75t_L"} {
+            $inst swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+        }
+    }
+}
+puts "leaf clock gates: [llength $leaf_gates]"
+
+# Wake register and any inverter between it and the root gate's enable
+set wake_cells {}
+set net [[$root_gate findITerm ENA] getNet]
+while {1} {
+    set driver [[$net getFirstOutput] getInst]
+    lappend wake_cells $driver
+    set driver_master [[$driver getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $driver_master]} {
+        break
+    }
+    if {![regexp {^(INV|BUF)} $driver_master]} {
+        utl::error FLW 22 "root gate enable driven by $driver_master, not a register"
+    }
+    set net [[$driver findITerm A] getNet]
+}
+set wake_register [lindex $wake_cells end]
+puts "wake register [$wake_register getName]"
+
 set pin_x {}
 foreach port {clk_core clk_reg scan_clk} {
     set box [[$block findBTerm $port] getBBox]
@@ -58,7 +94,7 @@ foreach port {clk_core clk_reg scan_clk} {
 }
 set root_x [expr {round([tcl::mathop::+ {*}$pin_x] / 3.0)}]
 set root_y [expr {[[$block getCoreArea] yMin] + [dbu 1.0]}]
-foreach inst [concat $root_cells $divider_cells] {
+foreach inst [concat $root_cells $divider_cells $wake_cells] {
     $inst setPlacementStatus PLACED
     $inst setLocation $root_x $root_y
 }
@@ -107,6 +143,13 @@ foreach pin {u_div2_gate.u_icg/CLK u_div4_gate.u_icg/CLK u_div2_mux.u_ao/A1 u_di
     $iterm disconnect
 }
 
+# The wake register sets the root gate's enable, so it is clocked beside
+# the root gate and off the balanced tree. Left on the free-running net,
+# it was balanced to the gated tree and clocked 360 ps after the gate.
+set wake_clock [$wake_register findITerm CLK]
+set free_net [$wake_clock getNet]
+$wake_clock disconnect
+
 # ------------------------------------------------------------------
 #  Clock trees
 # ------------------------------------------------------------------
@@ -115,6 +158,10 @@ foreach pin {u_div2_gate.u_icg/CLK u_div4_gate.u_icg/CLK u_div2_mux.u_ao/A1 u_di
 # keep the clock-pin slew near 30 ps at SS, half the sign-off limit.
 # No non-default rule is applied, because repair after the tree stopped
 # on one (ODB-0445).
+# The builder ends its H-tree once a branch has at most 15 sinks, and
+# those branch nets ran 100 to 150 um on M5 (up to 150 ps at SS). A fanout
+# limit of 10 for the build alone gives one more level and shorter nets.
+set_max_fanout 10 [current_design]
 clock_tree_synthesis \
     -root_buf BUFx16f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
@@ -124,10 +171,66 @@ clock_tree_synthesis \
     -apply_ndr none \
     -repair_clock_nets
 puts "clock_tree_synthesis: [expr {[clock seconds] - $start}] s"
+set_max_fanout 1000 [current_design]
 
 set root_net [[$block findITerm u_clocks.u_root_gate.u_icg/GCLK] getNet]
 foreach iterm $root_taps {
     $iterm connect $root_net
+}
+$wake_clock connect $free_net
+
+# The builder gives the root gate, the only macro sink of the free-running
+# net, a two-buffer tree of its own. The gate is moved onto the scan mux
+# output and the buffers that fed it alone are removed.
+set gate_clock [$root_gate findITerm CLK]
+set net [$gate_clock getNet]
+$gate_clock disconnect
+$gate_clock connect $free_net
+set removed 0
+while {$net ne "NULL" && $net ne $free_net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    # Dummy loads from level balancing drive nothing
+    foreach iterm $loads {
+        set inst [$iterm getInst]
+        if {[[$inst findITerm Y] getNet] eq "NULL"} {
+            odb::dbInst_destroy $inst
+            set loads [lsearch -all -inline -not -exact $loads $iterm]
+        }
+    }
+    if {[llength $loads]} {
+        break
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        break
+    }
+    set inst [$driver getInst]
+    set next [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $next
+    incr removed
+}
+puts "root gate on [$free_net getName], $removed buffers removed"
+
+# The bypass muxes (AO22x2) gave the divided trees a 110 ps slew at SS
+# on the wire to their first buffer. Each gets a repeater beside it.
+foreach mux {div2_mux div4_mux} {
+    set net [[$block findITerm u_clocks.u_$mux.u_ao/Y] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    insert_buffer -net [$net getName] -load_pins [get_pins $loads] -buffer_cell BUFx16f_ASAP7_75t_L \
+        -location [list [microns $root_x] [microns [expr {$root_y + [dbu 2.0]}]]] \
+        -buffer_name ${mux}_repeater -net_name ${mux}_repeater_net
 }
 
 # Sequential loads of a clock net
@@ -216,7 +319,7 @@ dict for {key iterms} $pins_by_macro {
     }
     set buffer_name [string map {. _} $macro_name]_clkbuf
     insert_buffer -net [$feed getName] -load_pins [get_pins $pin_names] \
-        -buffer_cell BUFx6f_ASAP7_75t_L -location [list [microns $buffer_x] [microns $pin_y]] \
+        -buffer_cell BUFx12f_ASAP7_75t_L -location [list [microns $buffer_x] [microns $pin_y]] \
         -buffer_name $buffer_name -net_name ${buffer_name}_net
     puts "$macro_name: [llength $pin_names] clock pins on $buffer_name, fed beside [$nearest getName]"
 }
@@ -231,6 +334,176 @@ read_sdc $::env(SDC)
 estimate_parasitics -placement
 
 report_clock_latency > $report_dir/cts_latency_built.txt
+
+# ------------------------------------------------------------------
+#  Free-running sinks
+# ------------------------------------------------------------------
+
+# Register clock pins reached from a net through buffers alone
+proc buffered_sinks {root_net} {
+    set sinks [dict create]
+    set pending [list $root_net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(SDF|DFF|ASYNC_DFF)} $master]} {
+                dict set sinks [$inst getName] 1
+            } elseif {[string match BUF* $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $sinks
+}
+
+# Mean clk_core arrival of the free-running sinks and of the gated ones
+proc core_mean_arrivals {free_sinks wake_name} {
+    set free {}
+    set gated {}
+    foreach pin [get_pins -of_objects [get_cells -hierarchical *] -filter "is_register_clock==1"] {
+        if {[lsearch -exact [get_full_name [get_property $pin clocks]] clk_core] < 0} {
+            continue
+        }
+        set name [[[sta::sta_to_db_pin $pin] getInst] getName]
+        if {$name eq $wake_name} {
+            continue
+        }
+        if {[dict exists $free_sinks $name]} {
+            lappend free [get_property $pin arrival_max_rise]
+        } else {
+            lappend gated [get_property $pin arrival_max_rise]
+        }
+    }
+    return [list [expr {[tcl::mathop::+ {*}$free] / [llength $free]}] \
+                [expr {[tcl::mathop::+ {*}$gated] / [llength $gated]}]]
+}
+
+# The builder delayed the free-running registers to match the gated tree
+# including the root gate's own two buffers. With those gone, the delay
+# chain is shortened a stage at a time until the means agree within 15 ps.
+set free_sinks [buffered_sinks $free_net]
+for {set pass 0} {$pass < 6} {incr pass} {
+    lassign [core_mean_arrivals $free_sinks [$wake_register getName]] free_mean gated_mean
+    puts [format "free-running sinks %d, mean %.1f ps against gated %.1f ps" \
+              [dict size $free_sinks] $free_mean $gated_mean]
+    if {$free_mean - $gated_mean < 15.0} {
+        break
+    }
+    set stage ""
+    foreach iterm [$free_net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            set stage $inst
+        }
+    }
+    if {$stage eq ""} {
+        break
+    }
+    set out_net [[$stage findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        break
+    }
+    [lindex $loads 0] disconnect
+    [lindex $loads 0] connect $free_net
+    puts "free-running delay stage [$stage getName] removed"
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $out_net
+    estimate_parasitics -placement
+}
+
+# ------------------------------------------------------------------
+#  clk_div4 alignment
+# ------------------------------------------------------------------
+
+# The clk_div4 tree has 213 sinks and came out 110 ps ahead of the gated
+# core tree, past the crossing window. Its root is delayed by buffer
+# stages beside the root until its mean is within 15 ps of the core mean.
+proc clock_mean {clock_name} {
+    set total 0.0
+    set count 0
+    foreach pin [get_pins -of_objects [get_cells -hierarchical *] -filter "is_register_clock==1"] {
+        if {[lsearch -exact [get_full_name [get_property $pin clocks]] $clock_name] >= 0} {
+            set total [expr {$total + [get_property $pin arrival_max_rise]}]
+            incr count
+        }
+    }
+    return [expr {$total / $count}]
+}
+
+# insert_buffer numbers its names, so the repeater is found by its net
+set repeater ""
+foreach iterm [[[$block findITerm u_clocks.u_div4_mux.u_ao/Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+        set repeater [$iterm getInst]
+    }
+}
+set div4_stages 0
+for {set pass 0} {$pass < 12} {incr pass} {
+    set div4_mean [clock_mean clk_div4]
+    puts [format "clk_div4 mean %.1f ps against core %.1f ps" $div4_mean $gated_mean]
+    if {$gated_mean - $div4_mean < 15.0} {
+        break
+    }
+    set net [[$repeater findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    insert_buffer -net [$net getName] -load_pins [get_pins $loads] -buffer_cell BUFx12f_ASAP7_75t_L \
+        -location [list [microns $root_x] [microns [expr {$root_y + [dbu 3.0]}]]] \
+        -buffer_name div4_delay_$pass -net_name div4_delay_${pass}_net
+    incr div4_stages
+    estimate_parasitics -placement
+}
+puts "clk_div4 delay stages: $div4_stages"
+
+# ------------------------------------------------------------------
+#  clk_reg alignment
+# ------------------------------------------------------------------
+
+# clk_reg has few sinks, so its tree is short. In shift mode scan_clk
+# reaches it through the register mux, and its chain's last register
+# then launched onto scan_out 300 ps ahead of the other chains, which
+# missed output hold and the port skew. Its 20 ns period leaves ample
+# room, so its root is delayed to the core mean.
+set reg_root [[$block findITerm u_clocks.u_reg_mux.u_ao/Y] getNet]
+set reg_stages 0
+for {set pass 0} {$pass < 24} {incr pass} {
+    set reg_mean [clock_mean clk_reg]
+    puts [format "clk_reg mean %.1f ps against core %.1f ps" $reg_mean $gated_mean]
+    if {$gated_mean - $reg_mean < 15.0} {
+        break
+    }
+    set loads {}
+    foreach iterm [$reg_root getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    insert_buffer -net [$reg_root getName] -load_pins [get_pins $loads] -buffer_cell BUFx12f_ASAP7_75t_L \
+        -location [list [microns $root_x] [microns [expr {$root_y + [dbu 4.0]}]]] \
+        -buffer_name reg_delay_$pass -net_name reg_delay_${pass}_net
+    incr reg_stages
+    estimate_parasitics -placement
+}
+puts "clk_reg delay stages: $reg_stages"
+
+report_checks -through [get_pins u_clocks.u_root_gate.u_icg/ENA] -path_delay max -format full_clock_expanded \
+    -digits 1 > $report_dir/cts_wake.txt
 
 # ------------------------------------------------------------------
 #  Crossing balance
@@ -294,6 +567,10 @@ for {set round 1} {$round <= $::env(CROSSING_ROUNDS)} {incr round} {
     set groups [dict create]
     set early 0
     foreach pin $core_pins {
+        if {[get_full_name $pin] eq "[$wake_register getName]/CLK"
+            || [lsearch -exact [get_full_name [get_property $pin clocks]] clk_core] < 0} {
+            continue
+        }
         set arrival [clock_arrival $pin]
         if {$arrival >= $latest - $crossing_window || $arrival >= $core_latency_max - 20.0} {
             continue
@@ -340,6 +617,71 @@ write_slack_table $report_file tree
 puts "crossing balance: [expr {[clock seconds] - $start}] s"
 
 # ------------------------------------------------------------------
+#  Wake register clock
+# ------------------------------------------------------------------
+
+# Clocked at the root, the wake register missed setup by 135 ps on the
+# hit_valid inputs, which come from the west edge with the port budget
+# taken at the core tree's mean. Its output only has to reach the root
+# gate's enable within the cycle, so its clock is delayed beside it a
+# stage at a time until its input meets setup with the stage's margin.
+set wake_clock_pin "[$wake_register getName]/CLK"
+set wake_data_pin "[$wake_register getName]/D"
+lassign [$wake_register getLocation] wake_x wake_y
+set wake_stages 0
+for {set pass 0} {$pass < 24} {incr pass} {
+    set slack [get_property [find_timing_paths -scenes ss -path_delay max -to [get_pins $wake_data_pin]] slack]
+    puts [format "wake register input: setup %.1f ps" $slack]
+    if {$slack >= $::env(SETUP_MARGIN)} {
+        break
+    }
+    insert_buffer -net [[[$block findITerm $wake_clock_pin] getNet] getName] -load_pins [get_pins $wake_clock_pin] \
+        -buffer_cell BUFx2_ASAP7_75t_L -location [list [microns $wake_x] [microns $wake_y]] \
+        -buffer_name wake_clock_delay_$pass -net_name wake_clock_delay_${pass}_net
+    incr wake_stages
+    estimate_parasitics -placement
+}
+puts "wake clock delay stages: $wake_stages"
+report_checks -through [get_pins u_clocks.u_root_gate.u_icg/ENA] -path_delay max -format full_clock_expanded \
+    -digits 1 >> $report_dir/cts_wake.txt
+report_checks -to [get_pins $wake_data_pin] -path_delay max -format full_clock_expanded \
+    -digits 1 >> $report_dir/cts_wake.txt
+
+# ------------------------------------------------------------------
+#  Scan path out of the wake register
+# ------------------------------------------------------------------
+
+# The wake register is clocked about 300 ps ahead of the core registers,
+# and the next flop of its scan chain missed hold by that much, in shift
+# mode as well. Hold repair left it at -150 ps, so its scan input is
+# delayed by buffer stages here until hold is met at every corner.
+set scan_load ""
+foreach iterm [[[$wake_register findITerm QN] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+        set scan_load "[[$iterm getInst] getName]/SI"
+    }
+}
+set scan_stages 0
+while {$scan_load ne "" && $scan_stages < 16} {
+    set worst ""
+    foreach corner $::env(CORNERS) {
+        set slack [get_property [find_timing_paths -scenes $corner -path_delay min -to [get_pins $scan_load]] slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    puts [format "wake register scan path: hold %.1f ps" $worst]
+    if {$worst >= $::env(HOLD_MARGIN)} {
+        break
+    }
+    insert_buffer -net [[[$block findITerm $scan_load] getNet] getName] -load_pins [get_pins $scan_load] \
+        -buffer_cell BUFx2_ASAP7_75t_R -buffer_name wake_scan_delay_$scan_stages \
+        -net_name wake_scan_delay_${scan_stages}_net
+    incr scan_stages
+    estimate_parasitics -placement
+}
+
+# ------------------------------------------------------------------
 #  Timing repair
 # ------------------------------------------------------------------
 
@@ -378,6 +720,12 @@ write_slack_table $report_file repaired
 
 set report [open $report_file a]
 puts $report [format "%-28s %10d" "crossing delay stages" $delay_stages]
+puts $report [format "%-28s %10d" "clk_div4 delay stages" $div4_stages]
+puts $report [format "%-28s %10d" "clk_reg delay stages" $reg_stages]
+puts $report [format "%-28s %10d" "wake scan delay stages" $scan_stages]
+puts $report [format "%-28s %10d" "wake clock delay stages" $wake_stages]
+puts $report [format "%-28s %10.1f" "wake register clock, ps" \
+                  [get_property [get_pins "[$wake_register getName]/CLK"] arrival_max_rise]]
 dict for {master count} [clock_cell_counts] {
     puts $report [format "%-28s %10d" "clock net drivers $master" $count]
 }

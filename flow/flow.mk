@@ -277,6 +277,28 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
 	    grep '^Warning' $(LOGS)/gds.log | head ; rm -f $@ ; exit 1 ; fi
 
 # ------------------------------------------------------------------
+#  Hand-off views
+# ------------------------------------------------------------------
+
+# Settings
+#   VIEW_DIR       GDS, LEF, Liberty per corner, netlist, SPEF and SDC
+#   VIEW_CORNERS   one session a corner, SS first
+VIEW_DIR     ?= $(BUILD_DIR)/views
+VIEW_CORNERS ?= ss tt ff
+
+.PHONY: views
+
+views: $(BUILD_DIR)/6_final.gds
+	@rm -rf $(VIEW_DIR)
+	@mkdir -p $(LOGS) $(VIEW_DIR)
+	@for corner in $(VIEW_CORNERS) ; do \
+	    CORNERS=$$corner VIEW_DIR=$(VIEW_DIR) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
+	        $(RUN_OPENROAD) -log $(LOGS)/views_$$corner.log flow/views.tcl > /dev/null || exit 1 ; \
+	done
+	cp $(BUILD_DIR)/6_final.gds $(VIEW_DIR)/hacc.gds
+	@ls -l $(VIEW_DIR)
+
+# ------------------------------------------------------------------
 #  Clock report
 # ------------------------------------------------------------------
 
