@@ -5,12 +5,9 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/stage_reports.tcl
 
-# Scan stitching, where it has run, comes between placement and the tree
-set input [expr {[file exists $build_dir/scan.odb] ? "scan" : "place"}]
-open_checkpoint $input
+open_checkpoint scan
 set block [ord::get_db_block]
 set start [clock seconds]
-puts "clock tree from $input.odb"
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 

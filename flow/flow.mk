@@ -184,8 +184,8 @@ CROSSING_ROUNDS     ?= 8
 CORE_LATENCY_MAX    ?= 350
 DIVIDED_LATENCY_MAX ?= 420
 
-# Scan stitching, where it has run, is the tree's input
-CTS_INPUT = $(if $(wildcard $(BUILD_DIR)/scan.odb),$(BUILD_DIR)/scan.odb,$(BUILD_DIR)/place.odb)
+# The tree is built on the scan-stitched placement
+CTS_INPUT = $(BUILD_DIR)/scan.odb
 
 export HOLD_MARGIN HOLD_BUFFER_PERCENT HOLD_PASSES CTS_REPAIR_TNS CTS_SETUP_PASSES CROSSING_SKEW
 export CROSSING_MARGIN CROSSING_ROUNDS CORE_LATENCY_MAX DIVIDED_LATENCY_MAX
