@@ -562,6 +562,15 @@ module hacc_tb;
     end
   end
 
+  // Mirrored links
+  bit     mirror_on = 0;
+  longint mirror_diff [2];
+
+  always @(negedge clk_core)
+    if (mirror_on)
+      for (int side = 0; side < 2; side++)
+        if (hit_ready[2*side] !== hit_ready[2*side+1]) mirror_diff[side]++;
+
   function automatic void send(int link, logic [63:0] word);
     model.model_word(link, word);
     link_q[link].push_back(word);
@@ -600,6 +609,8 @@ module hacc_tb;
 
   int          tready_pct  = 100;
   bit          tready_hold = 0;
+  int          tready_credit = 0;
+  longint      release_at [$];
   bit          sink_enabled = 0;
   bit          sink_flush   = 0;
   slot_record  current;
@@ -641,11 +652,19 @@ module hacc_tb;
   always @(negedge clk_core) begin
     bit ready;
     ready = !tready_hold && ($urandom_range(99) < tready_pct);
+    if (release_at.size() != 0 && cycle >= release_at[0]) begin
+      void'(release_at.pop_front());
+      tready_credit += 2;
+    end
+    if (tready_credit > 0) ready = 1;
     m_axis_tready = ready;
     if (sink_enabled && !sink_flush) begin
       if (stalled && (m_axis_tvalid !== 1'b1 || {m_axis_tlast, m_axis_tuser, m_axis_tdata} !== stalled_beat))
         fail("readout beat changed or dropped while stalled");
-      if (m_axis_tvalid === 1'b1 && ready) take_beat();
+      if (m_axis_tvalid === 1'b1 && ready) begin
+        take_beat();
+        if (tready_credit > 0) tready_credit--;
+      end
       else if (m_axis_tvalid !== 1'b0 && m_axis_tvalid !== 1'b1) fail("m_axis_tvalid unknown");
       stalled      = m_axis_tvalid === 1'b1 && !ready;
       stalled_beat = {m_axis_tlast, m_axis_tuser, m_axis_tdata};
@@ -1231,6 +1250,8 @@ module hacc_tb;
     logic [3:0]  ended;
     int          r;
     int          count;
+    int          pair;
+    int          pairs [16];
     longint      stalls_before [4];
     power_on();
     configure_standard(0);
@@ -1249,32 +1270,39 @@ module hacc_tb;
       check_status(synced, 4'h0, 1, $sformatf("after start of link %0d", order[k]));
     end
 
-    // One bank a link, first one word, then two words alternating. The
-    // bank takes both heads at each clk_div2 edge, merged or into a free
-    // pending entry, so no back-pressure may reach the link once awake.
+    // One bank a link, three kinds of stream. One word merges at full
+    // rate. Two words in alternation need a new pending entry for each
+    // head, so they may run at half rate (section 5.2). One word with a
+    // second word on every sixth hit brings two new words at one clk_div2
+    // edge in three, and the entry committed at each edge makes room, so
+    // it must run at full rate like one word.
     permute(banks, 16);
     r = 1;
-    for (int round = 0; round < 8; round++) begin
-      bit two_words;
-      two_words = round % 2;
+    for (int round = 0; round < 12; round++) begin
+      int    kind;
+      string name;
+      kind = round % 3;
+      name = kind == 0 ? "one-word" : kind == 1 ? "two-word" : "sixth-hit";
       wait_links_empty(80);
-      for (int i = 0; i < 4; i++) send_channel(i, tag + r, K_TAG, banks[4 * (round / 2) + i], $urandom_range(15), $urandom_range(3));
+      for (int i = 0; i < 4; i++) send_channel(i, tag + r, K_TAG, banks[4 * (round / 3) + i], $urandom_range(15), $urandom_range(3));
       wait_links_empty(4);
       for (int i = 0; i < 4; i++) stalls_before[i] = stall_cycles[i];
       for (int i = 0; i < 4; i++) begin
         int first_word;
         int second_word;
+        bit second;
         first_word  = $urandom_range(15);
-        second_word = two_words ? (first_word + 1 + $urandom_range(14)) % 16 : first_word;
-        for (int h = 0; h < 100; h++)
-          send_channel(i, tag + r, K_TAG, banks[4 * (round / 2) + i], h % 2 ? second_word : first_word, $urandom_range(3));
+        second_word = (first_word + 1 + $urandom_range(14)) % 16;
+        for (int h = 0; h < 100; h++) begin
+          second = kind == 1 ? h % 2 == 1 : kind == 2 ? h % 6 == 5 : 0;
+          send_channel(i, tag + r, K_TAG, banks[4 * (round / 3) + i], second ? second_word : first_word, $urandom_range(3));
+        end
       end
       wait_links_empty(0);
       for (int i = 0; i < 4; i++)
-        // one word merges at full rate; two words alternating may run at half rate (spec 5.2)
-        if (stall_cycles[i] - stalls_before[i] > (two_words ? 100 : 2))
-          fail($sformatf("%s stream to bank %0d held link %0d for %0d of 100 words", two_words ? "two-word" : "one-word",
-                         banks[4 * (round / 2) + i], i, stall_cycles[i] - stalls_before[i]));
+        if (stall_cycles[i] - stalls_before[i] > (kind == 1 ? 100 : 2))
+          fail($sformatf("%s stream to bank %0d held link %0d for %0d of 100 words", name,
+                         banks[4 * (round / 3) + i], i, stall_cycles[i] - stalls_before[i]));
     end
     for (int i = 0; i < 4; i++) send_marker(i, tag + r);
     r++;
@@ -1328,6 +1356,114 @@ module hacc_tb;
     tready_pct = 100;
     wait_readout();
     check_counters("after bank pressure");
+
+    // One count of each bank from all four links, 64 merged entries in a
+    // row. The chain meets the sum limit every 24 entries, the queue fills
+    // behind it, and then both heads leave together.
+    permute(banks, 16);
+    for (int b = 0; b < 16; b++) begin
+      int hot_word;
+      int hot_lane;
+      hot_word = $urandom_range(15);
+      hot_lane = $urandom_range(3);
+      for (int h = 0; h < 64; h++)
+        for (int i = 0; i < 4; i++) send_channel(i, tag + r, K_TAG, banks[b], hot_word, hot_lane);
+    end
+    wait_links_empty(20);
+
+    // Readout reads stepped across the end of a chain. Links 0 and 1 chain
+    // one count of a word, links 2 and 3 one count of a word in the other
+    // bank of a readout pair, for 50 merged entries of two hits, and two
+    // new words of each bank follow. The readout waits with its eight-beat
+    // FIFO full, so the pair it reads next is eight beats past the last
+    // beat taken, and it is released for one pair a chain. The chain's
+    // 96th count commits about 60 cycles after its first hit, and the
+    // releases put the read on each clk_div2 edge from four before that
+    // commit to four after it, in each count lane.
+    tready_hold = 1;
+    for (int m = 0; m < 3; m++)
+      for (int i = 0; i < 4; i++) send_marker(i, tag + r + m);
+    r += 3;
+    wait_links_empty(300);
+    pair = int'(((256 * slots_read + beat_index + 8) % 16) / 2);
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int offset = 47; offset <= 63; offset += 2) begin
+        for (int k = 0; k < 8; k++) begin
+          int hot_word  [2];
+          int new_words [2][2];
+          for (int side = 0; side < 2; side++) begin
+            hot_word[side]     = $urandom_range(15);
+            new_words[side][0] = (hot_word[side] + 1 + $urandom_range(6)) % 16;
+            new_words[side][1] = (hot_word[side] + 8 + $urandom_range(7)) % 16;
+          end
+          wait_links_empty(0);
+          for (int h = 0; h < 52; h++)
+            for (int i = 0; i < 4; i++)
+              send_channel(i, tag + r, K_TAG, 2 * pair + i / 2, h < 50 ? hot_word[i / 2] : new_words[i / 2][h - 50],
+                           h < 50 ? lane : $urandom_range(3));
+          release_at.push_back(cycle + offset);
+          pair = (pair + 1) % 8;
+        end
+      end
+    end
+    while (release_at.size() != 0 || tready_credit != 0) @(negedge clk_core);
+    wait_links_empty(20);
+    tready_hold = 0;
+    wait_readout();
+    check_counters("after stepped reads");
+
+    // Mirrored streams on the two banks of a readout pair. Links 0 and 1
+    // send the same words to the two banks of one pair, links 2 and 3 to
+    // another pair. The readout reads both banks of a pair in one clk_div2
+    // cycle and the links share no bank, so the two links of each pair
+    // must see the same hit_ready in every cycle. A second word once in
+    // 26 hits and two hits to a third pair let the reads fall on every
+    // alignment of the stream.
+    permute(pairs, 8);
+    for (int g = 0; g < 4; g++) begin
+      int stream_pair [2];
+      int other_pair  [2];
+      int hot_word    [2];
+      int second_word [2];
+      for (int m = 0; m < 3; m++)
+        for (int i = 0; i < 4; i++) send_marker(i, tag + r + m);
+      r += 3;
+      wait_links_empty(60);
+      for (int side = 0; side < 2; side++) begin
+        stream_pair[side] = pairs[2 * g + side];
+        other_pair[side]  = pairs[(2 * g + 2 + side) % 8];
+        hot_word[side]    = $urandom_range(15);
+        second_word[side] = (hot_word[side] + 1 + $urandom_range(14)) % 16;
+      end
+      for (int h = 0; h < 26 * 25; h++) begin
+        for (int side = 0; side < 2; side++) begin
+          int bank;
+          int word;
+          int lane;
+          if (h % 26 >= 24) begin
+            bank = 2 * other_pair[side];
+            word = $urandom_range(15);
+          end else begin
+            bank = 2 * stream_pair[side];
+            word = h % 26 == 1 ? second_word[side] : hot_word[side];
+          end
+          lane = $urandom_range(3);
+          send_channel(2 * side,     tag + r, K_TAG, bank,     word, lane);
+          send_channel(2 * side + 1, tag + r, K_TAG, bank + 1, word, lane);
+        end
+      end
+      mirror_diff = '{0, 0};
+      mirror_on   = 1;
+      wait_links_empty(0);
+      mirror_on = 0;
+      for (int side = 0; side < 2; side++)
+        if (mirror_diff[side] != 0)
+          fail($sformatf("links %0d and %0d mirrored into banks %0d and %0d: hit_ready differed in %0d cycles",
+                         2 * side, 2 * side + 1, 2 * stream_pair[side], 2 * stream_pair[side] + 1, mirror_diff[side]));
+    end
+    wait_links_empty(20);
+    wait_readout();
+    check_counters("after mirrored pairs");
 
     // links ended one at a time in random order
     for (int i = 0; i < 4; i++) send_hits(i, tag + r, 20);
