@@ -79,32 +79,11 @@ close $constraints
 #  Sinks
 # ------------------------------------------------------------------
 
-# The wake register drives the root gate's enable and is clocked beside
-# that gate, ahead of the tree, as part of the root structure. It is
-# left out of the skew and shown on a line of its own.
-set net [[$block findITerm u_clocks.u_root_gate.u_icg/ENA] getNet]
-set wake_register ""
-while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
-    set driver [[$net getFirstOutput] getInst]
-    if {[regexp {^(SDF|DFF)} [[$driver getMaster] getName]]} {
-        set wake_register [$driver getName]
-        break
-    }
-    set net [[$driver findITerm A] getNet]
-}
-if {$wake_register eq ""} {
-    puts "root gate enable is not driven by a register"
-    exit 1
-}
-
 # Register clock pins and every SRAM clock pin, by clock
 set sinks [dict create]
 foreach pin [get_pins -hierarchical * -filter "is_clock==1"] {
     set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
     if {![get_property $pin is_register_clock] && ![$master isBlock]} {
-        continue
-    }
-    if {[[[sta::sta_to_db_pin $pin] getInst] getName] eq $wake_register} {
         continue
     }
     foreach clock [get_property $pin clocks] {
@@ -159,14 +138,6 @@ foreach clock [lsort [dict keys $sinks]] {
     lappend table [format "%-6s %-6s %-10s %7d %9.1f %9.1f %9.1f %9.1f  %s" $corner $mode $clock \
                        [llength $arrivals] $earliest $latest $skew $slew $result]
 }
-
-set wake_pin [get_pins $wake_register/CLK]
-if {$corner eq "tt" && [get_property $wake_pin slew_max] > $slew_limit} {
-    lappend failures "wake: clock-pin slew > $slew_limit"
-}
-lappend table [format "%-6s %-6s %-10s %7d %9.1f %9.1f %9s %9.1f  %s" $corner $mode wake 1 \
-                   [arrival $wake_pin] [arrival $wake_pin] - [get_property $wake_pin slew_max] \
-                   "root structure, not in clk_core skew"]
 
 # ------------------------------------------------------------------
 #  Crossings

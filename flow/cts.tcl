@@ -617,19 +617,20 @@ puts "crossing balance: [expr {[clock seconds] - $start}] s"
 #  Wake register clock
 # ------------------------------------------------------------------
 
-# Clocked at the root, the wake register missed setup by 135 ps on the
-# hit_valid inputs, which come from the west edge with the port budget
-# taken at the core tree's mean. Its output only has to reach the root
-# gate's enable within the cycle, so its clock is delayed beside it a
-# stage at a time until its input meets setup with the stage's margin.
+# The wake register captures hit_valid, so sign-off holds its clock to
+# within 5% of a period of the core registers' mean, like every port
+# register. Clocked at the root it was 300 ps early and missed setup on
+# hit_valid. Its output only has to reach the root gate's enable within
+# the cycle, so its clock is delayed beside it to the gated tree's mean.
 set wake_clock_pin "[$wake_register getName]/CLK"
 set wake_data_pin "[$wake_register getName]/D"
 lassign [$wake_register getLocation] wake_x wake_y
+lassign [core_mean_arrivals $free_sinks [$wake_register getName]] free_mean gated_mean
 set wake_stages 0
-for {set pass 0} {$pass < 24} {incr pass} {
-    set slack [get_property [find_timing_paths -scenes ss -path_delay max -to [get_pins $wake_data_pin]] slack]
-    puts [format "wake register input: setup %.1f ps" $slack]
-    if {$slack >= $::env(SETUP_MARGIN)} {
+for {set pass 0} {$pass < 32} {incr pass} {
+    set arrival [get_property [get_pins $wake_clock_pin] arrival_max_rise]
+    puts [format "wake register clock %.1f ps against core %.1f ps" $arrival $gated_mean]
+    if {$arrival >= $gated_mean - 20.0} {
         break
     }
     insert_buffer -net [[[$block findITerm $wake_clock_pin] getNet] getName] -load_pins [get_pins $wake_clock_pin] \

@@ -5,7 +5,7 @@
 source [file dirname [info script]]/common.tcl
 
 set ::clock_tree_built 1
-open_checkpoint route
+open_checkpoint eco
 set block [ord::get_db_block]
 
 # Plain fillers only, in every flavor, because a row takes the implant

@@ -235,6 +235,34 @@ $(BUILD_DIR)/route.odb: $(KEYS)/route.key
 	$(RUN_OPENROAD) -log $(LOGS)/route.log flow/route.tcl
 
 # ------------------------------------------------------------------
+#  ECO
+# ------------------------------------------------------------------
+
+# Settings
+#   ECO_CORNERS       slew and setup at SS, hold at SS and FF, on extracted wires
+#   ECO_SLEW_MARGIN   percent below the slew limit that repair aims for
+#   ECO_SETUP_PASSES  setup repair passes on the routed design
+ECO_CORNERS      ?= ss ff
+ECO_SLEW_MARGIN  ?= 10
+ECO_SETUP_PASSES ?= 20
+
+export ECO_SLEW_MARGIN ECO_SETUP_PASSES
+
+.PHONY: eco
+
+eco: $(BUILD_DIR)/eco.odb
+
+ECO_FILES = $(BUILD_DIR)/route.odb $(SDC) flow/common.tcl flow/stage_reports.tcl flow/eco.tcl
+
+$(KEYS)/eco.key: $(BUILD_DIR)/route.odb FORCE
+	$(call write_key,$(ECO_FILES),$(ECO_CORNERS) $(ECO_SLEW_MARGIN) $(ECO_SETUP_PASSES) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(HOLD_PASSES) $(ROUTE_ADJUST_M2) $(ROUTE_ADJUST_M3) $(ROUTE_THREADS) $(ROUTE_END_ITER))
+
+$(BUILD_DIR)/eco.odb: export CORNERS = $(ECO_CORNERS)
+$(BUILD_DIR)/eco.odb: $(KEYS)/eco.key
+	@mkdir -p $(LOGS)
+	$(RUN_OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl
+
+# ------------------------------------------------------------------
 #  Fill and GDS
 # ------------------------------------------------------------------
 
@@ -251,9 +279,9 @@ CELL_GDS     = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_2201
 
 final: $(BUILD_DIR)/6_final.gds
 
-FINAL_FILES = $(BUILD_DIR)/route.odb flow/common.tcl flow/final.tcl
+FINAL_FILES = $(BUILD_DIR)/eco.odb flow/common.tcl flow/final.tcl
 
-$(KEYS)/final.key: $(BUILD_DIR)/route.odb FORCE
+$(KEYS)/final.key: $(BUILD_DIR)/eco.odb FORCE
 	$(call write_key,$(FINAL_FILES),)
 
 $(BUILD_DIR)/6_final.odb: export CORNERS = ss
@@ -303,11 +331,11 @@ views: $(BUILD_DIR)/6_final.gds
 # ------------------------------------------------------------------
 
 # Settings
-#   CLOCK_STAGE      checkpoint measured: route or 6_final extracted, cts estimated
+#   CLOCK_STAGE      checkpoint measured: eco, route or 6_final extracted, cts estimated
 #   CLOCK_CORNERS    one session a corner and mode
 #   SKEW_TARGET      ps within each clock
 #   CLOCK_SLEW_MAX   clock-pin slew at TT, ps
-CLOCK_STAGE    ?= route
+CLOCK_STAGE    ?= eco
 CLOCK_CORNERS  ?= ss ff tt
 CLOCK_MODES    ?= func shift
 SKEW_TARGET    ?= 80

@@ -1,0 +1,199 @@
+# ==================================================================
+#  eco.tcl  Hold, slew and setup repair on the routed design
+# ==================================================================
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/stage_reports.tcl
+
+set ::clock_tree_built 1
+open_checkpoint route
+set block [ord::get_db_block]
+set start [clock seconds]
+
+set report_file $report_dir/eco.txt
+file delete $report_file
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUST_M2)
+set_global_routing_layer_adjustment M3 $::env(ROUTE_ADJUST_M3)
+set_global_routing_layer_adjustment M4-M7 0.25
+
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $build_dir/route.spef
+}
+write_slack_table $report_file routed
+
+# Cells before the edits, to find what moved, changed or is new
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+global_route -start_incremental
+
+# ------------------------------------------------------------------
+#  Port buffers
+# ------------------------------------------------------------------
+
+# Scan stitching joined some inputs straight to a flip-flop, which
+# sign-off's port check does not allow. Each gets a buffer beside its pin.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND CLOCK}} {
+        continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+        continue
+    }
+    set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"]
+    set direct 0
+    foreach pin $loads {
+        if {[regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+            set direct 1
+        }
+    }
+    if {!$direct} {
+        continue
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    insert_buffer -net [$net getName] -load_pins $loads -buffer_cell BUFx2_ASAP7_75t_R \
+        -location [list [microns $x] [microns [expr {$y + [dbu 1.0]}]]] \
+        -buffer_name port_buffer_$port_buffers -net_name port_buffer_${port_buffers}_net
+    incr port_buffers
+}
+puts "port buffers: $port_buffers"
+
+# ------------------------------------------------------------------
+#  Repair
+# ------------------------------------------------------------------
+
+# With both corners loaded, a divided clock takes the SS latency up to
+# its divider at FF too, so hold into the divided trees is repaired
+# about 50 ps more than sign-off, one corner at a time, asks for. The
+# extra buffers cost area only, because hold repair keeps setup at SS.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
+    -max_passes $::env(HOLD_PASSES)
+repair_timing -setup -setup_margin 0 -max_passes $::env(ECO_SETUP_PASSES)
+
+# Hold repair left the paths from scan inputs to their chains' first
+# flip-flops short by 20 ps (RSZ-0064). Each gets buffers ahead of its
+# pin until it meets hold.
+set hold_stages 0
+foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin direction] ne "input" || [catch {get_ports [get_full_name [get_property $path startpoint]]}]} {
+        continue
+    }
+    set name [get_full_name $pin]
+    for {set stage 0} {$stage < 8} {incr stage} {
+        set slack [get_property [find_timing_paths -path_delay min -to [get_pins $name]] slack]
+        if {$slack >= $::env(HOLD_MARGIN)} {
+            break
+        }
+        set iterm [sta::sta_to_db_pin [get_pins $name]]
+        insert_buffer -net [[$iterm getNet] getName] -load_pins [get_pins $name] -buffer_cell BUFx2_ASAP7_75t_R \
+            -buffer_name hold_fix_$hold_stages -net_name hold_fix_${hold_stages}_net
+        incr hold_stages
+    }
+}
+puts "hold delay stages: $hold_stages"
+puts "repair: [expr {[clock seconds] - $start}] s"
+
+# Only new and resized cells may move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of every net on a cell that is new, resized or moved
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        lappend changed $inst
+    }
+}
+set touched [dict create]
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "changed cells [llength $changed], nets touched [dict size $touched]"
+
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+# ------------------------------------------------------------------
+#  Detailed route
+# ------------------------------------------------------------------
+
+# Routed again in full on the incremental guides. Rerouting only the
+# touched nets stopped twice with DRT-1231 on a flip-flop's pin whose
+# access points the new cells had taken, on a net that was not touched.
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route \
+    -output_drc $report_dir/eco_drc.rpt \
+    -output_maze $build_dir/eco_maze.log \
+    -droute_end_iter $::env(ROUTE_END_ITER) \
+    -verbose 1
+puts "detailed route: [expr {[clock seconds] - $start}] s"
+
+set markers 0
+if {[file exists $report_dir/eco_drc.rpt]} {
+    set drc [open $report_dir/eco_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type} [read $drc]]
+    close $drc
+}
+
+save_checkpoint eco
+
+# ------------------------------------------------------------------
+#  Reports
+# ------------------------------------------------------------------
+
+set report [open $report_file a]
+puts $report [format "%-28s %10d" "port buffers" $port_buffers]
+puts $report [format "%-28s %10d" "hold delay stages" $hold_stages]
+puts $report [format "%-28s %10d" "changed cells" [llength $changed]]
+puts $report [format "%-28s %10d" "nets touched" [dict size $touched]]
+puts $report [format "%-28s %10d" "router markers" $markers]
+puts $report ""
+close $report
+
+set_thread_count $::env(THREADS)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco.spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $build_dir/eco.spef
+}
+write_slack_table $report_file eco
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_drv.txt
+puts "eco total: [expr {[clock seconds] - $start}] s"
+exec cat $report_file >@ stdout
