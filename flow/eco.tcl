@@ -81,19 +81,24 @@ repair_timing -setup -setup_margin 0 -max_passes $::env(ECO_SETUP_PASSES)
 # flip-flops short by 20 ps (RSZ-0064). Each gets buffers ahead of its
 # pin until it meets hold.
 set hold_stages 0
+set hold_pins {}
 foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    set from [get_full_name [get_property $path startpoint]]
     set pin [get_property $path endpoint]
-    if {[get_property $pin direction] ne "input" || [catch {get_ports [get_full_name [get_property $path startpoint]]}]} {
-        continue
+    if {[get_property $pin direction] eq "input" && ![string match */* $from]} {
+        lappend hold_pins $pin
     }
-    set name [get_full_name $pin]
+}
+
+# Pins first, because an edit leaves the path objects dangling
+foreach pin $hold_pins {
     for {set stage 0} {$stage < 8} {incr stage} {
-        set slack [get_property [find_timing_paths -path_delay min -to [get_pins $name]] slack]
+        set slack [get_property [find_timing_paths -path_delay min -to $pin] slack]
         if {$slack >= $::env(HOLD_MARGIN)} {
             break
         }
-        set iterm [sta::sta_to_db_pin [get_pins $name]]
-        insert_buffer -net [[$iterm getNet] getName] -load_pins [get_pins $name] -buffer_cell BUFx2_ASAP7_75t_R \
+        set iterm [sta::sta_to_db_pin $pin]
+        insert_buffer -net [[$iterm getNet] getName] -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_R \
             -buffer_name hold_fix_$hold_stages -net_name hold_fix_${hold_stages}_net
         incr hold_stages
     }
