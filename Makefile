@@ -46,10 +46,11 @@ ci: sign-function place scan check early
 
 # From a clean checkout to GDS, then the project's own scripts and the
 # sign-off command. Every step runs, and any failure fails the target.
+# The command records the run's figures in runs/signoff.csv.
 signoff: final
 	@status=0 ; \
 	for target in scan-sim xprop clock_report own-targets views ; do \
 	    $(MAKE) --no-print-directory $$target || { status=1 ; echo "$$target: failed" ; } ; \
 	done ; \
-	$(SIGNOFF) run $(CONFIG) -j 8 || status=1 ; \
+	$(SIGNOFF) run $(CONFIG) -j 8 --record || status=1 ; \
 	exit $$status

@@ -22,6 +22,7 @@ r04    clock tree, frozen RTL        ac6cdef    -129.6   -6,916    -183  -      
 r05    route and GDS, frozen RTL     136595b    -139.1   -9,290    -164  0         0    10,723
 r06    sign-off of r05               7ac940b    -139.1   -         -190  0         0    10,723
 r07    clock tree trials, r04 input  (none)     -215.2   -         -91   -         -    -
+r08    make signoff, clean checkout  0414f91    -118.0   -6,940    -52   0         0    10,682
 =====  ============================  =========  =======  ========  ====  ========  ===  ==========
 
 Records of the runs that decided something:
@@ -38,3 +39,5 @@ Records of the runs that decided something:
 - ``r06_signoff.rst``: the whole sign-off run on r05, with every miss.
 - ``r07_clock_tree_balance.rst``: trials of the tree stage that balance
   it, and the RTL change they call for.
+- ``r08_clean_signoff.rst``: the first ``make signoff`` from a clean
+  checkout, with the balanced tree.
