@@ -73,9 +73,12 @@ puts "port buffers: $port_buffers"
 # about 50 ps more than sign-off, one corner at a time, asks for. The
 # extra buffers cost area only, because hold repair keeps setup at SS.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
+# The new cells' wires are estimated from a wire load until they are
+# routed, and the full route that follows cost setup 57 ps and hold at
+# FF 18 ps against the estimate. Both are repaired with that margin.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
     -max_passes $::env(HOLD_PASSES)
-repair_timing -setup -setup_margin 0 -max_passes $::env(ECO_SETUP_PASSES)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(ECO_SETUP_PASSES)
 
 # Hold repair left the paths from scan inputs to their chains' first
 # flip-flops short by 20 ps (RSZ-0064). Each gets buffers ahead of its
@@ -94,7 +97,7 @@ foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_
 foreach pin $hold_pins {
     for {set stage 0} {$stage < 8} {incr stage} {
         set slack [get_property [find_timing_paths -path_delay min -to $pin] slack]
-        if {$slack >= $::env(HOLD_MARGIN)} {
+        if {$slack >= $::env(ECO_HOLD_MARGIN)} {
             break
         }
         set iterm [sta::sta_to_db_pin $pin]

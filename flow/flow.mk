@@ -241,12 +241,16 @@ $(BUILD_DIR)/route.odb: $(KEYS)/route.key
 # Settings
 #   ECO_CORNERS       slew and setup at SS, hold at SS and FF, on extracted wires
 #   ECO_SLEW_MARGIN   percent below the slew limit that repair aims for
+#   ECO_SETUP_MARGIN  ps of setup kept for the full route after the edits
+#   ECO_HOLD_MARGIN   ps of hold kept, likewise
 #   ECO_SETUP_PASSES  setup repair passes on the routed design
 ECO_CORNERS      ?= ss ff
 ECO_SLEW_MARGIN  ?= 10
+ECO_SETUP_MARGIN ?= 60
+ECO_HOLD_MARGIN  ?= 25
 ECO_SETUP_PASSES ?= 20
 
-export ECO_SLEW_MARGIN ECO_SETUP_PASSES
+export ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_PASSES
 
 .PHONY: eco
 
@@ -255,7 +259,7 @@ eco: $(BUILD_DIR)/eco.odb
 ECO_FILES = $(BUILD_DIR)/route.odb $(SDC) flow/common.tcl flow/stage_reports.tcl flow/eco.tcl
 
 $(KEYS)/eco.key: $(BUILD_DIR)/route.odb FORCE
-	$(call write_key,$(ECO_FILES),$(ECO_CORNERS) $(ECO_SLEW_MARGIN) $(ECO_SETUP_PASSES) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(HOLD_PASSES) $(ROUTE_ADJUST_M2) $(ROUTE_ADJUST_M3) $(ROUTE_THREADS) $(ROUTE_END_ITER))
+	$(call write_key,$(ECO_FILES),$(ECO_CORNERS) $(ECO_SLEW_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SETUP_PASSES) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(HOLD_PASSES) $(ROUTE_ADJUST_M2) $(ROUTE_ADJUST_M3) $(ROUTE_THREADS) $(ROUTE_END_ITER))
 
 $(BUILD_DIR)/eco.odb: export CORNERS = $(ECO_CORNERS)
 $(BUILD_DIR)/eco.odb: $(KEYS)/eco.key
