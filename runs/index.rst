@@ -23,6 +23,7 @@ r05    route and GDS, frozen RTL     136595b    -139.1   -9,290    -164  0      
 r06    sign-off of r05               7ac940b    -139.1   -         -190  0         0    10,723
 r07    clock tree trials, r04 input  (none)     -215.2   -         -91   -         -    -
 r08    make signoff, clean checkout  0414f91    -118.0   -6,940    -52   0         0    10,682
+r09    ECO stage trials              (none)     -57.2    -978      -8    -         0    -
 =====  ============================  =========  =======  ========  ====  ========  ===  ==========
 
 Records of the runs that decided something:
@@ -41,3 +42,4 @@ Records of the runs that decided something:
   it, and the RTL change they call for.
 - ``r08_clean_signoff.rst``: the first ``make signoff`` from a clean
   checkout, with the balanced tree.
+- ``r09_eco_trial.rst``: trials of the ECO stage on a routed design.
