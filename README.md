@@ -21,42 +21,47 @@ link pins on the west edge, the stream at the east edge.
 
 ## Status
 
-The design is **not signed off**. The frozen RTL has been taken
-through synthesis, placement, scan stitching, clock tree, routing and
-fill to a GDS (runs r04 and r05), stage by stage in one build folder;
-`make signoff` has not yet been run end to end from a clean checkout.
-The whole sign-off run on that layout (r06) passes 24 checks, among them bench,
-coverage, mutants, gate-level simulation, equivalence, DRC, LVS,
-routing, power and IR drop. It misses setup and hold slack, clock-pin
-skew at the shift-mode scan port and slew on 176 pins, all traced to a
-clock tree that is not yet balanced. Each miss stands in
-`signoff/pending` with its figure, and the repeated run gives SIGNOFF
-OPEN (25 passed; open: slack, clocks, electrical).
+The design is **not signed off**. `make signoff` has rebuilt it from a
+clean checkout to a routed, filled design and GDS and run the project's
+scripts and the whole sign-off command in both modes at every corner
+(run r08, commit 0414f91). With the balanced clock tree, 25 checks pass,
+among them bench, coverage, mutants, gate-level simulation,
+equivalence, DRC, LVS, routing, power and IR drop, and the clock report
+meets every target at FF and TT and all but two at SS (clk_core
+insertion 380 ps against 350, crossing skew 85 ps against 80). Setup
+misses by 118 ps at SS on the register port's read multiplexer and the
+readout's beat select, hold by up to 52 ps on scan-input paths, and
+260 pins are over the slew limit. A scripted ECO stage between routing
+and fill now repairs these on the routed design (trials in r09). Each
+miss stands in `signoff/pending` with its figure.
 
 RTL freeze: the RTL is frozen at commit ac6cdef. The outline is fixed
 with it: die 217.08 x 144.72 um, core 212.76 x 140.40 um (3:2, 53% of
-the frozen RTL's synthesized cells and macros).
+the frozen RTL's synthesized cells and macros). One change followed
+the freeze, for a reason from a report: commit 13c51ac registers the
+wake unit's busy flags, because the clock-tree trials of run r07 showed
+the wake register's input missing setup by 215 ps.
 
 The table gives each target of the specification against its latest
 measurement and the run that made it (`runs/index.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, func | met at 941 ps | WNS -139 ps, 271 endpoints | r06 |
-| Hold at SS, TT, FF, both modes | met | worst -190 ps (shift, scan_out[4]); -77 ps func SS | r06 |
-| Skew within a domain | 80 ps | clk_core 96 ps, clk_div2 67 ps, clk_div4 25 ps at SS; scan_clk 414 ps | r05, `make clock_report` |
-| Skew across crossing endpoints | 80 ps | 132 ps at SS | r05, `make clock_report` |
-| Insertion delay | 350 ps clk_core, 420 ps divided | 469 ps and 519 ps at SS | r05, `make clock_report` |
-| Sustained throughput | at least 3.0 hits per cycle | 3.47 hits per cycle (model 3.49) | r06 bench |
-| Hit latency, uncontended | at most 18 cycles | 15 awake, 15 from idle | `make latency` at c5c69f5 |
-| Idle power | at most 15% of full load | 2.0% (0.42 mW idle) | `make own-targets` on r05 |
-| SLVT share | at most 35% of cells | 1.9% | `make own-targets` on r05 |
-| Static IR drop | at most 3% per rail | passed | r06 |
-| Placed cells | about 50,000 (estimate) | 80,594 placed with taps; 73,023 synthesized | r04 |
-| Utilization | 53% at the start | 53.7% floorplan, 60.8% final | r05 |
-| Routing | M1 to M7, no violation | 0 overflow, 0 router violations, 566 mm | r05, r06 |
-| Bench coverage | 90% of lines and branches | passed | r06 |
-| Mutants | 85% and 70% caught | 27 of 30 and 20 of 20 | r06 |
+| Setup at SS, func | met at 941 ps | WNS -118 ps, 262 endpoints (-57 ps, 48 after the ECO trial) | r08, r09 |
+| Hold at SS, TT, FF, both modes | met | worst -52 ps func SS on scan inputs (+16 ps SS, -8 ps FF after the ECO trial) | r08, r09 |
+| Skew within a domain | 80 ps | clk_core 60 ps, clk_div2 43 ps, clk_div4 4 ps, clk_reg 3 ps at SS; scan_clk 76 ps | r08, `make clock_report` |
+| Skew across crossing endpoints | 80 ps | 85 ps at SS, 63 ps at FF, 71 ps at TT | r08, `make clock_report` |
+| Insertion delay | 350 ps clk_core, 420 ps divided | 380 ps and 408 ps at SS | r08, `make clock_report` |
+| Sustained throughput | at least 3.0 hits per cycle | 3.48 hits per cycle (model 3.49) | r08 bench |
+| Hit latency, uncontended | at most 18 cycles | 15 awake, 16 from idle | r08, `make latency` |
+| Idle power | at most 15% of full load | 2.0% (0.46 mW idle against 22.9 mW) | r08, `make own-targets` |
+| SLVT share | at most 35% of cells | 2.3% | r08, `make own-targets` |
+| Static IR drop | at most 3% per rail | passed | r08 |
+| Placed cells | about 50,000 (estimate) | 80,192 placed with taps; 72,604 synthesized | r08 |
+| Utilization | 53% at the start | 57.7% placed, 60.7% final | r08 |
+| Routing | M1 to M7, no violation | 0 overflow, 0 router violations, 589 mm | r08 |
+| Bench coverage | 90% of lines and branches | passed | r08 |
+| Mutants | 85% and 70% caught | 29 of 30 and 20 of 20 | r08 |
 
 Known weaknesses:
 
@@ -64,17 +69,19 @@ Known weaknesses:
   one bank is taken at about half rate, since a bank takes a queue entry
   only when an entry is sure to be free whatever its word
   (specification, section 5.2). The mixed workload is not limited.
-- Three mutants of the sign-off draw survive (27 of 30 caught, above
-  the bar): the bank's room-for-two flag held true, the read-modify-write
-  sum's room check, and one increment bit of a queue entry held at 1.
-  The bench reaches none of their cases yet.
+- One mutant of the sign-off draw survives (29 of 30 caught): bit 3
+  of a queue entry's increment held at 1 where two entries leave at
+  once. It changes only the data of an entry that becomes invalid in the
+  same update, so no output can show it.
 - The placed design holds about 80,000 cells against the plan's
   estimate of about 50,000.
 - The macros have typical-only timing views, so paths through them are
   estimates, and the bank macros have no layout (they are black boxes
   in DRC and LVS).
-- The hand-off views other than the netlist, GDS and SDC (LEF, Liberty,
-  SPEF of the block) are not yet built by the Makefile.
+- The ECO stage repairs hold with SS and FF loaded together, where the
+  divided clocks take the SS latency up to their divider at FF too, so
+  it adds about 50 ps more hold delay into the divided trees than
+  sign-off asks for.
 
 ## Use
 
@@ -82,7 +89,7 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs `signoff run signoff/hacc.toml --only lock,design,bench,mutants`,
+It runs `signoff run signoff/hacc.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement (which stops on an SDC name that matches
 nothing, an untimed endpoint or port, an illegal macro or an
 unconnected supply), the floorplan and scan check
@@ -99,11 +106,13 @@ Other targets:
 | `make synth`, `make floorplan`, `make place` | flow stages, each redone when its inputs' content changes |
 | `make check` | floorplan, pin and scan-flop check of the placed database |
 | `make early` | `signoff run --early` on the placed, stitched database |
-| `make scan`, `make cts`, `make route`, `make final` | scan stitching, clock tree, routing, fill and GDS |
+| `make scan`, `make cts`, `make route` | scan stitching, clock tree, routing |
+| `make eco`, `make final` | slew, hold and setup repair on the routed design with a full reroute; fill and GDS |
+| `make views` | hand-off views: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and the mode SDCs |
 | `make scan-sim`, `make xprop` | chain flush on the scan-inserted netlist; four-state reset check |
 | `make clock_report` | skew, insertion and clock slew per corner and mode |
 | `make own-targets` | SLVT share, utilization, latency and idle power ratio |
-| `make signoff` | the whole chain to GDS, the scripts above and `signoff run` |
+| `make signoff` | the whole chain to GDS, the scripts above, the views and `signoff run --record` |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
