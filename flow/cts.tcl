@@ -623,7 +623,6 @@ puts "crossing balance: [expr {[clock seconds] - $start}] s"
 # hit_valid. Its output only has to reach the root gate's enable within
 # the cycle, so its clock is delayed beside it to the gated tree's mean.
 set wake_clock_pin "[$wake_register getName]/CLK"
-set wake_data_pin "[$wake_register getName]/D"
 lassign [$wake_register getLocation] wake_x wake_y
 lassign [core_mean_arrivals $free_sinks [$wake_register getName]] free_mean gated_mean
 set wake_stages 0
@@ -640,10 +639,6 @@ for {set pass 0} {$pass < 32} {incr pass} {
     estimate_parasitics -placement
 }
 puts "wake clock delay stages: $wake_stages"
-report_checks -through [get_pins u_clocks.u_root_gate.u_icg/ENA] -path_delay max -format full_clock_expanded \
-    -digits 1 >> $report_dir/cts_wake.txt
-report_checks -to [get_pins $wake_data_pin] -path_delay max -format full_clock_expanded \
-    -digits 1 >> $report_dir/cts_wake.txt
 
 # ------------------------------------------------------------------
 #  Scan path out of the wake register
