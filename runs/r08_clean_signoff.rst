@@ -76,3 +76,11 @@ passed; failed: slack, clocks, record; open: electrical``. What failed:
 The fixes went into the next run: the wake register is clocked at the
 tree mean, and a scripted ECO stage on the routed design adds the port
 buffers, repairs slew, hold and setup, and routes again.
+
+With the misses of this run written into ``signoff/pending`` (and the
+two shift-mode rows that now pass removed), a second whole run of the
+sign-off command with ``--record`` on the same layout, from commit
+05ef521, gave ``SIGNOFF OPEN hacc (not signed off): 25 passed; open:
+slack, clocks, electrical``, with the figures above, which
+``runs/signoff.csv`` now holds. Mutants were 29 of 30 in that run,
+with the sharper bank cases of the bench.
