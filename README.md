@@ -12,9 +12,9 @@ port on its own clock loads the tables and settings. The block is
 implemented flat on ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C, 5% OCV)
 with 4 table macros and 16 bank macros.
 
-![Routed block, run r05](doc/images/layout.png)
+![Routed block, run r08](doc/images/layout.png)
 
-Routed and filled block of run r05 (picture drawn by `flow/image.tcl`,
+Routed and filled block of run r08 (picture drawn by `flow/image.tcl`,
 reduced to 600 pixels): correction tables in facing pairs at the west
 corners, bank macros in facing pairs along the north and south edges,
 link pins on the west edge, the stream at the east edge.
@@ -33,7 +33,9 @@ misses by 118 ps at SS on the register port's read multiplexer and the
 readout's beat select, hold by up to 52 ps on scan-input paths, and
 260 pins are over the slew limit. A scripted ECO stage between routing
 and fill now repairs these on the routed design (trials in r09). Each
-miss stands in `signoff/pending` with its figure.
+miss stands in `signoff/pending` with its figure, and the repeated
+sign-off run on the r08 layout gives SIGNOFF OPEN (25 passed; open:
+slack, clocks, electrical).
 
 RTL freeze: the RTL is frozen at commit ac6cdef. The outline is fixed
 with it: die 217.08 x 144.72 um, core 212.76 x 140.40 um (3:2, 53% of
