@@ -24,6 +24,7 @@ r06    sign-off of r05               7ac940b    -139.1   -         -190  0      
 r07    clock tree trials, r04 input  (none)     -215.2   -         -91   -         -    -
 r08    make signoff, clean checkout  0414f91    -118.0   -6,940    -52   0         0    10,682
 r09    ECO stage trials              (none)     -57.2    -978      -8    -         0    -
+r10    ECO stage and sign-off        05ef521    -1.8     -3        -21   0         0    11,726
 =====  ============================  =========  =======  ========  ====  ========  ===  ==========
 
 Records of the runs that decided something:
@@ -43,3 +44,5 @@ Records of the runs that decided something:
 - ``r08_clean_signoff.rst``: the first ``make signoff`` from a clean
   checkout, with the balanced tree.
 - ``r09_eco_trial.rst``: trials of the ECO stage on a routed design.
+- ``r10_eco_signoff.rst``: the r08 build taken through the tree, routing
+  and ECO stages of 05ef521, and its whole sign-off run.

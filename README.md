@@ -24,18 +24,15 @@ link pins on the west edge, the stream at the east edge.
 The design is **not signed off**. `make signoff` has rebuilt it from a
 clean checkout to a routed, filled design and GDS and run the project's
 scripts and the whole sign-off command in both modes at every corner
-(run r08, commit 0414f91). With the balanced clock tree, 25 checks pass,
-among them bench, coverage, mutants, gate-level simulation,
-equivalence, DRC, LVS, routing, power and IR drop, and the clock report
-meets every target at FF and TT and all but two at SS (clk_core
-insertion 380 ps against 350, crossing skew 85 ps against 80). Setup
-misses by 118 ps at SS on the register port's read multiplexer and the
-readout's beat select, hold by up to 52 ps on scan-input paths, and
-260 pins are over the slew limit. A scripted ECO stage between routing
-and fill now repairs these on the routed design (trials in r09). Each
-miss stands in `signoff/pending` with its figure, and the repeated
-sign-off run on the r08 layout gives SIGNOFF OPEN (25 passed; open:
-slack, clocks, electrical).
+(run r08, commit 0414f91). That build was then taken through the
+changed clock-tree stage and the new ECO stage (run r10, commit
+05ef521). In r10, 25 checks pass, among them bench, coverage, mutants,
+gate-level simulation, equivalence, DRC, LVS, routing, power and IR
+drop, as do slew, port buffers and port skew. What is left is small:
+setup misses by 1.8 ps on 2 endpoints, hold at FF by 10 ps on 17 scan
+paths, hold in shift mode by up to 21 ps on the register port's inputs,
+and the clock report misses three targets at SS by 2 to 36 ps. Each
+miss stands in `signoff/pending` with its figure.
 
 RTL freeze: the RTL is frozen at commit ac6cdef. The outline is fixed
 with it: die 217.08 x 144.72 um, core 212.76 x 140.40 um (3:2, 53% of
@@ -49,21 +46,21 @@ measurement and the run that made it (`runs/index.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, func | met at 941 ps | WNS -118 ps, 262 endpoints (-57 ps, 48 after the ECO trial) | r08, r09 |
-| Hold at SS, TT, FF, both modes | met | worst -52 ps func SS on scan inputs (+16 ps SS, -8 ps FF after the ECO trial) | r08, r09 |
-| Skew within a domain | 80 ps | clk_core 60 ps, clk_div2 43 ps, clk_div4 4 ps, clk_reg 3 ps at SS; scan_clk 76 ps | r08, `make clock_report` |
-| Skew across crossing endpoints | 80 ps | 85 ps at SS, 63 ps at FF, 71 ps at TT | r08, `make clock_report` |
-| Insertion delay | 350 ps clk_core, 420 ps divided | 380 ps and 408 ps at SS | r08, `make clock_report` |
+| Setup at SS, func | met at 941 ps | WNS -1.8 ps, 2 endpoints | r10 |
+| Hold at SS, TT, FF, both modes | met | func SS and TT met; func FF -10 ps (17 endpoints); shift -18 to -21 ps on reg_wdata | r10 |
+| Skew within a domain | 80 ps | clk_core 61 ps, clk_div2 47 ps, clk_div4 4 ps, clk_reg 1 ps at SS; scan_clk 82 ps in shift | r10, `make clock_report` |
+| Skew across crossing endpoints | 80 ps | 88 ps at SS, 66 ps at FF, 74 ps at TT | r10, `make clock_report` |
+| Insertion delay | 350 ps clk_core, 420 ps divided | 386 ps and 414 ps at SS | r10, `make clock_report` |
 | Sustained throughput | at least 3.0 hits per cycle | 3.48 hits per cycle (model 3.49) | r08 bench |
 | Hit latency, uncontended | at most 18 cycles | 15 awake, 16 from idle | r08, `make latency` |
 | Idle power | at most 15% of full load | 2.0% (0.46 mW idle against 22.9 mW) | r08, `make own-targets` |
 | SLVT share | at most 35% of cells | 2.3% | r08, `make own-targets` |
-| Static IR drop | at most 3% per rail | passed | r08 |
+| Static IR drop | at most 3% per rail | passed | r10 |
 | Placed cells | about 50,000 (estimate) | 80,192 placed with taps; 72,604 synthesized | r08 |
 | Utilization | 53% at the start | 57.7% placed, 60.7% final | r08 |
-| Routing | M1 to M7, no violation | 0 overflow, 0 router violations, 589 mm | r08 |
-| Bench coverage | 90% of lines and branches | passed | r08 |
-| Mutants | 85% and 70% caught | 29 of 30 and 20 of 20 | r08 |
+| Routing | M1 to M7, no violation | 0 overflow, 0 router violations, 612 mm | r10 |
+| Bench coverage | 90% of lines and branches | passed | r10 |
+| Mutants | 85% and 70% caught | 29 of 30 and 20 of 20 | r10 |
 
 Known weaknesses:
 
