@@ -606,7 +606,10 @@ RTL change needs a reason from a report, a review or a failing test.
 One such change has been made: the wake unit's busy flags are
 registered (section 11), because the clock tree report of run r07
 showed the gate register's input missing setup by 215 ps once that
-register is clocked beside the root gate.
+register is clocked beside the root gate. The tree stage now delays
+that register's clock to the core tree's mean instead, because it
+captures hit_valid and sign-off holds every port register to within 5%
+of a period of the mean (run r10).
 
 14.2 Macros, pins and grid
 --------------------------
