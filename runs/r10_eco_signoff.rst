@@ -75,4 +75,8 @@ this layout; their latest figures are those of r08.
 
 The pending list now holds exactly these misses. The command run again
 on the same layout with that list, for the slack, clocks and
-electrical groups only, is noted below where it finished.
+electrical groups only (``--only slack,clocks,electrical``), gave
+``SIGNOFF PARTIAL hacc (not signed off): 2 passed; open: slack``:
+electrical and clocks pass, and every slack miss is a pending row. The
+other groups were not run again, so no whole OPEN verdict was taken on
+this layout.
