@@ -91,3 +91,9 @@ load_ff   = 3
 [[goal]]
 figure = "bench_hits_per_cycle"
 min    = 3.0
+
+# Outline fixed at RTL freeze: die 217.08 x 144.72 um (3:2), from 53%
+# utilization of the frozen RTL's synthesized cells and macros
+[[goal]]
+figure = "die_area_um2"
+max    = 31416
