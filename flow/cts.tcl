@@ -53,14 +53,14 @@ foreach inst $root_cells {
 set root_gate [$block findInst u_clocks.u_root_gate.u_icg]
 $root_gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 
-# Leaf gates in LVT, like the tree buffers
+# Leaf gates in SLVT, like the tree buffers
 set leaf_gates {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master] && $inst ni $root_cells} {
         lappend leaf_gates $inst
-        if {$master ne "ICGx2_ASAP7_75t_L"} {
-            $inst swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+        if {$master ne "ICGx2_ASAP7_75t_SL"} {
+            $inst swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
         }
     }
 }
@@ -151,8 +151,11 @@ $wake_clock disconnect
 #  Clock trees
 # ------------------------------------------------------------------
 
-# LVT buffers throughout. Leaf clusters of at most 20 sinks within 40 um
-# keep the clock-pin slew near 30 ps at SS, half the sign-off limit.
+# SLVT buffers throughout. In LVT the clk_core tree reached 386 ps at SS
+# after routing, over the 350 ps that the port budgets assume, and SLVT
+# takes about an eighth off every stage. Leaf clusters of at most 20
+# sinks within 40 um keep the clock-pin slew near 30 ps at SS, half the
+# sign-off limit.
 # No non-default rule is applied, because repair after the tree stopped
 # on one (ODB-0445).
 # The builder ends its H-tree once a branch has at most 15 sinks, and
@@ -160,8 +163,8 @@ $wake_clock disconnect
 # limit of 10 for the build alone gives one more level and shorter nets.
 set_max_fanout 10 [current_design]
 clock_tree_synthesis \
-    -root_buf BUFx16f_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -root_buf BUFx16f_ASAP7_75t_SL \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
     -sink_clustering_enable \
     -sink_clustering_size 20 \
     -sink_clustering_max_diameter 40 \
@@ -225,7 +228,7 @@ foreach mux {div2_mux div4_mux} {
             lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
         }
     }
-    insert_buffer -net [$net getName] -load_pins [get_pins $loads] -buffer_cell BUFx16f_ASAP7_75t_L \
+    insert_buffer -net [$net getName] -load_pins [get_pins $loads] -buffer_cell BUFx16f_ASAP7_75t_SL \
         -location [list [microns $root_x] [microns [expr {$root_y + [dbu 2.0]}]]] \
         -buffer_name ${mux}_repeater -net_name ${mux}_repeater_net
 }
@@ -316,7 +319,7 @@ dict for {key iterms} $pins_by_macro {
     }
     set buffer_name [string map {. _} $macro_name]_clkbuf
     insert_buffer -net [$feed getName] -load_pins [get_pins $pin_names] \
-        -buffer_cell BUFx12f_ASAP7_75t_L -location [list [microns $buffer_x] [microns $pin_y]] \
+        -buffer_cell BUFx12f_ASAP7_75t_SL -location [list [microns $buffer_x] [microns $pin_y]] \
         -buffer_name $buffer_name -net_name ${buffer_name}_net
     puts "$macro_name: [llength $pin_names] clock pins on $buffer_name, fed beside [$nearest getName]"
 }
@@ -678,19 +681,22 @@ while {$scan_load ne "" && $scan_stages < 16} {
 #  Timing repair
 # ------------------------------------------------------------------
 
-# Setup at SS first, then hold at SS and FF together. With both corners
-# loaded, a divided clock takes the SS latency up to its gate at FF too,
-# so hold on the divided crossings is repaired somewhat pessimistically.
-# At 100,000 cells and -500 ps, setup repair took over half a minute an
-# endpoint. No passes skips it.
+# Slew, capacitance and fanout first
+# Without it the routed design started with 260 pins over the slew
+# limit, the register port's read multiplexer among them.
+repair_design
+puts "repair_design: [expr {[clock seconds] - $start}] s"
+
+# Setup and hold at SS alone. Hold at FF and in shift mode is repaired
+# after this stage, one corner and mode a session (flow/hold.tcl),
+# because with SS and FF loaded together a divided clock takes the SS
+# latency up to its divider at FF as well. No passes skips a repair.
 if {$::env(CTS_SETUP_PASSES) > 0} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS) \
         -max_passes $::env(CTS_SETUP_PASSES)
     puts "repair_timing setup: [expr {[clock seconds] - $start}] s"
 }
 
-# At 100,000 cells, hold repair on 4,400 failing endpoints had not ended
-# its first iteration after 25 minutes. No passes skips it.
 if {$::env(HOLD_PASSES) > 0} {
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
         -max_passes $::env(HOLD_PASSES)
@@ -702,7 +708,7 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
-save_checkpoint cts
+save_checkpoint cts_tree
 puts "cts checkpoint: [expr {[clock seconds] - $start}] s"
 
 # ------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ==================================================================
-#  eco.tcl  Hold, slew and setup repair on the routed design
+#  eco.tcl  Slew, setup and hold repair at SS on the routed design
 # ==================================================================
 
 source [file dirname [info script]]/common.tcl
@@ -68,17 +68,14 @@ puts "port buffers: $port_buffers"
 #  Repair
 # ------------------------------------------------------------------
 
-# With both corners loaded, a divided clock takes the SS latency up to
-# its divider at FF too, so hold into the divided trees is repaired
-# about 50 ps more than sign-off, one corner at a time, asks for. The
-# extra buffers cost area only, because hold repair keeps setup at SS.
+# At SS alone, in func. Hold at FF and in shift mode follows in
+# sessions of their own (flow/hold.tcl). Only the touched nets are
+# routed again, so the margins cover the wire-load estimate of the new
+# cells' nets, not a new route of the design.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-# The new cells' wires are estimated from a wire load until they are
-# routed, and the full route that follows cost setup 57 ps and hold at
-# FF 18 ps against the estimate. Both are repaired with that margin.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(ECO_SETUP_PASSES)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
     -max_passes $::env(HOLD_PASSES)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(ECO_SETUP_PASSES)
 
 # Hold repair left the paths from scan inputs to their chains' first
 # flip-flops short by 20 ps (RSZ-0064). Each gets buffers ahead of its
@@ -151,57 +148,20 @@ puts "changed cells [llength $changed], nets touched [dict size $touched]"
 
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
-# ------------------------------------------------------------------
-#  Detailed route
-# ------------------------------------------------------------------
-
-# Routed again in full on the incremental guides. Rerouting only the
-# touched nets stopped twice with DRT-1231 on a flip-flop's pin whose
-# access points the new cells had taken, on a net that was not touched.
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
+set list [open $build_dir/eco_changed.txt w]
+foreach inst $changed {
+    puts $list [$inst getName]
 }
+close $list
 
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route \
-    -output_drc $report_dir/eco_drc.rpt \
-    -output_maze $build_dir/eco_maze.log \
-    -droute_end_iter $::env(ROUTE_END_ITER) \
-    -verbose 1
-puts "detailed route: [expr {[clock seconds] - $start}] s"
-
-set markers 0
-if {[file exists $report_dir/eco_drc.rpt]} {
-    set drc [open $report_dir/eco_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type} [read $drc]]
-    close $drc
-}
-
-save_checkpoint eco
-
-# ------------------------------------------------------------------
-#  Reports
-# ------------------------------------------------------------------
+save_checkpoint eco_ss
 
 set report [open $report_file a]
 puts $report [format "%-28s %10d" "port buffers" $port_buffers]
 puts $report [format "%-28s %10d" "hold delay stages" $hold_stages]
 puts $report [format "%-28s %10d" "changed cells" [llength $changed]]
 puts $report [format "%-28s %10d" "nets touched" [dict size $touched]]
-puts $report [format "%-28s %10d" "router markers" $markers]
 puts $report ""
 close $report
-
-set_thread_count $::env(THREADS)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco.spef
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $build_dir/eco.spef
-}
-write_slack_table $report_file eco
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_drv.txt
-puts "eco total: [expr {[clock seconds] - $start}] s"
-exec cat $report_file >@ stdout
+write_slack_table $report_file ss_func+
+puts "eco at SS: [expr {[clock seconds] - $start}] s"

@@ -53,12 +53,15 @@ FLOORPLAN_CORNERS ?= ss
 #   PLACE_DENSITY      below 0.65, so that repair and scan have room to grow
 #   SETUP_MARGIN       ps kept for the clock tree's skew and legalization
 #   PLACE_CORNERS      setup is the only repair before the tree, so SS alone
+#   PLACE_CLOCK_LATENCY  ideal latency of each clock, ps, near the mean that
+#                      the SLVT tree gives at SS; clk_div2 ends 40 ps later
 PLACE_DENSITY     ?= 0.60
 SETUP_MARGIN      ?= 20
 PLACE_CORNERS     ?= ss
+PLACE_CLOCK_LATENCY ?= clk_core 300 clk_div2 340 clk_div4 300 clk_reg 300
 
 export FLOW_HOME PLATFORM_DIR THREADS NETLIST SDC SCAN_SWAP BUILD_DIR
-export CORE_UTIL DIE_SIZE TABLE_CHANNEL MACRO_HALO PLACE_DENSITY SETUP_MARGIN
+export CORE_UTIL DIE_SIZE TABLE_CHANNEL MACRO_HALO PLACE_DENSITY SETUP_MARGIN PLACE_CLOCK_LATENCY
 
 RUN_OPENROAD = $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS)
 KEYS         = $(BUILD_DIR)/keys
@@ -120,7 +123,7 @@ $(BUILD_DIR)/floorplan.odb: $(KEYS)/floorplan.key
 PLACE_FILES = $(BUILD_DIR)/floorplan.odb $(SDC) flow/common.tcl flow/place.tcl flow/check_log.sh
 
 $(KEYS)/place.key: $(BUILD_DIR)/floorplan.odb FORCE
-	$(call write_key,$(PLACE_FILES),$(PLACE_DENSITY) $(SETUP_MARGIN) $(PLACE_CORNERS))
+	$(call write_key,$(PLACE_FILES),$(PLACE_DENSITY) $(SETUP_MARGIN) $(PLACE_CORNERS) [$(PLACE_CLOCK_LATENCY)])
 
 $(BUILD_DIR)/place.odb: export CORNERS = $(PLACE_CORNERS)
 $(BUILD_DIR)/place.odb: $(KEYS)/place.key
@@ -161,8 +164,9 @@ clean:
 # ------------------------------------------------------------------
 
 # Settings
-#   CTS_CORNERS          setup at SS, hold at SS and FF
-#   HOLD_MARGIN          ps of hold kept at both corners
+#   CTS_CORNERS          the tree, setup and hold at SS
+#   CTS_HOLD_SESSIONS    corner:mode of each hold session after it
+#   HOLD_MARGIN          ps of hold kept at each corner and mode
 #   HOLD_BUFFER_PERCENT  cap on hold buffers, percent of the instances
 #   HOLD_PASSES          hold repair passes, 0 to skip
 #   CTS_REPAIR_TNS       percent of failing endpoints that setup repair works on
@@ -172,7 +176,8 @@ clean:
 #   CROSSING_ROUNDS      delay stages at most on one crossing group
 #   CORE_LATENCY_MAX     clk_core insertion limit, ps at SS
 #   DIVIDED_LATENCY_MAX  clk_div2 and clk_div4 insertion limit, ps at SS
-CTS_CORNERS         ?= ss ff
+CTS_CORNERS         ?= ss
+CTS_HOLD_SESSIONS   ?= ff:func ss:shift ff:shift
 HOLD_MARGIN         ?= 10
 HOLD_BUFFER_PERCENT ?= 20
 HOLD_PASSES         ?= 100
@@ -194,40 +199,64 @@ export CROSSING_MARGIN CROSSING_ROUNDS CORE_LATENCY_MAX DIVIDED_LATENCY_MAX
 
 cts: $(BUILD_DIR)/cts.odb
 
-CTS_FILES = $(CTS_INPUT) $(SDC) flow/common.tcl flow/stage_reports.tcl flow/cts.tcl
+CTS_FILES = $(CTS_INPUT) $(SDC) $(SHIFT_SDC) flow/common.tcl flow/stage_reports.tcl flow/cts.tcl \
+            flow/hold.tcl
 
 $(KEYS)/cts.key: $(CTS_INPUT) FORCE
-	$(call write_key,$(CTS_FILES),$(CTS_CORNERS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(HOLD_PASSES) $(CTS_REPAIR_TNS) $(CTS_SETUP_PASSES) $(CROSSING_SKEW) $(CROSSING_MARGIN) $(CROSSING_ROUNDS) $(CORE_LATENCY_MAX))
+	$(call write_key,$(CTS_FILES),$(CTS_CORNERS) [$(CTS_HOLD_SESSIONS)] $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(HOLD_PASSES) $(CTS_REPAIR_TNS) $(CTS_SETUP_PASSES) $(CROSSING_SKEW) $(CROSSING_MARGIN) $(CROSSING_ROUNDS) $(CORE_LATENCY_MAX))
 
 $(BUILD_DIR)/cts.odb: export CORNERS = $(CTS_CORNERS)
 $(BUILD_DIR)/cts.odb: $(KEYS)/cts.key
 	@mkdir -p $(LOGS)
 	$(RUN_OPENROAD) -log $(LOGS)/cts.log flow/cts.tcl
+	$(call hold_sessions,cts_tree,$(CTS_HOLD_SESSIONS),placement,$(HOLD_MARGIN),cts,cts)
+
+# Hold sessions: input checkpoint, corner:mode list, parasitics
+# (placement or a SPEF), margin, report and checkpoint written last
+define hold_sessions
+	@input=$(1) ; \
+	for session in $(2) ; do \
+	    corner=$${session%:*} ; mode=$${session#*:} ; output=$(5)_$${corner}_$$mode ; \
+	    sdc=$$( [ $$mode = shift ] && echo $(SHIFT_SDC) || echo $(SDC) ) ; \
+	    echo "hold session $$corner $$mode on $$input" ; \
+	    CORNERS=$$corner HOLD_MODE=$$mode HOLD_SDC=$$sdc HOLD_INPUT=$$input HOLD_OUTPUT=$$output \
+	        HOLD_PARASITICS=$(3) HOLD_REPAIR_MARGIN=$(4) HOLD_REPORT=$(5) \
+	        $(RUN_OPENROAD) -log $(LOGS)/$(5)_hold_$${corner}_$$mode.log flow/hold.tcl > /dev/null || exit 1 ; \
+	    input=$$output ; \
+	done ; \
+	cp $(BUILD_DIR)/$$input.odb $(BUILD_DIR)/$(6).odb
+endef
 
 # ------------------------------------------------------------------
 #  Routing
 # ------------------------------------------------------------------
 
 # Settings
-#   ROUTE_CORNERS     corners of the slack reports
+#   ROUTE_CORNERS     repair on the global route and slack reports, SS
+#   GRT_SETUP_MARGIN  ps of setup kept at global route for detailed routing
+#   GRT_HOLD_MARGIN   ps of hold kept at global route
+#   GRT_SETUP_PASSES  setup repair passes on the global route
 #   ROUTE_ADJUST_M2   share of M2 tracks kept from the global router
 #   ROUTE_ADJUST_M3   share of M3 tracks kept from the global router
 #   ROUTE_THREADS     detailed router threads, fixed for repeatable results
 #   ROUTE_END_ITER    detailed router iterations at most
-ROUTE_CORNERS   ?= ss ff
+ROUTE_CORNERS   ?= ss
+GRT_SETUP_MARGIN ?= 15
+GRT_HOLD_MARGIN ?= 10
+GRT_SETUP_PASSES ?= 50
 ROUTE_ADJUST_M2 ?= 0.5
 ROUTE_ADJUST_M3 ?= 0.35
 ROUTE_THREADS   ?= 8
 ROUTE_END_ITER  ?= 64
 
-export ROUTE_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_THREADS ROUTE_END_ITER
+export ROUTE_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_THREADS ROUTE_END_ITER GRT_SETUP_MARGIN GRT_HOLD_MARGIN GRT_SETUP_PASSES
 
 route: $(BUILD_DIR)/route.odb
 
 ROUTE_FILES = $(BUILD_DIR)/cts.odb $(SDC) flow/common.tcl flow/stage_reports.tcl flow/route.tcl
 
 $(KEYS)/route.key: $(BUILD_DIR)/cts.odb FORCE
-	$(call write_key,$(ROUTE_FILES),$(ROUTE_CORNERS) $(ROUTE_ADJUST_M2) $(ROUTE_ADJUST_M3) $(ROUTE_THREADS) $(ROUTE_END_ITER))
+	$(call write_key,$(ROUTE_FILES),$(ROUTE_CORNERS) $(GRT_SETUP_MARGIN) $(GRT_HOLD_MARGIN) $(GRT_SETUP_PASSES) $(HOLD_BUFFER_PERCENT) $(HOLD_PASSES) $(ROUTE_ADJUST_M2) $(ROUTE_ADJUST_M3) $(ROUTE_THREADS) $(ROUTE_END_ITER))
 
 $(BUILD_DIR)/route.odb: export CORNERS = $(ROUTE_CORNERS)
 $(BUILD_DIR)/route.odb: $(KEYS)/route.key
@@ -239,15 +268,19 @@ $(BUILD_DIR)/route.odb: $(KEYS)/route.key
 # ------------------------------------------------------------------
 
 # Settings
-#   ECO_CORNERS       slew and setup at SS, hold at SS and FF, on extracted wires
+#   ECO_CORNERS       slew, setup and hold at SS, on extracted wires
+#   ECO_HOLD_SESSIONS corner:mode of each hold session after it
 #   ECO_SLEW_MARGIN   percent below the slew limit that repair aims for
-#   ECO_SETUP_MARGIN  ps of setup kept for the full route after the edits
+#   ECO_SETUP_MARGIN  ps of setup kept for the route of the changed nets
 #   ECO_HOLD_MARGIN   ps of hold kept, likewise
 #   ECO_SETUP_PASSES  setup repair passes on the routed design
-ECO_CORNERS      ?= ss ff
-ECO_SLEW_MARGIN  ?= 10
-ECO_SETUP_MARGIN ?= 60
-ECO_HOLD_MARGIN  ?= 25
+#   ECO_ROUTE_TRIES   detailed routes at most, each after a DRT-1231 stop
+ECO_CORNERS       ?= ss
+ECO_HOLD_SESSIONS ?= ff:func ss:shift ff:shift
+ECO_SLEW_MARGIN   ?= 10
+ECO_SETUP_MARGIN  ?= 15
+ECO_HOLD_MARGIN   ?= 10
+ECO_ROUTE_TRIES   ?= 3
 ECO_SETUP_PASSES ?= 20
 
 export ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_PASSES
@@ -256,15 +289,26 @@ export ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_PASSES
 
 eco: $(BUILD_DIR)/eco.odb
 
-ECO_FILES = $(BUILD_DIR)/route.odb $(SDC) flow/common.tcl flow/stage_reports.tcl flow/eco.tcl
+ECO_FILES = $(BUILD_DIR)/route.odb $(SDC) $(SHIFT_SDC) flow/common.tcl flow/stage_reports.tcl flow/eco.tcl \
+            flow/hold.tcl flow/eco_route.tcl
 
 $(KEYS)/eco.key: $(BUILD_DIR)/route.odb FORCE
-	$(call write_key,$(ECO_FILES),$(ECO_CORNERS) $(ECO_SLEW_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SETUP_PASSES) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(HOLD_PASSES) $(ROUTE_ADJUST_M2) $(ROUTE_ADJUST_M3) $(ROUTE_THREADS) $(ROUTE_END_ITER))
+	$(call write_key,$(ECO_FILES),$(ECO_CORNERS) [$(ECO_HOLD_SESSIONS)] $(ECO_ROUTE_TRIES) $(ECO_SLEW_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SETUP_PASSES) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(HOLD_PASSES) $(ROUTE_ADJUST_M2) $(ROUTE_ADJUST_M3) $(ROUTE_THREADS) $(ROUTE_END_ITER))
 
 $(BUILD_DIR)/eco.odb: export CORNERS = $(ECO_CORNERS)
 $(BUILD_DIR)/eco.odb: $(KEYS)/eco.key
 	@mkdir -p $(LOGS)
 	$(RUN_OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl
+	$(call hold_sessions,eco_ss,$(ECO_HOLD_SESSIONS),$(BUILD_DIR)/route.spef,$(ECO_HOLD_MARGIN),eco,eco_edit)
+	@rm -f $(BUILD_DIR)/eco_access_pins.txt ; \
+	for attempt in $$(seq $(ECO_ROUTE_TRIES)) ; do \
+	    log=$(LOGS)/eco_route_$$attempt.log ; \
+	    $(RUN_OPENROAD) -log $$log flow/eco_route.tcl > /dev/null && exit 0 ; \
+	    grep -q 'DRT-1231' $$log || { tail -20 $$log ; exit 1 ; } ; \
+	    grep -o 'DRT-1231\] Pin [^ ]*' $$log | awk '{ print $$3 }' >> $(BUILD_DIR)/eco_access_pins.txt ; \
+	    echo "eco route attempt $$attempt stopped on DRT-1231: $$(tail -1 $(BUILD_DIR)/eco_access_pins.txt)" ; \
+	done ; \
+	exit 1
 
 # ------------------------------------------------------------------
 #  Fill and GDS

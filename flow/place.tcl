@@ -12,6 +12,16 @@ set start [clock seconds]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
+# Clock latencies that the tree is built to
+# With ideal clocks, the crossings between clk_core and the divided
+# clocks were repaired without the 30 to 40 ps by which the divided
+# trees end later, and missed setup after the tree. Port budgets are
+# unaffected, because an input or output delay on an ideal clock takes
+# the same latency.
+foreach {clock latency} $::env(PLACE_CLOCK_LATENCY) {
+    set_clock_latency $latency [get_clocks $clock]
+}
+
 # ------------------------------------------------------------------
 #  Global placement
 # ------------------------------------------------------------------

@@ -37,6 +37,27 @@ puts "global route: [expr {[clock seconds] - $start}] s"
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 write_slack_table $report_file grt
+
+# ------------------------------------------------------------------
+#  Repair on global-route parasitics
+# ------------------------------------------------------------------
+
+# Placement estimates read setup about 90 ps better than the global
+# route, which itself stays within about 10 ps of extraction. Repair
+# here, so that detailed routing starts close to closure and the ECO
+# has little left to do.
+repair_design
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -max_passes $::env(GRT_SETUP_PASSES)
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
+    -max_passes $::env(HOLD_PASSES)
+puts "repair on global route: [expr {[clock seconds] - $start}] s"
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repaired.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+write_slack_table $report_file repaired
 write_guides $build_dir/route.guide
 
 # ------------------------------------------------------------------
