@@ -84,6 +84,14 @@ proc set_layer_parasitics {} {
     # analysis. Values from the extraction rules.
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
+
+    # Signal wire fitted to extraction
+    # Over the 83,402 signal nets of the routed r10 design at SS, the
+    # kit's 32.3 ohm/um and 0.173 fF/um read setup 83 ps optimistic on
+    # the 200 worst endpoints. Routes run 4 to 8% longer than their
+    # Steiner trees and carry more coupling per um, and vias add
+    # resistance that the estimate leaves out.
+    set_wire_rc -signal -resistance 4.25e-2 -capacitance 1.88e-1
 }
 
 # ------------------------------------------------------------------

@@ -72,10 +72,12 @@ if {[file exists $build_dir/eco_access_pins.txt]} {
     set extra_pins [lsearch -all -inline -not -exact [split [read $source] \n] ""]
     close $source
 }
+set named [dict create]
 foreach pin $extra_pins {
     set inst [$block findInst [file dirname $pin]]
     if {$inst ne "NULL"} {
         dict set neighbours [$inst getName] $inst
+        dict set named [$inst getName] 1
     }
 }
 
@@ -83,7 +85,11 @@ set rerouted [dict create]
 dict for {name inst} $neighbours {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+            continue
+        }
+        # Clock wires stay, unless a stop named the cell
+        if {[$net getSigType] ne "CLOCK" || [dict exists $named $name]} {
             odb::dbWire_destroy [$net getWire]
             dict set rerouted [$net getName] 1
         }
