@@ -313,22 +313,42 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
 # ------------------------------------------------------------------
 
 # Settings
-#   VIEW_DIR       GDS, LEF, Liberty per corner, netlist, SPEF and SDC
+#   VIEW_DIR       GDS, LEF, Liberty per corner, netlist, SPEF, mode SDCs,
+#                  pin order and scan chains
 #   VIEW_CORNERS   one session a corner, SS first
+#   VIEW_MODES     one session a mode at the first corner, for its SDC
+#   VIEW_COPIES    views kept in views/ and held to the build by sign-off
 VIEW_DIR     ?= $(BUILD_DIR)/views
 VIEW_CORNERS ?= ss tt ff
+VIEW_MODES   ?= func shift
+VIEW_COPIES  := hacc.lef hacc_ss.lib hacc_tt.lib hacc_ff.lib hacc_pins.txt
 
-.PHONY: views
+export VIEW_CORNERS
 
+.PHONY: views copy-views
+
+# The first corner's session extracts the one SPEF that serves every
+# corner, and writes the abstract, netlist and pin order.
 views: $(BUILD_DIR)/6_final.gds
 	@rm -rf $(VIEW_DIR)
 	@mkdir -p $(LOGS) $(VIEW_DIR)
 	@for corner in $(VIEW_CORNERS) ; do \
-	    CORNERS=$$corner VIEW_DIR=$(VIEW_DIR) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
-	        $(RUN_OPENROAD) -log $(LOGS)/views_$$corner.log flow/views.tcl > /dev/null || exit 1 ; \
+	    CORNERS=$$corner VIEW_DIR=$(VIEW_DIR) \
+	        $(RUN_OPENROAD) -log $(LOGS)/views_$$corner.log flow/views.tcl > /dev/null || \
+	        { tail -20 $(LOGS)/views_$$corner.log ; exit 1 ; } ; \
+	done
+	@for mode in $(VIEW_MODES) ; do \
+	    CORNERS=$(firstword $(VIEW_CORNERS)) VIEW_MODE=$$mode VIEW_DIR=$(VIEW_DIR) \
+	        $(RUN_OPENROAD) -log $(LOGS)/views_$$mode.log flow/views.tcl > /dev/null || \
+	        { tail -20 $(LOGS)/views_$$mode.log ; exit 1 ; } ; \
 	done
 	cp $(BUILD_DIR)/6_final.gds $(VIEW_DIR)/hacc.gds
+	cp $(BUILD_DIR)/scan_chains.txt $(VIEW_DIR)/hacc_scan_chains.txt
 	@ls -l $(VIEW_DIR)
+
+# After a new final database: make views copy-views, then commit views/
+copy-views:
+	cp $(addprefix $(VIEW_DIR)/,$(VIEW_COPIES)) views/
 
 # ------------------------------------------------------------------
 #  Clock report
