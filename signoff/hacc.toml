@@ -185,3 +185,29 @@ reason = "the register reset pin is sampled by one synchronizer on each of its t
 what   = "unread_input"
 names  = ["hit_data[0]", "hit_data[1]", "hit_data[2]", "hit_data[3]", "hit_data[4]", "hit_data[5]", "hit_data[6]", "hit_data[7]", "hit_data[8]", "hit_data[9]", "hit_data[36]", "hit_data[37]", "hit_data[38]", "hit_data[39]", "hit_data[40]", "hit_data[41]", "hit_data[42]", "hit_data[43]", "hit_data[44]", "hit_data[64]", "hit_data[65]", "hit_data[66]", "hit_data[67]", "hit_data[68]", "hit_data[69]", "hit_data[70]", "hit_data[71]", "hit_data[72]", "hit_data[73]", "hit_data[100]", "hit_data[101]", "hit_data[102]", "hit_data[103]", "hit_data[104]", "hit_data[105]", "hit_data[106]", "hit_data[107]", "hit_data[108]", "hit_data[128]", "hit_data[129]", "hit_data[130]", "hit_data[131]", "hit_data[132]", "hit_data[133]", "hit_data[134]", "hit_data[135]", "hit_data[136]", "hit_data[137]", "hit_data[164]", "hit_data[165]", "hit_data[166]", "hit_data[167]", "hit_data[168]", "hit_data[169]", "hit_data[170]", "hit_data[171]", "hit_data[172]", "hit_data[192]", "hit_data[193]", "hit_data[194]", "hit_data[195]", "hit_data[196]", "hit_data[197]", "hit_data[198]", "hit_data[199]", "hit_data[200]", "hit_data[201]", "hit_data[228]", "hit_data[229]", "hit_data[230]", "hit_data[231]", "hit_data[232]", "hit_data[233]", "hit_data[234]", "hit_data[235]", "hit_data[236]"]
 reason = "the row and reserved fields of the hit word are not used by the histograms"
+
+# ------------------------------------------------------------------
+#  Hand-off views
+# ------------------------------------------------------------------
+
+# Written by make views from the final database, kept in views/ by
+# make copy-views
+[[rebuilt]]
+committed = "views/hacc.lef"
+built     = "$flow/views/hacc.lef"
+
+[[rebuilt]]
+committed = "views/hacc_ss.lib"
+built     = "$flow/views/hacc_ss.lib"
+
+[[rebuilt]]
+committed = "views/hacc_tt.lib"
+built     = "$flow/views/hacc_tt.lib"
+
+[[rebuilt]]
+committed = "views/hacc_ff.lib"
+built     = "$flow/views/hacc_ff.lib"
+
+[[rebuilt]]
+committed = "views/hacc_pins.txt"
+built     = "$flow/views/hacc_pins.txt"
