@@ -107,7 +107,8 @@ Other targets:
 | `make early` | `signoff run --early` on the placed, stitched database |
 | `make scan`, `make cts`, `make route` | scan stitching, clock tree, routing |
 | `make eco`, `make final` | slew, hold and setup repair on the routed design with a full reroute; fill and GDS |
-| `make views` | hand-off views: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and the mode SDCs |
+| `make views` | hand-off views: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, the mode SDCs as read, pin order and scan chains |
+| `make copy-views` | copies the LEF, Liberty and pin order of the build into `views/` |
 | `make scan-sim`, `make xprop` | chain flush on the scan-inserted netlist; four-state reset check |
 | `make clock_report` | skew, insertion and clock slew per corner and mode |
 | `make own-targets` | SLVT share, utilization, latency and idle power ratio |
@@ -126,7 +127,7 @@ SIGNOFF PASS from `signoff run signoff/hacc.toml` signs the block off.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review table |
+| `doc/` | specification, interface, integration datasheet, design review table |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench, latency bench, macro and cell models |
 | `model/` | reference model, cycle model and throughput sweep |
@@ -134,4 +135,5 @@ SIGNOFF PASS from `signoff run signoff/hacc.toml` signs the block off.
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and `flow.mk` |
 | `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | run table and records |
+| `views/` | LEF, Liberty and pin order written by `make views`, held to the build by sign-off |
 | `tests/` | run scripts of the project's own simulations |
