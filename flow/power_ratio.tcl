@@ -1,5 +1,5 @@
 # ==================================================================
-#  power_ratio.tcl  Idle and full-load standard-cell power at TT
+#  power_ratio.tcl  Idle and full-load standard-cell power
 # ==================================================================
 
 source [file dirname [info script]]/common.tcl
@@ -9,6 +9,7 @@ set power_dir     $::env(POWER_DIR)
 set scope         $::env(POWER_SCOPE)
 set ratio_max     $::env(POWER_RATIO_MAX)
 set annotated_min $::env(POWER_ANNOTATED_MIN)
+set corner        [string toupper $::env(CORNERS)]
 
 read_db $odb_file
 read_sdc $::env(SDC)
@@ -64,10 +65,13 @@ foreach inst [$block getInsts] {
 set report [open $power_dir/power_$stage.txt w]
 set header [format "%-10s %10s %10s %10s %10s %10s %10s %9s" activity \
                 "cells mW" "seq mW" "comb mW" "clock mW" "leak mW" "macro mW" annotated]
-puts $report "database $odb_file, parasitics $parasitics, corner TT"
-puts $report $header
-puts "POWER database $odb_file, parasitics $parasitics, corner TT"
-puts $header
+set design "$stage netlist, $parasitics parasitics, $corner"
+set counted "standard cells only (internal, switching and leakage, clock tree included), macros and pads left out"
+foreach channel [list $report stdout] {
+    puts $channel "POWER design $design"
+    puts $channel "POWER counted $counted"
+    puts $channel $header
+}
 set failed 0
 foreach activity {workload idle} {
     set saif $power_dir/$activity.saif
@@ -122,8 +126,13 @@ if {[dict get $power workload] <= 0.0} {
 }
 set ratio [expr {[dict get $power idle] / [dict get $power workload]}]
 puts [format "FIGURE idle_power_ratio %.4f" $ratio]
-if {$ratio > $ratio_max} {
-    puts [format "POWER FAIL idle over full load %.4f above %s" $ratio $ratio_max]
+set verdict [expr {$ratio > $ratio_max ? "FAIL" : "PASS"}]
+set line [format "POWER %s %s: idle over full-load power, standard cells only, %.3f mW / %.3f mW = %.4f, limit %s" \
+              $verdict $design [dict get $power idle] [dict get $power workload] $ratio $ratio_max]
+set report [open $power_dir/power_$stage.txt a]
+puts $report $line
+close $report
+puts $line
+if {$verdict ne "PASS"} {
     exit 1
 }
-puts [format "POWER PASS idle over full load %.4f within %s" $ratio $ratio_max]

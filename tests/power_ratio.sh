@@ -24,6 +24,29 @@ fail() {
 [ -e "$odb" ] || fail "no database at $odb"
 
 # ------------------------------------------------------------------
+#  Corner
+# ------------------------------------------------------------------
+
+# The corner is sign-off's power corner: the one that the configuration's
+# [power] section names, else the typical one (TT on this kit).
+corner=${POWER_CORNER:-tt}
+config=${SIGNOFF_CONFIG:-signoff/hacc.toml}
+signoff_corner=$(python3 - "$config" <<'EOF'
+import sys, tomllib
+files = [sys.argv[1]]
+corner = "tt"
+while files:
+    with open(files.pop(0), "rb") as source:
+        data = tomllib.load(source)
+    include = data.get("include", [])
+    files += [include] if isinstance(include, str) else include
+    corner = data.get("power", {}).get("corner", corner)
+print(corner.lower())
+EOF
+) || fail "power corner of $config not read"
+[ "$signoff_corner" = "$corner" ] || fail "corner $corner is not the sign-off power corner $signoff_corner"
+
+# ------------------------------------------------------------------
 #  Netlist and cell models
 # ------------------------------------------------------------------
 
@@ -118,7 +141,7 @@ done
 log=$work/power_$stage.log
 OWN_ODB=$odb POWER_DIR=$work POWER_SCOPE=hacc_power_tb/dut \
 POWER_RATIO_MAX=${POWER_RATIO_MAX:-0.15} POWER_ANNOTATED_MIN=${POWER_ANNOTATED_MIN:-95} \
-CORNERS=tt BUILD_DIR=$work THREADS=$threads SDC=${SDC:-constraints/func.sdc} \
+CORNERS=$corner BUILD_DIR=$work THREADS=$threads SDC=${SDC:-constraints/func.sdc} \
   openroad -exit -no_init -no_splash -threads "$threads" flow/power_ratio.tcl > "$log" 2>&1
 code=$?
 grep -E "^(FIGURE|POWER|activity|workload|idle) " "$log"
