@@ -403,8 +403,12 @@ xprop: $(XPROP_NETLIST)
 # Settings
 #   OWN_ODB            database measured: the final one, else the placed one
 #   POWER_NETLIST      its netlist; when there is none, one is written from it
-#   POWER_RATIO_MAX    idle over full-load standard-cell power, at TT
+#   POWER_RATIO_MAX    idle over full-load standard-cell power
+#   POWER_CORNER       sign-off's power corner, the typical one
 #   POWER_THREADS      both activity runs at once, then the power session
+#   LATENCY_NETLIST    netlist of the gate-level latency and close-delay run
+#   LATENCY_MAX        hit port to bank write, clk_core cycles
+#   CLOSE_DELAY        close event to CLOSED, clk_core cycles, met exactly
 #   SLVT_MAX_PCT       SLVT cells, percent of the logic cells
 #   UTIL_MIN_PCT       below this the core is larger than the block plan needs
 #   UTIL_MAX_PCT       above this the channels between the macros do not route
@@ -412,17 +416,21 @@ FINAL_ODB       := $(wildcard $(BUILD_DIR)/6_final.odb)
 OWN_ODB         ?= $(if $(FINAL_ODB),$(FINAL_ODB),$(BUILD_DIR)/place.odb)
 POWER_NETLIST   ?= $(wildcard $(basename $(OWN_ODB)).v)
 POWER_RATIO_MAX ?= 0.15
+POWER_CORNER    ?= tt
 POWER_THREADS   ?= 4
+LATENCY_NETLIST ?= $(basename $(OWN_ODB)).v
+LATENCY_MAX     ?= 18
+CLOSE_DELAY     ?= 40
 SLVT_MAX_PCT    ?= 35
 UTIL_MIN_PCT    ?= 50
 UTIL_MAX_PCT    ?= 70
 
 RUN_CHECK = $(OPENROAD) -exit -no_init -no_splash -threads 1
 
-.PHONY: power-ratio vt-share utilization latency own-targets
+.PHONY: power-ratio vt-share utilization latency latency-rtl latency-netlist measure own-targets
 
 power-ratio:
-	POWER_RATIO_MAX=$(POWER_RATIO_MAX) THREADS=$(POWER_THREADS) \
+	POWER_RATIO_MAX=$(POWER_RATIO_MAX) POWER_CORNER=$(POWER_CORNER) THREADS=$(POWER_THREADS) \
 	    tests/power_ratio.sh $(OWN_ODB) $(POWER_NETLIST)
 
 vt-share:
@@ -432,14 +440,34 @@ utilization:
 	OWN_ODB=$(OWN_ODB) UTIL_MIN_PCT=$(UTIL_MIN_PCT) UTIL_MAX_PCT=$(UTIL_MAX_PCT) \
 	    $(RUN_CHECK) flow/utilization.tcl
 
-latency:
-	tests/latency.sh
+latency-rtl:
+	LATENCY_MAX=$(LATENCY_MAX) CLOSE_DELAY=$(CLOSE_DELAY) tests/latency.sh
 
-# Every target runs, and any failure fails the whole at the end
+latency-netlist:
+	LATENCY_MAX=$(LATENCY_MAX) CLOSE_DELAY=$(CLOSE_DELAY) tests/latency.sh $(LATENCY_NETLIST)
+
+# Every run goes ahead, and any failure fails the whole at the end
+latency:
+	@status=0 ; \
+	for target in latency-rtl latency-netlist ; do \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target OWN_ODB=$(OWN_ODB) \
+	        || { status=1 ; echo "$$target: failed" ; } ; \
+	done ; \
+	exit $$status
+
+# Latency, close delay and idle power on the final database only
+measure:
+	@status=0 ; \
+	for target in latency-rtl latency-netlist power-ratio ; do \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target \
+	        OWN_ODB=$(BUILD_DIR)/6_final.odb || { status=1 ; echo "$$target: failed" ; } ; \
+	done ; \
+	exit $$status
+
 own-targets:
 	@$(if $(FINAL_ODB),echo "own targets on $(OWN_ODB)",echo "own targets on $(OWN_ODB): no final database yet")
 	@status=0 ; \
-	for target in vt-share utilization latency power-ratio ; do \
+	for target in vt-share utilization latency-rtl latency-netlist power-ratio ; do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target OWN_ODB=$(OWN_ODB) \
 	        || { status=1 ; echo "$$target: failed" ; } ; \
 	done ; \
