@@ -100,7 +100,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make bench` | every run of the top-level testbench in Verilator |
-| `make latency` | the hit-to-bank-write latency run, awake and from idle |
+| `make latency` | hit-to-bank-write latency, awake and from idle, and the slot close delay, on the RTL and on the final netlist without delays |
 | `make model` | the reference model's tests and its throughput sweep |
 | `make synth`, `make floorplan`, `make place` | flow stages, each redone when its inputs' content changes |
 | `make check` | floorplan, pin and scan-flop check of the placed database |
@@ -110,7 +110,8 @@ Other targets:
 | `make views` | hand-off views: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and the mode SDCs |
 | `make scan-sim`, `make xprop` | chain flush on the scan-inserted netlist; four-state reset check |
 | `make clock_report` | skew, insertion and clock slew per corner and mode |
-| `make own-targets` | SLVT share, utilization, latency and idle power ratio |
+| `make measure` | latency, close delay and idle power ratio on the final database, failing on any miss or any run that can't be made |
+| `make own-targets` | SLVT share, utilization, latency, close delay and idle power ratio |
 | `make signoff` | the whole chain to GDS, the scripts above, the views and `signoff run --record` |
 
 Build results go to `build/`, which may be a link to a cache folder.
