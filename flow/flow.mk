@@ -464,6 +464,7 @@ measure:
 	done ; \
 	exit $$status
 
+# Every target runs, and any failure fails the whole at the end
 own-targets:
 	@$(if $(FINAL_ODB),echo "own targets on $(OWN_ODB)",echo "own targets on $(OWN_ODB): no final database yet")
 	@status=0 ; \
