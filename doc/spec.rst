@@ -522,6 +522,13 @@ next ``core_free`` edge, and hit_ready rises one gated edge after the
 gate has opened. A hit offered to a stopped block is therefore taken
 two cycles after it is first offered.
 
+Idle power must be at most 15% of the full-load power, both counted
+over the standard cells only (the SRAM macros are left out). Idle is
+clk_core running at the pin with no hits and no readout. Full load is
+the sustained workload of the testbench. Both are taken on the final
+netlist with extracted parasitics at the sign-off power corner (TT),
+by ``make measure``.
+
 12 Latency
 ==========
 
