@@ -303,7 +303,15 @@ dict for {key iterms} $pins_by_macro {
     if {$nearest eq ""} {
         utl::error FLW 21 "no leaf buffer on $root_net for $macro_name"
     }
+    # Fed one level above the leaf buffers. At the leaf level the SRAM
+    # clock pins came 20 to 40 ps after every register of their tree
+    # (run r12), which set both the crossing window and the scan_clk
+    # skew in shift.
     set feed [[$nearest findITerm A] getNet]
+    set parent [[$feed getFirstOutput] getInst]
+    if {[string match BUF* [[$parent getMaster] getName]]} {
+        set feed [[$parent findITerm A] getNet]
+    }
     set pin_names {}
     foreach iterm $iterms {
         $iterm connect $feed
@@ -572,7 +580,7 @@ for {set round 1} {$round <= $::env(CROSSING_ROUNDS)} {incr round} {
             continue
         }
         set arrival [clock_arrival $pin]
-        if {$arrival >= $latest - $crossing_window || $arrival >= $core_latency_max - 20.0} {
+        if {$arrival >= $latest - $crossing_window || $arrival >= $core_latency_max - $::env(CORE_LATENCY_MARGIN)} {
             continue
         }
         incr early

@@ -6,12 +6,16 @@ source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/stage_reports.tcl
 
 set ::clock_tree_built 1
-open_checkpoint route
+# Each round starts from the last routed database and its extraction
+set round $::env(ECO_ROUND)
+open_checkpoint $::env(ECO_INPUT)
 set block [ord::get_db_block]
 set start [clock seconds]
 
 set report_file $report_dir/eco.txt
-file delete $report_file
+if {$round == 1} {
+    file delete $report_file
+}
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUST_M2)
@@ -19,8 +23,11 @@ set_global_routing_layer_adjustment M3 $::env(ROUTE_ADJUST_M3)
 set_global_routing_layer_adjustment M4-M7 0.25
 
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $build_dir/route.spef
+    read_spef -corner $corner $::env(ECO_SPEF)
 }
+set report [open $report_file a]
+puts $report "ECO round $round on $::env(ECO_INPUT)\n"
+close $report
 write_slack_table $report_file routed
 
 # Cells before the edits, to find what moved, changed or is new
@@ -59,7 +66,7 @@ foreach bterm [$block getBTerms] {
     lassign [$bterm getFirstPinLocation] found x y
     insert_buffer -net [$net getName] -load_pins $loads -buffer_cell BUFx2_ASAP7_75t_R \
         -location [list [microns $x] [microns [expr {$y + [dbu 1.0]}]]] \
-        -buffer_name port_buffer_$port_buffers -net_name port_buffer_${port_buffers}_net
+        -buffer_name port_buffer_${round}_$port_buffers -net_name port_buffer_${round}_${port_buffers}_net
     incr port_buffers
 }
 puts "port buffers: $port_buffers"
@@ -99,7 +106,7 @@ foreach pin $hold_pins {
         }
         set iterm [sta::sta_to_db_pin $pin]
         insert_buffer -net [[$iterm getNet] getName] -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_R \
-            -buffer_name hold_fix_$hold_stages -net_name hold_fix_${hold_stages}_net
+            -buffer_name hold_fix_${round}_$hold_stages -net_name hold_fix_${round}_${hold_stages}_net
         incr hold_stages
     }
 }

@@ -175,6 +175,7 @@ clean:
 #   CROSSING_MARGIN      ps of that kept for routing
 #   CROSSING_ROUNDS      delay stages at most on one crossing group
 #   CORE_LATENCY_MAX     clk_core insertion limit, ps at SS
+#   CORE_LATENCY_MARGIN  ps below it that crossing delays stop, for routing
 #   DIVIDED_LATENCY_MAX  clk_div2 and clk_div4 insertion limit, ps at SS
 CTS_CORNERS         ?= ss
 CTS_HOLD_SESSIONS   ?= ff:func ss:shift ff:shift
@@ -187,13 +188,14 @@ CROSSING_SKEW       ?= 80
 CROSSING_MARGIN     ?= 20
 CROSSING_ROUNDS     ?= 8
 CORE_LATENCY_MAX    ?= 350
+CORE_LATENCY_MARGIN ?= 35
 DIVIDED_LATENCY_MAX ?= 420
 
 # The tree is built on the scan-stitched placement
 CTS_INPUT = $(BUILD_DIR)/scan.odb
 
 export HOLD_MARGIN HOLD_BUFFER_PERCENT HOLD_PASSES CTS_REPAIR_TNS CTS_SETUP_PASSES CROSSING_SKEW
-export CROSSING_MARGIN CROSSING_ROUNDS CORE_LATENCY_MAX DIVIDED_LATENCY_MAX
+export CROSSING_MARGIN CROSSING_ROUNDS CORE_LATENCY_MAX CORE_LATENCY_MARGIN DIVIDED_LATENCY_MAX
 
 .PHONY: cts route final clock_report
 
@@ -203,7 +205,7 @@ CTS_FILES = $(CTS_INPUT) $(SDC) $(SHIFT_SDC) flow/common.tcl flow/stage_reports.
             flow/hold.tcl
 
 $(KEYS)/cts.key: $(CTS_INPUT) FORCE
-	$(call write_key,$(CTS_FILES),$(CTS_CORNERS) [$(CTS_HOLD_SESSIONS)] $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(HOLD_PASSES) $(CTS_REPAIR_TNS) $(CTS_SETUP_PASSES) $(CROSSING_SKEW) $(CROSSING_MARGIN) $(CROSSING_ROUNDS) $(CORE_LATENCY_MAX))
+	$(call write_key,$(CTS_FILES),$(CTS_CORNERS) [$(CTS_HOLD_SESSIONS)] $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(HOLD_PASSES) $(CTS_REPAIR_TNS) $(CTS_SETUP_PASSES) $(CROSSING_SKEW) $(CROSSING_MARGIN) $(CROSSING_ROUNDS) $(CORE_LATENCY_MAX) $(CORE_LATENCY_MARGIN))
 
 $(BUILD_DIR)/cts.odb: export CORNERS = $(CTS_CORNERS)
 $(BUILD_DIR)/cts.odb: $(KEYS)/cts.key
@@ -236,6 +238,7 @@ endef
 #   GRT_SETUP_MARGIN  ps of setup kept at global route for detailed routing
 #   GRT_HOLD_MARGIN   ps of hold kept at global route
 #   GRT_SETUP_PASSES  setup repair passes on the global route
+#   GRT_REPAIR_ROUNDS repair, legalization and reroute rounds at most
 #   ROUTE_ADJUST_M2   share of M2 tracks kept from the global router
 #   ROUTE_ADJUST_M3   share of M3 tracks kept from the global router
 #   ROUTE_THREADS     detailed router threads, fixed for repeatable results
@@ -244,19 +247,20 @@ ROUTE_CORNERS   ?= ss
 GRT_SETUP_MARGIN ?= 15
 GRT_HOLD_MARGIN ?= 10
 GRT_SETUP_PASSES ?= 50
+GRT_REPAIR_ROUNDS ?= 3
 ROUTE_ADJUST_M2 ?= 0.5
 ROUTE_ADJUST_M3 ?= 0.35
 ROUTE_THREADS   ?= 8
 ROUTE_END_ITER  ?= 64
 
-export ROUTE_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_THREADS ROUTE_END_ITER GRT_SETUP_MARGIN GRT_HOLD_MARGIN GRT_SETUP_PASSES
+export ROUTE_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_THREADS ROUTE_END_ITER GRT_SETUP_MARGIN GRT_HOLD_MARGIN GRT_SETUP_PASSES GRT_REPAIR_ROUNDS
 
 route: $(BUILD_DIR)/route.odb
 
 ROUTE_FILES = $(BUILD_DIR)/cts.odb $(SDC) flow/common.tcl flow/stage_reports.tcl flow/route.tcl
 
 $(KEYS)/route.key: $(BUILD_DIR)/cts.odb FORCE
-	$(call write_key,$(ROUTE_FILES),$(ROUTE_CORNERS) $(GRT_SETUP_MARGIN) $(GRT_HOLD_MARGIN) $(GRT_SETUP_PASSES) $(HOLD_BUFFER_PERCENT) $(HOLD_PASSES) $(ROUTE_ADJUST_M2) $(ROUTE_ADJUST_M3) $(ROUTE_THREADS) $(ROUTE_END_ITER))
+	$(call write_key,$(ROUTE_FILES),$(ROUTE_CORNERS) $(GRT_SETUP_MARGIN) $(GRT_HOLD_MARGIN) $(GRT_SETUP_PASSES) $(GRT_REPAIR_ROUNDS) $(HOLD_BUFFER_PERCENT) $(HOLD_PASSES) $(ROUTE_ADJUST_M2) $(ROUTE_ADJUST_M3) $(ROUTE_THREADS) $(ROUTE_END_ITER))
 
 $(BUILD_DIR)/route.odb: export CORNERS = $(ROUTE_CORNERS)
 $(BUILD_DIR)/route.odb: $(KEYS)/route.key
@@ -275,12 +279,14 @@ $(BUILD_DIR)/route.odb: $(KEYS)/route.key
 #   ECO_HOLD_MARGIN   ps of hold kept, likewise
 #   ECO_SETUP_PASSES  setup repair passes on the routed design
 #   ECO_ROUTE_TRIES   detailed routes at most, each after a DRT-1231 stop
+#   ECO_ROUNDS        repair and route rounds at most, until SS is met extracted
 ECO_CORNERS       ?= ss
 ECO_HOLD_SESSIONS ?= ff:func ss:shift ff:shift
 ECO_SLEW_MARGIN   ?= 10
 ECO_SETUP_MARGIN  ?= 15
 ECO_HOLD_MARGIN   ?= 10
 ECO_ROUTE_TRIES   ?= 3
+ECO_ROUNDS        ?= 3
 ECO_SETUP_PASSES ?= 20
 
 export ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_PASSES
@@ -290,25 +296,17 @@ export ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_PASSES
 eco: $(BUILD_DIR)/eco.odb
 
 ECO_FILES = $(BUILD_DIR)/route.odb $(SDC) $(SHIFT_SDC) flow/common.tcl flow/stage_reports.tcl flow/eco.tcl \
-            flow/hold.tcl flow/eco_route.tcl
+            flow/hold.tcl flow/eco_route.tcl flow/eco.sh
 
 $(KEYS)/eco.key: $(BUILD_DIR)/route.odb FORCE
-	$(call write_key,$(ECO_FILES),$(ECO_CORNERS) [$(ECO_HOLD_SESSIONS)] $(ECO_ROUTE_TRIES) $(ECO_SLEW_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SETUP_PASSES) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(HOLD_PASSES) $(ROUTE_ADJUST_M2) $(ROUTE_ADJUST_M3) $(ROUTE_THREADS) $(ROUTE_END_ITER))
+	$(call write_key,$(ECO_FILES),$(ECO_CORNERS) [$(ECO_HOLD_SESSIONS)] $(ECO_ROUTE_TRIES) $(ECO_ROUNDS) $(ECO_SLEW_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SETUP_PASSES) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(HOLD_PASSES) $(ROUTE_ADJUST_M2) $(ROUTE_ADJUST_M3) $(ROUTE_THREADS) $(ROUTE_END_ITER))
 
 $(BUILD_DIR)/eco.odb: export CORNERS = $(ECO_CORNERS)
 $(BUILD_DIR)/eco.odb: $(KEYS)/eco.key
 	@mkdir -p $(LOGS)
-	$(RUN_OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl
-	$(call hold_sessions,eco_ss,$(ECO_HOLD_SESSIONS),$(BUILD_DIR)/route.spef,$(ECO_HOLD_MARGIN),eco,eco_edit)
-	@rm -f $(BUILD_DIR)/eco_access_pins.txt ; \
-	for attempt in $$(seq $(ECO_ROUTE_TRIES)) ; do \
-	    log=$(LOGS)/eco_route_$$attempt.log ; \
-	    $(RUN_OPENROAD) -log $$log flow/eco_route.tcl > /dev/null && exit 0 ; \
-	    grep -q 'DRT-1231' $$log || { tail -20 $$log ; exit 1 ; } ; \
-	    grep -o 'DRT-1231\] Pin [^ ]*' $$log | awk '{ print $$3 }' >> $(BUILD_DIR)/eco_access_pins.txt ; \
-	    echo "eco route attempt $$attempt stopped on DRT-1231: $$(tail -1 $(BUILD_DIR)/eco_access_pins.txt)" ; \
-	done ; \
-	exit 1
+	BUILD_DIR=$(BUILD_DIR) RUN_OPENROAD='$(RUN_OPENROAD)' ECO_ROUNDS=$(ECO_ROUNDS) \
+	    ECO_HOLD_SESSIONS='$(ECO_HOLD_SESSIONS)' ECO_ROUTE_TRIES=$(ECO_ROUTE_TRIES) SHIFT_SDC=$(SHIFT_SDC) \
+	    flow/eco.sh
 
 # ------------------------------------------------------------------
 #  Fill and GDS

@@ -72,7 +72,7 @@ foreach pin $short_pins {
             break
         }
         set iterm [sta::sta_to_db_pin $pin]
-        set name hold_${tag}_$stages
+        set name hold_${tag}_$::env(HOLD_ROUND)_$stages
         insert_buffer -net [[$iterm getNet] getName] -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_R \
             -buffer_name $name -net_name ${name}_net
         incr stages

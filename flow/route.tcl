@@ -45,19 +45,28 @@ write_slack_table $report_file grt
 # Placement estimates read setup about 90 ps better than the global
 # route, which itself stays within about 10 ps of extraction. Repair
 # here, so that detailed routing starts close to closure and the ECO
-# has little left to do.
-repair_design
-repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -max_passes $::env(GRT_SETUP_PASSES)
-repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
-    -max_passes $::env(HOLD_PASSES)
-puts "repair on global route: [expr {[clock seconds] - $start}] s"
+# has little left to do. In run r12 legalization and the new cells'
+# routes cost 44 ps after one round, so a round repeats until setup is
+# met on the rerouted nets.
+for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
+    repair_design
+    repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -max_passes $::env(GRT_SETUP_PASSES)
+    repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
+        -max_passes $::env(HOLD_PASSES)
 
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repaired.rpt
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repaired.rpt
+    estimate_parasitics -global_routing
+    write_slack_table $report_file "round $round"
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    puts [format "repair round %d on global route: setup WNS %.1f ps, %d s" $round $worst \
+              [expr {[clock seconds] - $start}]]
+    if {$worst >= 0.0} {
+        break
+    }
+}
 check_placement -verbose
-estimate_parasitics -global_routing
-write_slack_table $report_file repaired
 write_guides $build_dir/route.guide
 
 # ------------------------------------------------------------------
