@@ -472,6 +472,52 @@ frame end and the drift value. clk_reg is asynchronous to all. Its
 crossings are the request, the acknowledge and the reset status, each
 through a two-stage synchronizer, with qualified address and data.
 
+9.3 Clock trees
+---------------
+
+The trees are built from the root gate by the tool, in SLVT buffers
+(BUFx4 to BUFx16f), with leaf clusters of at most 20 sinks within
+40 um and a fanout of 10 while they are built. The leaf clock gates
+are SLVT ICGx2. In LVT the clk_core tree reached 386 ps at SS once
+routed (run r10), over the 350 ps that the port budgets assume, and
+SLVT takes about an eighth off each stage. SLVT is 4.3% of the cells
+after the change (run r12), against a limit of 35%.
+
+The tree stage then adjusts the trees as follows.
+
+=====================  ====================================================
+Adjustment             Reason
+=====================  ====================================================
+SRAM clock pins        taken off before the build and fed by one BUFx12f
+                       beside each macro, one level above the leaf
+                       buffers of their clock, so that they arrive with
+                       the registers rather than on the separate macro
+                       tree that the tool builds
+Free-running branch    ``core_free`` registers kept within 15 ps of the
+                       gated tree's mean
+clk_div4 root          delayed by BUFx12f stages to within 15 ps of the
+                       clk_core mean
+clk_reg root           delayed by BUFx12f stages to the clk_core mean
+Crossing registers     clk_core registers on a crossing delayed by LVT
+                       BUFx2 stages into a 60 ps window below the latest
+                       divided arrival, never past 35 ps under the
+                       insertion limit
+Wake register          clock delayed by BUFx2 stages to 20 ps under the
+                       gated mean, because it captures hit_valid
+=====================  ====================================================
+
+The clk_reg tree has only 37 sinks, so it is about 200 ps shorter than
+the core tree at SS (run r12). In shift mode scan_clk reaches those registers through
+the register clock mux, and without the delay the last register of
+their chain launched onto scan_out 300 ps ahead of the other chains,
+which missed output hold and the port skew. The 20 ns clk_reg period
+leaves ample room, so 13 BUFx12f stages beside the root make up the
+difference (run r12). Fewer, slower stages would do the same. The
+total delay, not the stage count, sets the skew, and the 5% on-chip
+variation scales with that total. BUFx2 stages would need about ten,
+and the hold-buffer cells are on the flow's don't-use list. The 13
+stages cost under 3 um2, so they were kept.
+
 10 Resets
 =========
 
