@@ -11,6 +11,9 @@ source [file dirname [info script]]/stage_reports.tcl
 set corner  [lindex $::env(CORNERS) 0]
 set mode    $::env(HOLD_MODE)
 set tag     ${corner}_$mode
+if {[info exists ::env(HOLD_ROUND)]} {
+    append tag _$::env(HOLD_ROUND)
+}
 set routed  [expr {$::env(HOLD_PARASITICS) ne "placement"}]
 set margin  $::env(HOLD_REPAIR_MARGIN)
 set report_file $report_dir/$::env(HOLD_REPORT).txt
@@ -72,7 +75,7 @@ foreach pin $short_pins {
             break
         }
         set iterm [sta::sta_to_db_pin $pin]
-        set name hold_${tag}_$::env(HOLD_ROUND)_$stages
+        set name hold_${tag}_$stages
         insert_buffer -net [[$iterm getNet] getName] -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_R \
             -buffer_name $name -net_name ${name}_net
         incr stages
