@@ -336,7 +336,10 @@ dict for {key iterms} $pins_by_macro {
 #  Propagated clocks
 # ------------------------------------------------------------------
 
-# Port budgets count from the mean register arrival once the tree is built
+# Port budgets count from the mean register arrival once the tree is
+# built. The constraints pick that reference register when read, so the
+# wires are estimated first.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement

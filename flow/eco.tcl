@@ -5,7 +5,12 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/stage_reports.tcl
 
-set ::clock_tree_built 1
+# The constraints pick each port budget's reference register from the
+# clock arrivals at the moment they are read, so they are read first
+# with ideal clocks and again once parasitics are in. Read before any
+# parasitics, the reference in shift mode was 30 ps off sign-off's and
+# the register port's hold misses went unrepaired (run r12).
+set ::clock_tree_built 0
 # Each round starts from the last routed database and its extraction
 set round $::env(ECO_ROUND)
 open_checkpoint $::env(ECO_INPUT)
@@ -25,6 +30,8 @@ set_global_routing_layer_adjustment M4-M7 0.25
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(ECO_SPEF)
 }
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
 set report [open $report_file a]
 puts $report "ECO round $round on $::env(ECO_INPUT)\n"
 close $report

@@ -5,7 +5,8 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/stage_reports.tcl
 
-set ::clock_tree_built 1
+# Ideal clocks until the extraction is read, as in the ECO's repair
+set ::clock_tree_built 0
 open_checkpoint eco_edit
 set block [ord::get_db_block]
 set start [clock seconds]
@@ -146,6 +147,8 @@ write_spef $build_dir/eco.spef
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $build_dir/eco.spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
 write_slack_table $report_file eco
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_drv.txt
 puts "eco route total: [expr {[clock seconds] - $start}] s"

@@ -18,7 +18,12 @@ set routed  [expr {$::env(HOLD_PARASITICS) ne "placement"}]
 set margin  $::env(HOLD_REPAIR_MARGIN)
 set report_file $report_dir/$::env(HOLD_REPORT).txt
 
-set ::clock_tree_built 1
+# The constraints pick each port budget's reference register from the
+# clock arrivals at the moment they are read, so they are read first
+# with ideal clocks and again once parasitics are in. Read before any
+# parasitics, the reference in shift mode was 30 ps off sign-off's and
+# the register port's hold misses went unrepaired (run r12).
+set ::clock_tree_built 0
 read_db $build_dir/$::env(HOLD_INPUT).odb
 read_sdc $::env(HOLD_SDC)
 set_layer_parasitics
@@ -31,6 +36,11 @@ if {$routed} {
     read_spef -corner $corner $::env(HOLD_PARASITICS)
 } else {
     set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
+set ::clock_tree_built 1
+read_sdc $::env(HOLD_SDC)
+if {!$routed} {
     estimate_parasitics -placement
 }
 write_slack_table $report_file "$tag"

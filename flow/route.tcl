@@ -5,7 +5,9 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/stage_reports.tcl
 
-set ::clock_tree_built 1
+# Ideal clocks until the global route's parasitics are in, because the
+# constraints pick the port budgets' reference registers when read
+set ::clock_tree_built 0
 open_checkpoint cts
 set block [ord::get_db_block]
 set start [clock seconds]
@@ -34,8 +36,9 @@ if {[catch {global_route -congestion_report_file $report_dir/route_congestion.rp
 }
 puts "global route: [expr {[clock seconds] - $start}] s"
 
-set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
 write_slack_table $report_file grt
 
 # ------------------------------------------------------------------
