@@ -25,6 +25,10 @@ r07    clock tree trials, r04 input  (none)     -215.2   -         -91   -      
 r08    make signoff, clean checkout  0414f91    -118.0   -6,940    -52   0         0    10,682
 r09    ECO stage trials              (none)     -57.2    -978      -8    -         0    -
 r10    ECO stage and sign-off        05ef521    -1.8     -3        -21   0         0    11,726
+r11    wire model against r10        (none)     -101.4   -7,242    -     -         -    -
+r12    make signoff, clean checkout  9e66e16    -18.7    -125      -18   0         0    10,785
+r13    make signoff, clean checkout  05dcd95    -0.5     -1        -13   0         0    -
+r14    make signoff, stopped in CTS  f9c4210    -        -         -     -         -    -
 =====  ============================  =========  =======  ========  ====  ========  ===  ==========
 
 Records of the runs that decided something:
@@ -46,3 +50,10 @@ Records of the runs that decided something:
 - ``r09_eco_trial.rst``: trials of the ECO stage on a routed design.
 - ``r10_eco_signoff.rst``: the r08 build taken through the tree, routing
   and ECO stages of 05ef521, and its whole sign-off run.
+- ``r11_wire_model.rst``: the placement estimate against extraction at
+  SS, and the fitted signal wire model.
+- ``r12_clean_signoff.rst``: the reworked tree, global-route repair,
+  single-corner hold sessions and ECO route, from a clean checkout.
+- ``r13_wire_model_signoff.rst``: the same with the fitted wire model.
+  r14 stopped in its first hold session on a missing variable (fixed in
+  47fdf69) and was started again as r15.
