@@ -27,7 +27,7 @@ r09    ECO stage trials              (none)     -57.2    -978      -8    -      
 r10    ECO stage and sign-off        05ef521    -1.8     -3        -21   0         0    11,726
 r11    wire model against r10        (none)     -101.4   -7,242    -     -         -    -
 r12    make signoff, clean checkout  9e66e16    -18.7    -125      -18   0         0    10,785
-r13    make signoff, clean checkout  05dcd95    -0.5     -1        -13   0         0    -
+r13    make signoff, clean checkout  05dcd95    -0.5     -1        -13   0         0    10,805
 r14    make signoff, stopped in CTS  f9c4210    -        -         -     -         -    -
 =====  ============================  =========  =======  ========  ====  ========  ===  ==========
 
