@@ -146,6 +146,7 @@ $$(BUILD_DIR)/$(1).png: $$(KEYS)/$(1).image.key
 endef
 $(eval $(call picture,floorplan))
 $(eval $(call picture,place))
+$(eval $(call picture,6_final))
 
 # ------------------------------------------------------------------
 #  Checks
