@@ -29,6 +29,7 @@ r11    wire model against r10        (none)     -101.4   -7,242    -     -      
 r12    make signoff, clean checkout  9e66e16    -18.7    -125      -18   0         0    10,785
 r13    make signoff, clean checkout  05dcd95    -0.5     -1        -13   0         0    10,805
 r14    make signoff, stopped in CTS  f9c4210    -        -         -     -         -    -
+r15    make signoff, clean checkout  17d4b01    +6.8     0         -13   0         0    10,773
 =====  ============================  =========  =======  ========  ====  ========  ===  ==========
 
 Records of the runs that decided something:
@@ -57,3 +58,6 @@ Records of the runs that decided something:
 - ``r13_wire_model_signoff.rst``: the same with the fitted wire model.
   r14 stopped in its first hold session on a missing variable (fixed in
   47fdf69) and was started again as r15.
+- ``r15_closure_signoff.rst``: the closure flow from a clean checkout,
+  every clock target and func timing met, and the shift-mode hold
+  misses left on the register port's inputs.
