@@ -79,6 +79,35 @@ foreach bterm [$block getBTerms] {
 puts "port buffers: $port_buffers"
 
 # ------------------------------------------------------------------
+#  Register port inputs in shift mode
+# ------------------------------------------------------------------
+
+# In shift the tester holds reg_addr and reg_wdata, and sign-off times
+# them against the mean scan_clk arrival into the access registers,
+# which sit late in the gated tree. Run r15 missed hold there by up to
+# 13.2 ps at FF on 48 endpoints, and the flow's own shift sessions do
+# not find those paths (run r15, section 5). Each access register's D
+# pin gets fixed delay stages in the first round. Their func paths are
+# bounded at 8,941 ps, so setup loses nothing that matters.
+set port_hold_stages 0
+if {$round == 1} {
+    foreach inst [$block getInsts] {
+        if {![regexp {^u_regs\.access_(addr|wdata)\\\[} [$inst getName]]} {
+            continue
+        }
+        set pin "[$inst getName]/D"
+        for {set stage 0} {$stage < $::env(ECO_PORT_HOLD_STAGES)} {incr stage} {
+            set iterm [$inst findITerm D]
+            set name port_hold_$port_hold_stages
+            insert_buffer -net [[$iterm getNet] getName] -load_pins [get_pins $pin] \
+                -buffer_cell BUFx2_ASAP7_75t_R -buffer_name $name -net_name ${name}_net
+            incr port_hold_stages
+        }
+    }
+}
+puts "register port hold stages: $port_hold_stages"
+
+# ------------------------------------------------------------------
 #  Repair
 # ------------------------------------------------------------------
 
@@ -173,6 +202,7 @@ save_checkpoint eco_ss
 set report [open $report_file a]
 puts $report [format "%-28s %10d" "port buffers" $port_buffers]
 puts $report [format "%-28s %10d" "hold delay stages" $hold_stages]
+puts $report [format "%-28s %10d" "register port hold stages" $port_hold_stages]
 puts $report [format "%-28s %10d" "changed cells" [llength $changed]]
 puts $report [format "%-28s %10d" "nets touched" [dict size $touched]]
 puts $report ""

@@ -281,6 +281,9 @@ $(BUILD_DIR)/route.odb: $(KEYS)/route.key
 #   ECO_SETUP_PASSES  setup repair passes on the routed design
 #   ECO_ROUTE_TRIES   detailed routes at most, each after a DRT-1231 stop
 #   ECO_ROUNDS        repair and route rounds at most, until SS is met extracted
+#   ECO_PORT_HOLD_STAGES  delay stages at each access register's D pin, for
+#                     shift hold on the register port's inputs (about 12 ps
+#                     each at FF against sign-off's -13.2 ps in run r15)
 ECO_CORNERS       ?= ss
 ECO_HOLD_SESSIONS ?= ff:func ss:shift ff:shift
 ECO_SLEW_MARGIN   ?= 10
@@ -288,9 +291,10 @@ ECO_SETUP_MARGIN  ?= 15
 ECO_HOLD_MARGIN   ?= 10
 ECO_ROUTE_TRIES   ?= 3
 ECO_ROUNDS        ?= 3
+ECO_PORT_HOLD_STAGES ?= 3
 ECO_SETUP_PASSES ?= 20
 
-export ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_PASSES
+export ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_PASSES ECO_PORT_HOLD_STAGES
 
 .PHONY: eco
 
@@ -300,7 +304,7 @@ ECO_FILES = $(BUILD_DIR)/route.odb $(SDC) $(SHIFT_SDC) flow/common.tcl flow/stag
             flow/hold.tcl flow/eco_route.tcl flow/eco.sh
 
 $(KEYS)/eco.key: $(BUILD_DIR)/route.odb FORCE
-	$(call write_key,$(ECO_FILES),$(ECO_CORNERS) [$(ECO_HOLD_SESSIONS)] $(ECO_ROUTE_TRIES) $(ECO_ROUNDS) $(ECO_SLEW_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SETUP_PASSES) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(HOLD_PASSES) $(ROUTE_ADJUST_M2) $(ROUTE_ADJUST_M3) $(ROUTE_THREADS) $(ROUTE_END_ITER))
+	$(call write_key,$(ECO_FILES),$(ECO_CORNERS) [$(ECO_HOLD_SESSIONS)] $(ECO_ROUTE_TRIES) $(ECO_ROUNDS) $(ECO_PORT_HOLD_STAGES) $(ECO_SLEW_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SETUP_PASSES) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(HOLD_PASSES) $(ROUTE_ADJUST_M2) $(ROUTE_ADJUST_M3) $(ROUTE_THREADS) $(ROUTE_END_ITER))
 
 $(BUILD_DIR)/eco.odb: export CORNERS = $(ECO_CORNERS)
 $(BUILD_DIR)/eco.odb: $(KEYS)/eco.key
