@@ -97,6 +97,14 @@ longer fail and on hold in shift mode:
 
 Cell area was 10,773 um2 and wire 598 mm.
 
+With the views and the pending list of 4a58b70, the whole sign-off run
+was repeated on the same layout (``signoff run signoff/hacc.toml -j 8
+--record``). ``rebuilt`` then passed, 5 of 5, and the verdict was:
+
+::
+
+    SIGNOFF OPEN hacc (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, levels, faults, record
+
 5 Shift-mode hold on the register port's inputs
 ===============================================
 
@@ -113,6 +121,6 @@ arrival as a number (195.2 ps at FF), and the session read +11.0 ps.
 In the second, the wake unit's inputs, which gate the clock ahead of the
 reference register, were taken off the reference. That showed their
 own paths but still no failing path from the register port. With those,
-three attempts (r12, r15 and the trials) have missed this item, and it
-stays in the pending list with its r15 figures. Not tried: a hold ECO
-driven by the sign-off report's endpoints.
+three attempts (r12, r15 and the trials) have missed this item in the
+flow's own timing. The next run (r16) gives the 48 access registers'
+D pins fixed delay stages in the ECO, sized from the sign-off figures.
