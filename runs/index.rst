@@ -30,6 +30,7 @@ r12    make signoff, clean checkout  9e66e16    -18.7    -125      -18   0      
 r13    make signoff, clean checkout  05dcd95    -0.5     -1        -13   0         0    10,805
 r14    make signoff, stopped in CTS  f9c4210    -        -         -     -         -    -
 r15    make signoff, clean checkout  17d4b01    +6.8     0         -13   0         0    10,773
+r16    r15 build with 3ba1c22's ECO  3ba1c22    +5.7     0         +1.7  0         0    10,784
 =====  ============================  =========  =======  ========  ====  ========  ===  ==========
 
 Records of the runs that decided something:
@@ -61,3 +62,5 @@ Records of the runs that decided something:
 - ``r15_closure_signoff.rst``: the closure flow from a clean checkout,
   every clock target and func timing met, and the shift-mode hold
   misses left on the register port's inputs.
+- ``r16_release_signoff.rst``: the register port hold ECO on the r15
+  build, and SIGNOFF PASS of the release commit on its layout.

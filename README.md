@@ -12,27 +12,38 @@ port on its own clock loads the tables and settings. The block is
 implemented flat on ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C, 5% OCV)
 with 4 table macros and 16 bank macros.
 
-![Routed block, run r08](doc/images/layout.png)
+![Routed block, run r16](doc/images/layout.png)
 
-Routed and filled block of run r08 (picture drawn by `flow/image.tcl`,
-reduced to 600 pixels): correction tables in facing pairs at the west
-corners, bank macros in facing pairs along the north and south edges,
-link pins on the west edge, the stream at the east edge.
+Routed and filled block of run r16 (picture drawn by `flow/image.tcl`
+through `make build/flow/6_final.png`, reduced to 600 pixels):
+correction tables in facing pairs at the west corners, bank macros in
+facing pairs along the north and south edges, link pins on the west
+edge, the stream at the east edge.
 
 ## Status
 
-The design is **not signed off**. `make signoff` has rebuilt it from a
-clean checkout to a routed, filled design and GDS and run the project's
-scripts and the whole sign-off command in both modes at every corner
-(run r08, commit 0414f91). That build was then taken through the
-changed clock-tree stage and the new ECO stage (run r10, commit
-05ef521). In r10, 25 checks pass, among them bench, coverage, mutants,
-gate-level simulation, equivalence, DRC, LVS, routing, power and IR
-drop, as do slew, port buffers and port skew. What is left is small:
-setup misses by 1.8 ps on 2 endpoints, hold at FF by 10 ps on 17 scan
-paths, hold in shift mode by up to 21 ps on the register port's inputs,
-and the clock report misses three targets at SS by 2 to 36 ps. Each
-miss stands in `signoff/pending` with its figure.
+The design is **signed off**: `signoff run signoff/hacc.toml` gave
+SIGNOFF PASS (29 passed) on the layout of run r16 at commit 34e2d10.
+Run r16 rebuilt it with `make signoff` (8 threads) from a clean checkout of 17d4b01 taken forward to 3ba1c22, which changed only
+the ECO stage, to a routed, filled design and GDS. It ran the
+project's scripts and the whole sign-off command in both modes at SS,
+TT and FF. Setup, hold, slew, capacitance, port budgets and skew, DRC,
+LVS, IR drop, power, equivalence and the bench, gate-level, coverage
+and mutant checks pass, as do every target of the own clock report and
+the own scripts. The run records in `runs/` give each step's cause and
+figures, and `signoff/pending` is empty.
+
+## Release 1.0
+
+Release 1.0 is commit 34e2d10: the frozen RTL with the one change of
+13c51ac, the constraints, the flow and the views in `views/` written
+from the layout of run r16. The whole sign-off run on that layout at
+that commit gave SIGNOFF PASS, and `signoff run signoff/hacc.toml
+--release` passed as well (30 passed). Later commits change
+only documents and run records. The release run r16 is the clean
+checkout of r15 taken forward by its ECO change
+(`runs/r16_release_signoff.rst`), and a fresh clone of the release commit has not been built. `make signoff`
+rebuilds the layout, the views and the sign-off from the repository.
 
 RTL freeze: the RTL is frozen at commit ac6cdef. The outline is fixed
 with it: die 217.08 x 144.72 um, core 212.76 x 140.40 um (3:2, 53% of
@@ -42,25 +53,28 @@ wake unit's busy flags, because the clock-tree trials of run r07 showed
 the wake register's input missing setup by 215 ps.
 
 The table gives each target of the specification against its latest
-measurement and the run that made it (`runs/index.rst`).
+measurement, the run that made it and that run's commit
+(`runs/index.rst`).
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, func | met at 941 ps | WNS -1.8 ps, 2 endpoints | r10 |
-| Hold at SS, TT, FF, both modes | met | func SS and TT met; func FF -10 ps (17 endpoints); shift -18 to -21 ps on reg_wdata | r10 |
-| Skew within a domain | 80 ps | clk_core 61 ps, clk_div2 47 ps, clk_div4 4 ps, clk_reg 1 ps at SS; scan_clk 82 ps in shift | r10, `make clock_report` |
-| Skew across crossing endpoints | 80 ps | 88 ps at SS, 66 ps at FF, 74 ps at TT | r10, `make clock_report` |
-| Insertion delay | 350 ps clk_core, 420 ps divided | 386 ps and 414 ps at SS | r10, `make clock_report` |
-| Sustained throughput | at least 3.0 hits per cycle | 3.48 hits per cycle (model 3.49) | r08 bench |
-| Hit latency, uncontended | at most 18 cycles | 15 awake, 16 from idle | r08, `make latency` |
-| Idle power | at most 15% of full load | 2.0% (0.46 mW idle against 22.9 mW) | r08, `make own-targets` |
-| SLVT share | at most 35% of cells | 2.3% | r08, `make own-targets` |
-| Static IR drop | at most 3% per rail | passed | r10 |
-| Placed cells | about 50,000 (estimate) | 80,192 placed with taps; 72,604 synthesized | r08 |
-| Utilization | 53% at the start | 57.7% placed, 60.7% final | r08 |
-| Routing | M1 to M7, no violation | 0 overflow, 0 router violations, 612 mm | r10 |
-| Bench coverage | 90% of lines and branches | passed | r10 |
-| Mutants | 85% and 70% caught | 29 of 30 and 20 of 20 | r10 |
+| Setup at SS, func | met at 941 ps | WNS +5.7 ps | r16, 3ba1c22 |
+| Hold at SS, TT, FF, both modes | met | worst +1.7 ps | r16, 3ba1c22 |
+| Skew within a domain | 80 ps | clk_core 54.1 ps, clk_div2 30.4 ps, clk_div4 3.1 ps, clk_reg 3.2 ps at SS; scan_clk 78.9 ps in shift | r16, 3ba1c22, `make clock_report` |
+| Skew across crossing endpoints | 80 ps | 54.9 ps at SS, 42.5 ps at FF, 46.2 ps at TT | r16, 3ba1c22, `make clock_report` |
+| Insertion delay | 350 ps clk_core, 420 ps divided | 337.2 ps and 362.9 ps at SS | r16, 3ba1c22, `make clock_report` |
+| Sustained throughput | at least 3.0 hits per cycle | 3.48 hits per cycle (model 3.49) | r16, 3ba1c22, bench |
+| Hit latency, uncontended | at most 18 cycles | 15 awake, 16 from idle, RTL and final netlist | r16, 3ba1c22, `make measure` |
+| Slot close delay | 40 cycles | 40 cycles, RTL and final netlist | r16, 3ba1c22, `make measure` |
+| Idle power | at most 15% of full load | 2.5% (0.610 mW idle against 24.18 mW, standard cells at TT) | r16, 3ba1c22, `make measure` |
+| SLVT share | at most 35% of cells | 4.4% | r16, 3ba1c22, `make own-targets` |
+| Static IR drop | at most 3% per rail | 2.24% on VDD | r16, 3ba1c22 |
+| Die area | at most 31,416 um2 | 31,416 um2 (217.08 x 144.72 um) | r16, 3ba1c22 |
+| Placed cells | about 50,000 (estimate) | 84,363 in the final database, 80,336 placed with taps; 72,584 synthesized | r16, 3ba1c22 |
+| Utilization | 53% at the start | 61.0% final | r16, 3ba1c22 |
+| Routing | M1 to M7, no violation | 0 overflow, 0 router violations, 598 mm | r16, 3ba1c22 |
+| Bench coverage | 90% of lines and branches | 99.6% of lines, 98.3% of branches | r16, 3ba1c22 |
+| Mutants | 85% and 70% caught | 29 of 30 and 20 of 20 | r16, 3ba1c22 |
 
 Known weaknesses:
 
@@ -72,15 +86,20 @@ Known weaknesses:
   of a queue entry's increment held at 1 where two entries leave at
   once. It changes only the data of an entry that becomes invalid in the
   same update, so no output can show it.
-- The placed design holds about 80,000 cells against the plan's
-  estimate of about 50,000.
+- The final database holds 84,363 cells against the plan's estimate of
+  about 50,000 (r16).
 - The macros have typical-only timing views, so paths through them are
-  estimates, and the bank macros have no layout (they are black boxes
-  in DRC and LVS).
-- The ECO stage repairs hold with SS and FF loaded together, where the
-  divided clocks take the SS latency up to their divider at FF too, so
-  it adds about 50 ps more hold delay into the divided trees than
-  sign-off asks for.
+  estimates, and they have no layout (they are black boxes in DRC and
+  LVS).
+- The flow's shift-mode timing sessions do not find the paths from the
+  register port's inputs into the core's access registers, which
+  sign-off times (run r15, section 5 of its record). Their hold is
+  closed by fixed delay stages sized from the sign-off figures (r16).
+- scan_clk skew in shift meets its 80 ps limit at SS by 1.1 ps, and
+  clk_core insertion meets its 350 ps limit by 12.8 ps (r16).
+- Setup at SS is read after routing 30 to 46 ps worse than on the
+  global route for the paths that were repaired there, and the ECO
+  closes that gap.
 
 ## Use
 
@@ -106,7 +125,7 @@ Other targets:
 | `make check` | floorplan, pin and scan-flop check of the placed database |
 | `make early` | `signoff run --early` on the placed, stitched database |
 | `make scan`, `make cts`, `make route` | scan stitching, clock tree, routing |
-| `make eco`, `make final` | slew, hold and setup repair on the routed design with a full reroute; fill and GDS |
+| `make eco`, `make final` | ECO rounds on the routed design (slew, setup and hold at SS, hold at FF and in shift, one corner and mode a session, route of the changed nets only); fill and GDS |
 | `make views` | hand-off views: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, the mode SDCs as read, pin order and scan chains |
 | `make copy-views` | copies the LEF, Liberty and pin order of the build into `views/` |
 | `make scan-sim`, `make xprop` | chain flush on the scan-inserted netlist; four-state reset check |
