@@ -10,8 +10,8 @@ r16 is the r15 build (a fresh clone of 17d4b01) taken to 3ba1c22 by
 ``git pull`` and ``make signoff THREADS=8`` in the same folder. The
 commits in between changed only the ECO stage, so every stage up to
 routing kept its key and its r15 result, and the ECO, final and later
-steps ran again. A fresh clone of the release commit was not built
-within the session.
+steps ran again. A fresh clone of the release commit has not been
+built.
 
 1 Change
 ========

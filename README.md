@@ -42,8 +42,8 @@ that commit gave SIGNOFF PASS, and `signoff run signoff/hacc.toml
 --release` passed as well (30 passed). Later commits change
 only documents and run records. The release run r16 is the clean
 checkout of r15 taken forward by its ECO change
-(`runs/r16_release_signoff.rst`), and a fresh clone of the release commit has not been built. `make signoff`
-rebuilds the layout, the views and the sign-off from the repository.
+(`runs/r16_release_signoff.rst`), and a fresh clone of the release
+commit has not been built. `make signoff` rebuilds the layout, the views and the sign-off from the repository.
 
 RTL freeze: the RTL is frozen at commit ac6cdef. The outline is fixed
 with it: die 217.08 x 144.72 um, core 212.76 x 140.40 um (3:2, 53% of
