@@ -2,6 +2,7 @@
 #  common.tcl  Libraries, layers and helpers for every stage
 # ==================================================================
 
+set flow_dir     [file dirname [info script]]
 set platform_dir $::env(PLATFORM_DIR)
 set lib_dir      $platform_dir/lib/NLDM
 set lef_dir      $platform_dir/lef
@@ -111,9 +112,28 @@ proc open_checkpoint {name} {
     set_flow_dont_use
 }
 
-proc save_checkpoint {name} {
+# Each checkpoint's fingerprint goes into the session's log and the
+# build's record (flow/fingerprint.sh): the SHA-256 of the database
+# written as DEF, with any further files of the stage. The database
+# file itself is no fingerprint, since two writes of one design can
+# differ in a few bytes of bookkeeping that no result shows.
+proc fingerprint_files {stage args} {
+    global build_dir flow_dir
+    puts [exec $flow_dir/fingerprint.sh $build_dir/fingerprints.txt $stage {*}$args]
+}
+
+proc fingerprint {stage args} {
+    global build_dir
+    set dir $build_dir/fingerprints
+    file mkdir $dir
+    write_def $dir/$stage.def
+    fingerprint_files $stage $dir/$stage.def {*}$args
+}
+
+proc save_checkpoint {name args} {
     global build_dir
     write_db $build_dir/$name.odb
+    fingerprint $name {*}$args
 }
 
 proc microns {dbu} {

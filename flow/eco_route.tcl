@@ -144,6 +144,7 @@ set_thread_count $::env(THREADS)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/eco.spef
+fingerprint_files eco_spef $build_dir/eco.spef
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $build_dir/eco.spef
 }

@@ -16,9 +16,9 @@ check_placement -verbose
 
 global_connect
 
-save_checkpoint 6_final
 write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v
+save_checkpoint 6_final $build_dir/6_final.v
 
 set fill 0
 foreach inst [$block getInsts] {

@@ -66,6 +66,7 @@ export CORE_UTIL DIE_SIZE TABLE_CHANNEL MACRO_HALO PLACE_DENSITY SETUP_MARGIN PL
 RUN_OPENROAD = $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS)
 KEYS         = $(BUILD_DIR)/keys
 LOGS         = $(BUILD_DIR)/logs
+FINGERPRINTS = $(BUILD_DIR)/fingerprints.txt
 
 .PHONY: synth floorplan place check clean FORCE
 FORCE:
@@ -100,6 +101,7 @@ $(KEYS)/synth.key: FORCE
 $(SYNTH_NETLIST): $(KEYS)/synth.key
 	@mkdir -p $(LOGS)
 	$(YOSYS) -c flow/synth.tcl -l $(LOGS)/synth.log
+	flow/fingerprint.sh $(FINGERPRINTS) synth $(SYNTH_NETLIST)
 
 # ------------------------------------------------------------------
 #  Floorplan
@@ -198,7 +200,7 @@ CTS_INPUT = $(BUILD_DIR)/scan.odb
 export HOLD_MARGIN HOLD_BUFFER_PERCENT HOLD_PASSES CTS_REPAIR_TNS CTS_SETUP_PASSES CROSSING_SKEW
 export CROSSING_MARGIN CROSSING_ROUNDS CORE_LATENCY_MAX CORE_LATENCY_MARGIN DIVIDED_LATENCY_MAX
 
-.PHONY: cts route final clock_report
+.PHONY: cts grt route final clock_report
 
 cts: $(BUILD_DIR)/cts.odb
 
@@ -242,7 +244,9 @@ endef
 #   GRT_REPAIR_ROUNDS repair, legalization and reroute rounds at most
 #   ROUTE_ADJUST_M2   share of M2 tracks kept from the global router
 #   ROUTE_ADJUST_M3   share of M3 tracks kept from the global router
-#   ROUTE_THREADS     detailed router threads, fixed for repeatable results
+#   ROUTE_THREADS     detailed router threads; they set the speed only: from
+#                     one global route, two routes at 7 threads and run r15's
+#                     at 8 wrote the same DEF (run r17)
 #   ROUTE_END_ITER    detailed router iterations at most
 ROUTE_CORNERS   ?= ss
 GRT_SETUP_MARGIN ?= 15
@@ -256,12 +260,25 @@ ROUTE_END_ITER  ?= 64
 
 export ROUTE_ADJUST_M2 ROUTE_ADJUST_M3 ROUTE_THREADS ROUTE_END_ITER GRT_SETUP_MARGIN GRT_HOLD_MARGIN GRT_SETUP_PASSES GRT_REPAIR_ROUNDS
 
+grt:   $(BUILD_DIR)/grt.odb
 route: $(BUILD_DIR)/route.odb
 
-ROUTE_FILES = $(BUILD_DIR)/cts.odb $(SDC) flow/common.tcl flow/stage_reports.tcl flow/route.tcl
+# Global route and its repair rounds, saved with the guides, so that
+# the detailed route can start again from it
+GRT_FILES = $(BUILD_DIR)/cts.odb $(SDC) flow/common.tcl flow/stage_reports.tcl flow/grt.tcl
 
-$(KEYS)/route.key: $(BUILD_DIR)/cts.odb FORCE
-	$(call write_key,$(ROUTE_FILES),$(ROUTE_CORNERS) $(GRT_SETUP_MARGIN) $(GRT_HOLD_MARGIN) $(GRT_SETUP_PASSES) $(GRT_REPAIR_ROUNDS) $(HOLD_BUFFER_PERCENT) $(HOLD_PASSES) $(ROUTE_ADJUST_M2) $(ROUTE_ADJUST_M3) $(ROUTE_THREADS) $(ROUTE_END_ITER))
+$(KEYS)/grt.key: $(BUILD_DIR)/cts.odb FORCE
+	$(call write_key,$(GRT_FILES),$(ROUTE_CORNERS) $(GRT_SETUP_MARGIN) $(GRT_HOLD_MARGIN) $(GRT_SETUP_PASSES) $(GRT_REPAIR_ROUNDS) $(HOLD_BUFFER_PERCENT) $(HOLD_PASSES) $(ROUTE_ADJUST_M2) $(ROUTE_ADJUST_M3))
+
+$(BUILD_DIR)/grt.odb: export CORNERS = $(ROUTE_CORNERS)
+$(BUILD_DIR)/grt.odb: $(KEYS)/grt.key
+	@mkdir -p $(LOGS)
+	$(RUN_OPENROAD) -log $(LOGS)/grt.log flow/grt.tcl
+
+ROUTE_FILES = $(BUILD_DIR)/grt.odb $(SDC) flow/common.tcl flow/stage_reports.tcl flow/route.tcl
+
+$(KEYS)/route.key: $(BUILD_DIR)/grt.odb FORCE
+	$(call write_key,$(ROUTE_FILES),$(ROUTE_CORNERS) $(ROUTE_THREADS) $(ROUTE_END_ITER))
 
 $(BUILD_DIR)/route.odb: export CORNERS = $(ROUTE_CORNERS)
 $(BUILD_DIR)/route.odb: $(KEYS)/route.key
@@ -330,7 +347,7 @@ CELL_GDS     = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_2201
 
 final: $(BUILD_DIR)/6_final.gds
 
-FINAL_FILES = $(BUILD_DIR)/eco.odb flow/common.tcl flow/final.tcl
+FINAL_FILES = $(BUILD_DIR)/eco.odb flow/common.tcl flow/final.tcl flow/stream.py
 
 $(KEYS)/final.key: $(BUILD_DIR)/eco.odb FORCE
 	$(call write_key,$(FINAL_FILES),)
@@ -348,12 +365,13 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
 	    --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(BUILD_DIR)/klayout.lyt \
 	    --lef-files $(KLAYOUT_LEFS) --reference-dir $(BUILD_DIR)
 	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(KLAYOUT) -zz -rd design_name=hacc \
-	    -rd in_def=$(BUILD_DIR)/6_final.def -rd in_files="$(CELL_GDS)" -rd seal_file= \
-	    -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map= \
-	    -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 || \
+	    -rd in_def=$(BUILD_DIR)/6_final.def -rd in_files="$(CELL_GDS)" \
+	    -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt \
+	    -r flow/stream.py > $(LOGS)/gds.log 2>&1 || \
 	    { tail -20 $(LOGS)/gds.log ; rm -f $@ ; exit 1 ; }
 	@if grep '^Warning' $(LOGS)/gds.log | grep -qv 'DEF UNITS' ; then \
 	    grep '^Warning' $(LOGS)/gds.log | head ; rm -f $@ ; exit 1 ; fi
+	flow/fingerprint.sh $(FINGERPRINTS) gds $@ | tee -a $(LOGS)/gds.log
 
 # ------------------------------------------------------------------
 #  Hand-off views
@@ -392,10 +410,24 @@ views: $(BUILD_DIR)/6_final.gds
 	cp $(BUILD_DIR)/6_final.gds $(VIEW_DIR)/hacc.gds
 	cp $(BUILD_DIR)/scan_chains.txt $(VIEW_DIR)/hacc_scan_chains.txt
 	@ls -l $(VIEW_DIR)
+	flow/fingerprint.sh $(FINGERPRINTS) views $(addprefix $(VIEW_DIR)/,$(VIEW_COPIES)) \
+	    $(VIEW_DIR)/hacc.v $(VIEW_DIR)/hacc.spef $(VIEW_DIR)/hacc_func.sdc $(VIEW_DIR)/hacc_shift.sdc
 
 # After a new final database: make views copy-views, then commit views/
 copy-views:
 	cp $(addprefix $(VIEW_DIR)/,$(VIEW_COPIES)) views/
+
+# ------------------------------------------------------------------
+#  Fingerprints
+# ------------------------------------------------------------------
+
+# One line a stage: its name, the SHA-256 of its result (the database
+# written as DEF, with the stage's other files) and the files taken.
+# Two builds from the same commit are compared with
+#   diff BUILD_A/flow/fingerprints.txt BUILD_B/flow/fingerprints.txt
+.PHONY: fingerprints
+fingerprints:
+	@cat $(FINGERPRINTS)
 
 # ------------------------------------------------------------------
 #  Clock report

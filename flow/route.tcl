@@ -1,82 +1,29 @@
 # ==================================================================
-#  route.tcl  Global and detailed routing
+#  route.tcl  Detailed routing
 # ==================================================================
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/stage_reports.tcl
 
-# Ideal clocks until the global route's parasitics are in, because the
-# constraints pick the port budgets' reference registers when read
+# The global route, its repair and its guides come from the grt
+# checkpoint (flow/grt.tcl). Ideal clocks until the extraction is read,
+# as in the ECO (flow/eco.tcl), because the constraints pick the port
+# budgets' reference registers when read.
 set ::clock_tree_built 0
-open_checkpoint cts
+open_checkpoint grt
 set block [ord::get_db_block]
 set start [clock seconds]
 
 set report_file $report_dir/route.txt
 file delete $report_file
-
-# ------------------------------------------------------------------
-#  Global route
-# ------------------------------------------------------------------
-
-# Signals on M2 to M7, clocks on M4 to M7 as the tree was sized.
 set_routing_layers -signal M2-M7 -clock M4-M7
-
-# M2 carries the rails' followpins and most pin access, so half of its
-# tracks are kept from the global router; M3 keeps a third for the
-# detailed router's escapes. M4 to M7 stay at the platform's 0.25.
-set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUST_M2)
-set_global_routing_layer_adjustment M3 $::env(ROUTE_ADJUST_M3)
-set_global_routing_layer_adjustment M4-M7 0.25
-
-pin_access
-if {[catch {global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose} message]} {
-    write_db $build_dir/route_failed.odb
-    utl::error FLW 30 "global route overflow, see route_congestion.rpt: $message"
-}
-puts "global route: [expr {[clock seconds] - $start}] s"
-
-estimate_parasitics -global_routing
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-write_slack_table $report_file grt
-
-# ------------------------------------------------------------------
-#  Repair on global-route parasitics
-# ------------------------------------------------------------------
-
-# Placement estimates read setup about 90 ps better than the global
-# route, which itself stays within about 10 ps of extraction. Repair
-# here, so that detailed routing starts close to closure and the ECO
-# has little left to do. In run r12 legalization and the new cells'
-# routes cost 44 ps after one round, so a round repeats until setup is
-# met on the rerouted nets.
-for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
-    repair_design
-    repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -max_passes $::env(GRT_SETUP_PASSES)
-    repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
-        -max_passes $::env(HOLD_PASSES)
-
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repaired.rpt
-    estimate_parasitics -global_routing
-    write_slack_table $report_file "round $round"
-    set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    puts [format "repair round %d on global route: setup WNS %.1f ps, %d s" $round $worst \
-              [expr {[clock seconds] - $start}]]
-    if {$worst >= 0.0} {
-        break
-    }
-}
-check_placement -verbose
-write_guides $build_dir/route.guide
 
 # ------------------------------------------------------------------
 #  Detailed route
 # ------------------------------------------------------------------
 
-# A fixed thread count keeps the result repeatable from run to run.
+# The router's thread count (flow.mk, ROUTE_THREADS, says what it
+# changes); the stage's fingerprint is written with the checkpoint.
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route \
     -output_drc $report_dir/route_drc.rpt \
@@ -110,9 +57,12 @@ set_thread_count $::env(THREADS)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/route.spef
+fingerprint_files route_spef $build_dir/route.spef
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $build_dir/route.spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
 write_slack_table $report_file routed
 report_clock_skew > $report_dir/route_skew.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/route_drv.txt

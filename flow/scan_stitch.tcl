@@ -604,6 +604,6 @@ if {$errors > 0} {
     fail "$errors chain errors"
 }
 
-save_checkpoint scan
 write_verilog $build_dir/scan.v
+save_checkpoint scan $build_dir/scan.v $build_dir/scan_chains.txt
 puts "scan_stitch: [expr {[clock seconds] - $start}] s"
