@@ -549,7 +549,19 @@ proc crossing_clock_pins {} {
             }
         }
     }
-    return [list [lsort -unique $core] [lsort -unique $divided]]
+    return [list [pins_by_name $core] [pins_by_name $divided]]
+}
+
+# Pins once each, in the order of their names. A pin's Tcl handle
+# spells its address, so sorting the handles themselves gave an order
+# that changed from run to run with the memory layout, and with it the
+# order, names and placement of the crossing delay stages (run r17).
+proc pins_by_name {pins} {
+    set named [dict create]
+    foreach pin $pins {
+        dict set named [get_full_name $pin] $pin
+    }
+    return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
 }
 
 proc clock_arrival {pin} {
