@@ -726,8 +726,14 @@ if {$::env(HOLD_PASSES) > 0} {
     puts "repair_timing hold: [expr {[clock seconds] - $start}] s"
 }
 
+# No optimize_mirroring here. It walks the nets in the order of a table
+# keyed by their addresses before sorting them by length, so among nets
+# of equal length its order, and which of two stacked buffers it
+# mirrors, changed from run to run: 29,339 against 29,340 cells
+# mirrored in two runs of this stage from one input, and 38 DEF lines
+# apart with address randomization off as well (run r17). The global
+# route's legalization resets the orientations it set in any case.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 

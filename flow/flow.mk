@@ -63,7 +63,14 @@ PLACE_CLOCK_LATENCY ?= clk_core 300 clk_div2 340 clk_div4 300 clk_reg 300
 export FLOW_HOME PLATFORM_DIR THREADS NETLIST SDC SCAN_SWAP BUILD_DIR
 export CORE_UTIL DIE_SIZE TABLE_CHANNEL MACRO_HALO PLACE_DENSITY SETUP_MARGIN PLACE_CLOCK_LATENCY
 
-RUN_OPENROAD = $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS)
+# Every OpenROAD session of the flow runs without address randomization
+# (setarch -R), since some of OpenROAD's work lists are ordered by
+# object addresses (run r17). That fixes such an order only where the
+# session allocates in the same sequence each time; it did not make the
+# tree stage's optimize_mirroring repeat, which the stage no longer
+# calls (run r17).
+NO_ASLR      ?= setarch -R
+RUN_OPENROAD = $(NO_ASLR) $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS)
 KEYS         = $(BUILD_DIR)/keys
 LOGS         = $(BUILD_DIR)/logs
 FINGERPRINTS = $(BUILD_DIR)/fingerprints.txt
