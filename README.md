@@ -124,7 +124,7 @@ Other targets:
 | `make synth`, `make floorplan`, `make place` | flow stages, each redone when its inputs' content changes |
 | `make check` | floorplan, pin and scan-flop check of the placed database |
 | `make early` | `signoff run --early` on the placed, stitched database |
-| `make scan`, `make cts`, `make route` | scan stitching, clock tree, routing |
+| `make scan`, `make cts`, `make grt`, `make route` | scan stitching, clock tree, global route with its repair rounds (saved with the guides), detailed route |
 | `make eco`, `make final` | ECO rounds on the routed design (slew, setup and hold at SS, hold at FF and in shift, one corner and mode a session, route of the changed nets only); fill and GDS |
 | `make views` | hand-off views: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, the mode SDCs as read, pin order and scan chains |
 | `make copy-views` | copies the LEF, Liberty and pin order of the build into `views/` |
@@ -133,8 +133,39 @@ Other targets:
 | `make measure` | latency, close delay and idle power ratio on the final database, failing on any miss or any run that can't be made |
 | `make own-targets` | SLVT share, utilization, latency, close delay and idle power ratio |
 | `make signoff` | the whole chain to GDS, the scripts above, the views and `signoff run --record` |
+| `make fingerprints` | the build's record of stage fingerprints (section Repeatability) |
 
 Build results go to `build/`, which may be a link to a cache folder.
+
+## Repeatability
+
+The same commit builds the same layout and views. Each stage writes a
+fingerprint of its result into its log and into
+`build/flow/fingerprints.txt`: the SHA-256 of its database written as
+DEF, with the stage's other files (netlists, guides, SPEF without its
+date line, the GDS, which `flow/stream.py` writes without dates, and
+the views). Two builds are compared stage by stage with
+`diff BUILD_A/flow/fingerprints.txt BUILD_B/flow/fingerprints.txt`.
+The `.odb` files themselves are no fingerprint: two writes of the same
+design can differ in a few bytes of net records that no result shows
+(run r17, section 5).
+
+What this rests on, from the search of run r17:
+
+- The flow's own scripts take no order from Tcl object handles, which
+  spell memory addresses (the clock tree stage did, and was mended).
+- The clock tree stage does not call OpenROAD's `optimize_mirroring`,
+  whose order follows the nets' addresses. The placement stage still
+  calls it; its result repeated in every build so far, and its
+  fingerprint is the check.
+- Every OpenROAD session of the flow runs with `setarch -R` (no address
+  randomization).
+- The detailed router's result does not depend on its thread count (7
+  and 8 threads gave the same DEF), nor did placement's (4 and 8).
+
+Repeatability was shown on one machine with its installed tool builds.
+Another machine or another build of OpenROAD may give another layout
+from the same commit; the fingerprints then show at which stage.
 
 ## Tools
 
