@@ -35,7 +35,7 @@ run last ran the test and passed it.
        merges both into its pending entries (spec 5.2).
      - ``python3 model/sweep.py`` (peak on a four-channel boundary and
        in one word); ``test=workload`` with the peak on a boundary, in
-       the sign-off bench of run r16
+       the sign-off bench of run r18
    * - R2
      - A hit tagged s+1 that the correction moves into slot s arrives
        after its own link's marker for s, so dropping hits for s from
@@ -44,7 +44,7 @@ run last ran the test and passed it.
      - A slot closes only after every link's marker for s+1 has
        drained (spec 6.3). Up to four slots are open.
      - ``test=slots`` (hits into tag-1 and tag+1, staggered markers),
-       run r16
+       run r18
    * - R3
      - hit_ready stayed 1 when the root gate closed, so a hit offered at
        the next edge was lost on every wake. The gate could also close
@@ -53,7 +53,7 @@ run last ran the test and passed it.
      - hit_ready falls one gated edge before the gate closes, and the
        idle condition covers every queue, timer and readout (spec 11).
      - ``test=idle`` (every cycle offset around stop and wake, last
-       slot read out after the links stop), run r16
+       slot read out after the links stop), run r18
    * - R4
      - The bank RAMs have no reset, so after a core reset new hits add
        to old counts and an interrupted readout leaves words behind.
@@ -61,7 +61,7 @@ run last ran the test and passed it.
      - A clear pass writes zero to every bank word after each core
        reset, with hit_ready low until it ends (spec 10).
      - ``test=reset_core`` (mid-traffic and mid-readout, every slot
-       read back); gate-level runs start from random memory, run r16
+       read back); gate-level runs start from random memory, run r18
    * - R5
      - A core-side phase counter and the divider left reset in a
        relation that depended on the reset length or scan contents.
@@ -69,7 +69,7 @@ run last ran the test and passed it.
      - Core logic takes the phase from the divider's own counter,
        cleared in the first reset cycle (spec 9.1, 10).
      - ``test=reset_both`` (odd and even lengths, random start state),
-       run r16
+       run r18
    * - R6
      - A core reset during a register read cleared the acknowledge flag
        and read data while the acknowledge was in its synchronizer.
@@ -78,14 +78,14 @@ run last ran the test and passed it.
        register reset only. A request waits for the core (spec 8.1).
      - ``test=reset_port`` (core reset in each cycle of a read and a
        write, register reset alone in each cycle of a transfer), run
-       r16
+       r18
    * - R7
      - A one-entry table write overwrote the other three entries of the
        word, since the table has no write mask.
      - medium
      - Whole-word writes from a staging register (spec 8.3).
      - ``test=tables`` (words written during traffic, read back, all
-       four columns checked), run r16
+       four columns checked), run r18
    * - R8
      - The divided path to the far banks exceeded its insertion limit
        and the clk_core to clk_div2 skew at the far queues was 169 ps.
@@ -94,10 +94,10 @@ run last ran the test and passed it.
        on bank RAM clocks, which hang one level above the leaf buffers,
        clk_core delayed at the crossing endpoints to 35 ps under its
        insertion limit (spec 9.3).
-     - ``make clock_report`` on the routed design, run r16: at SS
-       clk_core insertion 337.2 ps (limit 350), clk_div2 362.9 ps
-       (420), crossing path skew 54.9 ps (80), scan_clk skew in shift
-       78.9 ps (80); every target met at SS, TT and FF
+     - ``make clock_report`` on the routed design, run r18: at SS
+       clk_core insertion 336.4 ps (limit 350), clk_div2 360.8 ps
+       (420), crossing path skew 55.0 ps (80), scan_clk skew in shift
+       79.1 ps (80); every target met at SS, TT and FF
    * - R9
      - A hit offered at an idle block is taken two cycles late, leaving
        one spare stage in the latency budget.
@@ -105,7 +105,7 @@ run last ran the test and passed it.
      - Latency counts from the first cycle hit_valid is offered, and
        the table carries two wake cycles (spec 12).
      - ``make latency`` (from an awake block and from idle, on the RTL
-       and the final netlist), run r16
+       and the final netlist), run r18
 
 2 Cases of the second review
 ============================
@@ -128,7 +128,7 @@ These cases were found by reading the plan against the requirements.
      - An end flag in the marker word. Once all four links have ended,
        every open slot closes in order after the close delay (spec 2,
        6.3).
-     - ``test=slots`` (end of scan) and ``test=idle``, run r16
+     - ``test=slots`` (end of scan) and ``test=idle``, run r18
    * - S2
      - A link two markers ahead of another needed a fifth open slot.
        Holding all links instead would deadlock the slowest one.
@@ -136,7 +136,7 @@ These cases were found by reading the plan against the requirements.
      - Only the link whose marker would need a slot beyond the
        slowest link's reach, or a slot not yet free, is held (spec
        6.2).
-     - ``test=slots`` (link running two ahead), run r16
+     - ``test=slots`` (link running two ahead), run r18
    * - S3
      - A core reset in mid-scan lost the links' marker positions, so a
        slot never closed and the ring stalled.
@@ -145,7 +145,7 @@ These cases were found by reading the plan against the requirements.
        marker, which sets its position and the ring's base (spec 6.2).
      - ``test=reset_core`` (the old scan's hits and markers go on after
        the reset and are counted as discarded until the start
-       markers), run r16
+       markers), run r18
    * - S4
      - With the zero-loss sums taken after drift subtraction, a
        unit-gain tracker settled at half the true drift.
@@ -153,7 +153,7 @@ These cases were found by reading the plan against the requirements.
      - The window test and sums use the channel before the drift is
        subtracted, and the drift is the filtered centroid minus a
        reference (spec 3.4, 7).
-     - ``test=drift`` (tracking on, known peak offset), run r16;
+     - ``test=drift`` (tracking on, known peak offset), run r18;
        ``python3 model/test_model.py``
 
 3 Changes after the plan

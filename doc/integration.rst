@@ -18,7 +18,8 @@ It is implemented flat on ASAP7 for 941 ps (1.0625 GHz) at SS (0.63 V,
 100 C), with 4 table and 16 bank SRAM macros inside. The outline is
 217.08 x 144.72 um (specification, section 14.1).
 
-The layout figures below are those of run r16, the final layout.
+The layout figures below are those of run r18, the layout of release
+1.0.1, which two fresh clones built alike.
 
 1.1 Views
 ---------
@@ -58,7 +59,7 @@ be read. The netlist leaves out fillers and taps.
 
 The pins lie on the outline as listed below, in order from the south
 end of the west and east sides and from the west end of the south
-side. Positions are pin centres from run r16. The north edge has no
+side. Positions are pin centres from run r18. The north edge has no
 pin. ``hacc_pins.txt`` gives the side, order, layer and location of
 every pin.
 
@@ -187,8 +188,8 @@ their paths are bounded to 3,000 ps. The reset pins have no budget
 
 The budgets assume the insertion delays below, from the clock pin to
 the block's registers. The earliest and latest arrivals come from the
-clock report of run r16 (late arrivals with the 5% derate), and the
-mean is the sign-off's of run r16, taken midway between early and late
+clock report of run r18 (late arrivals with the 5% derate), and the
+mean is the sign-off's of run r18, taken midway between early and late
 arrival at each register. The ranges include the SRAM clock pins, the
 means only registers. Both include the BUFx2_ASAP7_75t_R driver that
 the constraints set at the clock pin, which the timing models leave
@@ -197,18 +198,18 @@ out.
 ========  =====  ===================  ===================  ===================
 Clock     Mode   SS: range (mean) ps  TT: range (mean) ps  FF: range (mean) ps
 ========  =====  ===================  ===================  ===================
-clk_core  func   283 to 337 (285)     215 to 263 (219)     175 to 225 (184)
-clk_div2  func   332 to 363 (318)     256 to 283 (247)     216 to 241 (209)
-clk_div4  func   284 to 287 (264)     212 to 215 (198)     173 to 177 (162)
-clk_reg   func   301 to 304 (282)     226 to 229 (213)     184 to 188 (174)
-scan_clk  shift  297 to 376 (312)     221 to 292 (240)     180 to 248 (201)
+clk_core  func   282 to 336 (283)     215 to 263 (218)     175 to 226 (183)
+clk_div2  func   331 to 361 (317)     255 to 281 (246)     215 to 239 (208)
+clk_div4  func   282 to 285 (261)     210 to 214 (196)     172 to 176 (161)
+clk_reg   func   302 to 305 (283)     227 to 230 (213)     185 to 188 (175)
+scan_clk  shift  295 to 374 (311)     220 to 290 (238)     179 to 246 (200)
 ========  =====  ===================  ===================  ===================
 
 clk_div2 and clk_div4 have no pin. They are made inside from clk_core
 and share its rising edge. The timing models carry these delays in their arcs, so a
 chip tree that is balanced with the models needs no further offset.
 The sign-off holds every register on a port path to within 5% of the
-period of the mean (47 ps on clk_core). In run r16 the widest was 24 ps
+period of the mean (47 ps on clk_core). In run r18 the widest was 28 ps
 on clk_core and 38 ps on scan_clk in shift, both at SS.
 
 3 Clocks
@@ -306,7 +307,7 @@ the dividers are bypassed, and each chain shifts from ``scan_in[n]`` to
 must be 0. The scan flip-flop has only an inverted output, so every
 stage inverts and a chain of odd length delivers its data inverted.
 The chains below are those of the scan chain report in the build of
-run r16.
+run r18.
 
 ========================================  ===========================  ======  =========
 Chains                                    Clock in function            Length  Output
@@ -343,15 +344,15 @@ M9       vertical    1.6          21.6        mesh and supply pins
 =======  ==========  ===========  ==========  ==================================
 
 Above M7 the block uses M8 and M9 for its grid only. Signals route on
-M2 to M7. In the abstract of run r16 each net has ten M9 straps, 1.6 um
+M2 to M7. In the abstract of run r18 each net has ten M9 straps, 1.6 um
 wide, from y = 2.151 to 142.569 um, with their west edges at x = 5.36 +
 21.6k um for ``VSS`` and x = 8.96 + 21.6k um for ``VDD`` (k = 0 to 9).
 
 The specification allows a static drop of 3% on each rail inside the
 block, counted from its M9 straps with ideal supplies there. The drop
 in the chip's grid and bumps up to those straps is not part of this
-share. The sign-off of run r16 measured the following at the bench
-workload's 91.1 mW at TT.
+share. The sign-off of run r18 measured the following at the bench
+workload's 91.0 mW at TT.
 
 ======  ========  ==========  ====================================
 Rail    Drop      Limit       Worst place
@@ -368,10 +369,10 @@ specification's macro figures.
 ===========
 
 The abstract obstructs every layer from M1 to M9 over the whole width
-of the block, from its south edge to y = 142.583 um, so the chip routes
+of the block, from its south edge to y = 142.691 um, so the chip routes
 nothing across the block and reaches it only at its pins and M9 straps.
-The 2.14 um strip above that along the north edge holds no pin and is
-left open in the abstract of run r16. No cell of the block lies within
+The 2.03 um strip above that along the north edge holds no pin and is
+left open in the abstract of run r18. No cell of the block lies within
 2.16 um of its outline (the core margin). The signal pins reach
 0.096 um into the outline, so the chip must leave room to reach them
 from outside on M4 along the west and east spans and on M5 along the
@@ -386,7 +387,7 @@ turned by 90 degrees.
 ==================
 
 The block is signed off: the whole sign-off run on the layout of run
-r16 gave SIGNOFF PASS. The limits below are known.
+r18 gave SIGNOFF PASS. The limits below are known.
 
 - Hold in shift on the register port's inputs (reg_addr and reg_wdata
   into the core's access registers) is met through three fixed delay
@@ -397,15 +398,16 @@ r16 gave SIGNOFF PASS. The limits below are known.
 - The SRAM macros have typical-only timing views, carried at SS and FF
   with a 10% derate, so every path through them is an estimate. Neither
   SRAM model has a layout, so the GDS holds the 20 macros as empty cells
-  and the sign-off's DRC and LVS take them as black boxes (run r16).
-- The sign-off's DRC of run r16 ran the kit's deck on 66 of the die's
+  and the sign-off's DRC and LVS take them as black boxes (run r18).
+- The sign-off's DRC of run r18 ran the kit's deck on 66 of the die's
   330 windows. The kit has no LVS deck, so LVS traced the metal to the
   cells' pins and extracted no device.
 - With two pending entries a link that alternates between two words of
   one bank is taken at about half rate (specification, section 5.2). The
-  mixed workload sustains 3.48 hits per cycle (run r16).
+  mixed workload sustains 3.48 hits per cycle (run r18).
 - The placed design holds 80,336 cells including 4,874 taps, against
-  the plan's estimate of about 50,000 (run r16).
+  the plan's estimate of about 50,000 (runs r16 and r18, whose placements
+  are the same).
 - One mutant of the sign-off's set survives (29 of 30 caught). It
   changes only data of a queue entry that becomes invalid in the same
-  update, so no output shows it (run r16).
+  update, so no output shows it (run r18).

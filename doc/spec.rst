@@ -482,8 +482,8 @@ are SLVT ICGx2. In LVT the clk_core tree reached 386 ps at SS once
 routed (run r10), over the 350 ps that the port budgets assume, and
 SLVT takes about an eighth off each stage. SLVT is 4.3% of the cells
 after the change (run r12), against a limit of 35%. In the released
-layout clk_core reaches 337.2 ps and clk_div2 362.9 ps at SS, and the
-crossing path skew is 54.9 ps (run r16).
+layout clk_core reaches 336.4 ps and clk_div2 360.8 ps at SS, and the
+crossing path skew is 55.0 ps (run r18).
 
 The tree stage then adjusts the trees as follows.
 

@@ -31,6 +31,8 @@ r13    make signoff, clean checkout  05dcd95    -0.5     -1        -13   0      
 r14    make signoff, stopped in CTS  f9c4210    -        -         -     -         -    -
 r15    make signoff, clean checkout  17d4b01    +6.8     0         -13   0         0    10,773
 r16    r15 build with 3ba1c22's ECO  3ba1c22    +5.7     0         +1.7  0         0    10,784
+r17    repeatability search          (none)     -        -         -     -         -    -
+r18    two fresh clones, alike       2895b7d    +13.8    0         +6.8  0         0    10,775
 =====  ============================  =========  =======  ========  ====  ========  ===  ==========
 
 Records of the runs that decided something:
@@ -64,3 +66,11 @@ Records of the runs that decided something:
   misses left on the register port's inputs.
 - ``r16_release_signoff.rst``: the register port hold ECO on the r15
   build, and SIGNOFF PASS of the release commit on its layout.
+- ``r17_repeatability.rst``: why a clean checkout of release 1.0 did
+  not rebuild r16: the detailed route run twice from one input, and two
+  pairs of fresh clones compared stage by stage, which found the clock
+  tree stage's order taken from Tcl handles and from OpenROAD's
+  address-ordered mirroring.
+- ``r18_repeatable_release.rst``: two fresh clones of 2895b7d with the
+  same fingerprint at every stage, their SIGNOFF PASS with the views
+  of that build, and release 1.0.1.

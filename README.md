@@ -12,9 +12,9 @@ port on its own clock loads the tables and settings. The block is
 implemented flat on ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C, 5% OCV)
 with 4 table macros and 16 bank macros.
 
-![Routed block, run r16](doc/images/layout.png)
+![Routed block, run r18](doc/images/layout.png)
 
-Routed and filled block of run r16 (picture drawn by `flow/image.tcl`
+Routed and filled block of run r18 (picture drawn by `flow/image.tcl`
 through `make build/flow/6_final.png`, reduced to 600 pixels):
 correction tables in facing pairs at the west corners, bank macros in
 facing pairs along the north and south edges, link pins on the west
@@ -22,28 +22,49 @@ edge, the stream at the east edge.
 
 ## Status
 
-The design is **signed off**: `signoff run signoff/hacc.toml` gave
-SIGNOFF PASS (29 passed) on the layout of run r16 at commit 34e2d10.
-Run r16 rebuilt it with `make signoff` (8 threads) from a clean checkout of 17d4b01 taken forward to 3ba1c22, which changed only
-the ECO stage, to a routed, filled design and GDS. It ran the
-project's scripts and the whole sign-off command in both modes at SS,
-TT and FF. Setup, hold, slew, capacitance, port budgets and skew, DRC,
-LVS, IR drop, power, equivalence and the bench, gate-level, coverage
-and mutant checks pass, as do every target of the own clock report and
-the own scripts. The run records in `runs/` give each step's cause and
+The design is **signed off**, and a clean checkout rebuilds it exactly.
+Run r18 built two fresh clones of 2895b7d, each with an empty build
+folder, by `make signoff` at the default 8 threads. They wrote the same
+fingerprint at all 20 stages, from the synthesized netlist through the
+clock trees, routing, ECO, final database and GDS to the views
+(`runs/r18_repeatable_release.rst`). Taken to the release commit, which
+adds the views of that build, `make signoff` rebuilt no stage and gave
+SIGNOFF PASS (29 passed) in both clones, `rebuilt` included. Setup,
+hold, slew, capacitance, port budgets and skew, DRC, LVS, IR drop,
+power, equivalence and the bench, gate-level, coverage and mutant
+checks pass, as do every target of the own clock report and the own
+scripts. The run records in `runs/` give each step's cause and
 figures, and `signoff/pending` is empty.
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is commit 34e2d10: the frozen RTL with the one change of
-13c51ac, the constraints, the flow and the views in `views/` written
-from the layout of run r16. The whole sign-off run on that layout at
-that commit gave SIGNOFF PASS, and `signoff run signoff/hacc.toml
---release` passed as well (30 passed). Later commits change
-only documents and run records. The release run r16 is the clean
-checkout of r15 taken forward by its ECO change
-(`runs/r16_release_signoff.rst`), and a fresh clone of the release
-commit has not been built. `make signoff` rebuilds the layout, the views and the sign-off from the repository.
+Release 1.0.1 is the RTL, constraints and targets of release 1.0, the
+flow made repeatable, and the views in `views/` written from the layout
+of run r18. What changed from 1.0:
+
+- The layout is rebuilt exactly from the commit. Run r17 found why a
+  clean checkout of 1.0 gave another layout: the clock tree stage took
+  the order of its crossing delay stages from Tcl object handles, which
+  spell memory addresses, and called OpenROAD's `optimize_mirroring`,
+  whose order follows the nets' addresses. Both are gone from the
+  stage, OpenROAD sessions run without address randomization, and every
+  stage writes a fingerprint (section Repeatability).
+- The global route and its repair are a stage of their own (`make
+  grt`), so the detailed route can start again from them; the GDS is
+  written without dates.
+- The layout and views are those of run r18, not r16. Without the
+  tree stage's mirroring, setup after routing read 12 ps worse than in
+  r15 and the ECO took two rounds; the final figures are in the table
+  below.
+
+A fresh clone of the release commit itself was not built: the two clones of run r18 are of 2895b7d, whose
+flow, RTL, constraints and settings the release commit keeps unchanged
+(it adds views, documents and run records), and they reached the
+release commit by `git pull`.
+
+Release 1.0 (commit 34e2d10, run r16) stays in the history. Its layout
+can't be rebuilt from its commit (run r17), so its views should not be
+used.
 
 RTL freeze: the RTL is frozen at commit ac6cdef. The outline is fixed
 with it: die 217.08 x 144.72 um, core 212.76 x 140.40 um (3:2, 53% of
@@ -58,23 +79,23 @@ measurement, the run that made it and that run's commit
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, func | met at 941 ps | WNS +5.7 ps | r16, 3ba1c22 |
-| Hold at SS, TT, FF, both modes | met | worst +1.7 ps | r16, 3ba1c22 |
-| Skew within a domain | 80 ps | clk_core 54.1 ps, clk_div2 30.4 ps, clk_div4 3.1 ps, clk_reg 3.2 ps at SS; scan_clk 78.9 ps in shift | r16, 3ba1c22, `make clock_report` |
-| Skew across crossing endpoints | 80 ps | 54.9 ps at SS, 42.5 ps at FF, 46.2 ps at TT | r16, 3ba1c22, `make clock_report` |
-| Insertion delay | 350 ps clk_core, 420 ps divided | 337.2 ps and 362.9 ps at SS | r16, 3ba1c22, `make clock_report` |
-| Sustained throughput | at least 3.0 hits per cycle | 3.48 hits per cycle (model 3.49) | r16, 3ba1c22, bench |
-| Hit latency, uncontended | at most 18 cycles | 15 awake, 16 from idle, RTL and final netlist | r16, 3ba1c22, `make measure` |
-| Slot close delay | 40 cycles | 40 cycles, RTL and final netlist | r16, 3ba1c22, `make measure` |
-| Idle power | at most 15% of full load | 2.5% (0.610 mW idle against 24.18 mW, standard cells at TT) | r16, 3ba1c22, `make measure` |
-| SLVT share | at most 35% of cells | 4.4% | r16, 3ba1c22, `make own-targets` |
-| Static IR drop | at most 3% per rail | 2.24% on VDD | r16, 3ba1c22 |
-| Die area | at most 31,416 um2 | 31,416 um2 (217.08 x 144.72 um) | r16, 3ba1c22 |
-| Placed cells | about 50,000 (estimate) | 84,363 in the final database, 80,336 placed with taps; 72,584 synthesized | r16, 3ba1c22 |
-| Utilization | 53% at the start | 61.0% final | r16, 3ba1c22 |
-| Routing | M1 to M7, no violation | 0 overflow, 0 router violations, 598 mm | r16, 3ba1c22 |
-| Bench coverage | 90% of lines and branches | 99.6% of lines, 98.3% of branches | r16, 3ba1c22 |
-| Mutants | 85% and 70% caught | 29 of 30 and 20 of 20 | r16, 3ba1c22 |
+| Setup at SS, func | met at 941 ps | WNS +13.8 ps | r18, 2895b7d |
+| Hold at SS, TT, FF, both modes | met | worst +6.8 ps (FF, shift) | r18, 2895b7d |
+| Skew within a domain | 80 ps | clk_core 54.4 ps, clk_div2 30.3 ps, clk_div4 3.3 ps, clk_reg 2.7 ps at SS; scan_clk 79.1 ps in shift | r18, 2895b7d, `make clock_report` |
+| Skew across crossing endpoints | 80 ps | 55.0 ps at SS, 42.3 ps at FF, 46.2 ps at TT | r18, 2895b7d, `make clock_report` |
+| Insertion delay | 350 ps clk_core, 420 ps divided | 336.4 ps and 360.8 ps at SS | r18, 2895b7d, `make clock_report` |
+| Sustained throughput | at least 3.0 hits per cycle | 3.48 hits per cycle (model 3.49) | r18, 2895b7d, bench |
+| Hit latency, uncontended | at most 18 cycles | 15 awake, 16 from idle, RTL and final netlist | r18, 2895b7d, `make own-targets` |
+| Slot close delay | 40 cycles | 40 cycles, RTL and final netlist | r18, 2895b7d, `make own-targets` |
+| Idle power | at most 15% of full load | 2.5% (0.609 mW idle against 24.17 mW, standard cells at TT) | r18, 2895b7d, `make own-targets` |
+| SLVT share | at most 35% of cells | 4.4% | r18, 2895b7d, `make own-targets` |
+| Static IR drop | at most 3% per rail | 2.24% on VDD | r18, 2895b7d |
+| Die area | at most 31,416 um2 | 31,416 um2 (217.08 x 144.72 um) | r18, 2895b7d |
+| Placed cells | about 50,000 (estimate) | 84,255 in the final database, 80,336 placed with taps; 72,584 synthesized | r18, 2895b7d |
+| Utilization | 53% at the start | 61.0% final | r18, 2895b7d |
+| Routing | M1 to M7, no violation | 0 overflow, 0 router violations, 598 mm | r18, 2895b7d |
+| Bench coverage | 90% of lines and branches | 99.6% of lines, 98.3% of branches | r18, 2895b7d |
+| Mutants | 85% and 70% caught | 29 of 30 and 20 of 20 | r18, 2895b7d |
 
 Known weaknesses:
 
@@ -86,20 +107,30 @@ Known weaknesses:
   of a queue entry's increment held at 1 where two entries leave at
   once. It changes only the data of an entry that becomes invalid in the
   same update, so no output can show it.
-- The final database holds 84,363 cells against the plan's estimate of
-  about 50,000 (r16).
+- The final database holds 84,255 cells against the plan's estimate of
+  about 50,000 (r18).
 - The macros have typical-only timing views, so paths through them are
   estimates, and they have no layout (they are black boxes in DRC and
   LVS).
 - The flow's shift-mode timing sessions do not find the paths from the
   register port's inputs into the core's access registers, which
   sign-off times (run r15, section 5 of its record). Their hold is
-  closed by fixed delay stages sized from the sign-off figures (r16).
-- scan_clk skew in shift meets its 80 ps limit at SS by 1.1 ps, and
-  clk_core insertion meets its 350 ps limit by 12.8 ps (r16).
-- Setup at SS is read after routing 30 to 46 ps worse than on the
-  global route for the paths that were repaired there, and the ECO
-  closes that gap.
+  closed by fixed delay stages sized from the sign-off figures (r16,
+  and the same stages in r18).
+- scan_clk skew in shift meets its 80 ps limit at SS by 0.9 ps, and
+  clk_core insertion meets its 350 ps limit by 13.6 ps (r18).
+- Setup at SS is read after routing worse than on the global route
+  for the paths that were repaired there: 30 to 46 ps in r15 and r16,
+  58 ps in r18 (+15.3 ps after the global route's repair, -43.1 ps
+  routed and extracted). The ECO closes that gap, in two rounds in r18.
+- The placement stage still calls OpenROAD's `optimize_mirroring`,
+  whose order among nets of equal length follows their addresses (run
+  r17, section 4). Its result repeated in every build so far, and the
+  stage's last legalization resets the orientations it sets, but a
+  build whose `place` fingerprint differs would point there first.
+- Repeatability was shown on one machine with its installed builds of
+  OpenROAD, Yosys and KLayout. The fingerprints tell at which stage
+  another machine or tool build departs from run r18.
 
 ## Use
 
