@@ -162,3 +162,34 @@ scripts.
 Committed with this record: the views of A (8c1a6c1), the layout
 picture drawn from A's final database, and ``runs/signoff.csv`` as the
 sign-off run of A wrote it.
+
+5 Release 1.0.1
+===============
+
+The views, the record of figures and these documents were committed as
+9a62381, the release commit, and both clones were taken to it by ``git
+pull``. ``signoff run signoff/hacc.toml -j 8 --release`` on each then
+compared the run's figures with ``runs/signoff.csv`` as well:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      5 of 5 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS hacc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The clones A and B are of 2895b7d, not of 9a62381; the commits between
+them add only the views, the layout picture, ``runs/signoff.csv``, run
+records and documents, which no stage reads, so no stage key changed
+and no stage ran again. A third fresh clone, C, of 9a62381 itself
+was then started with ``make signoff`` (section 6).
+
+6 A fresh clone of the release commit
+=====================================
+
+C is a fresh clone of 9a62381 with ``build/`` linked to an empty
+folder, built by ``make signoff`` at the default 8 threads, started at
+08:29. When this section was written (08:52) it had written the
+fingerprints of synthesis, floorplan, placement, scan stitching, the
+tree and its three hold sessions, each equal to those of A and B, and
+was still running.

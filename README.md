@@ -38,9 +38,10 @@ figures, and `signoff/pending` is empty.
 
 ## Release 1.0.1
 
-Release 1.0.1 is the RTL, constraints and targets of release 1.0, the
-flow made repeatable, and the views in `views/` written from the layout
-of run r18. What changed from 1.0:
+Release 1.0.1 is commit 9a62381: the RTL, constraints and targets of
+release 1.0, the flow made repeatable, and the views in `views/`
+written from the layout of run r18. Later commits change only documents
+and run records. What changed from 1.0:
 
 - The layout is rebuilt exactly from the commit. Run r17 found why a
   clean checkout of 1.0 gave another layout: the clock tree stage took
@@ -57,7 +58,10 @@ of run r18. What changed from 1.0:
   r15 and the ECO took two rounds; the final figures are in the table
   below.
 
-A fresh clone of the release commit itself was not built: the two clones of run r18 are of 2895b7d, whose
+`signoff run signoff/hacc.toml -j 8 --release` on the r18 layout at
+9a62381 gave SIGNOFF PASS (30 passed, the record check 17 of 17) in
+both clones of run r18. A fresh clone of the release commit itself was
+not built to the end of its sign-off in this release's runs: the two clones of run r18 are of 2895b7d, whose
 flow, RTL, constraints and settings the release commit keeps unchanged
 (it adds views, documents and run records), and they reached the
 release commit by `git pull`.
