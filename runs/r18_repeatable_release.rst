@@ -188,8 +188,22 @@ was then started with ``make signoff`` (section 6).
 =====================================
 
 C is a fresh clone of 9a62381 with ``build/`` linked to an empty
-folder, built by ``make signoff`` at the default 8 threads, started at
-08:29. When this section was written (08:52) it had written the
-fingerprints of synthesis, floorplan, placement, scan stitching, the
-tree and its three hold sessions, each equal to those of A and B, and
-was still running.
+folder, built by ``make signoff`` at the default 8 threads from 08:29
+to 10:27, beside the release runs of A and B and a CI run until about
+09:07 and alone after that. Its fingerprint
+record equals A's at all 20 stages (``diff`` printed nothing), its own
+scripts all passed with the figures of A (clock report, scan flush,
+four-state reset, SLVT share, utilization, latency, close delay, idle
+power ratio), and its sign-off, with the views of the release commit
+in ``views/``, ended:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      5 of 5 items passed, 0 s
+    SIGNOFF PASS hacc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Its ``--record`` wrote ``runs/signoff.csv`` again with the committed
+values (``git diff`` in C was empty). So ``make signoff`` from a fresh
+clone of the release commit gives the released layout and views and
+SIGNOFF PASS.

@@ -29,7 +29,9 @@ fingerprint at all 20 stages, from the synthesized netlist through the
 clock trees, routing, ECO, final database and GDS to the views
 (`runs/r18_repeatable_release.rst`). Taken to the release commit, which
 adds the views of that build, `make signoff` rebuilt no stage and gave
-SIGNOFF PASS (29 passed) in both clones, `rebuilt` included. Setup,
+SIGNOFF PASS (29 passed) in both clones, `rebuilt` included, and a
+third fresh clone of the release commit itself built the same layout
+and views and gave SIGNOFF PASS as well. Setup,
 hold, slew, capacitance, port budgets and skew, DRC, LVS, IR drop,
 power, equivalence and the bench, gate-level, coverage and mutant
 checks pass, as do every target of the own clock report and the own
@@ -60,11 +62,12 @@ and run records. What changed from 1.0:
 
 `signoff run signoff/hacc.toml -j 8 --release` on the r18 layout at
 9a62381 gave SIGNOFF PASS (30 passed, the record check 17 of 17) in
-both clones of run r18. A fresh clone of the release commit itself was
-not built to the end of its sign-off in this release's runs: the two clones of run r18 are of 2895b7d, whose
-flow, RTL, constraints and settings the release commit keeps unchanged
-(it adds views, documents and run records), and they reached the
-release commit by `git pull`.
+both clones of run r18. Those clones are of 2895b7d, whose flow, RTL,
+constraints and settings the release commit keeps; they reached it by
+`git pull`. A third fresh clone, of 9a62381 itself, then ran `make
+signoff` from an empty build folder: the same fingerprint at all 20
+stages, every own script passing, and SIGNOFF PASS (29 passed,
+`rebuilt` included) (run r18, section 6).
 
 Release 1.0 (commit 34e2d10, run r16) stays in the history. Its layout
 can't be rebuilt from its commit (run r17), so its views should not be
