@@ -134,7 +134,24 @@ Core reset during a register transfer       The request is held until the reset 
                                             pass end, then served. No acknowledge is given
                                             early, and read data are from after the reset.
 Register reset during a register transfer   The transfer ends without an acknowledge. The
-                                            controller must start it again.
+                                            controller must start it again. If the access
+                                            was a count alias read that the core had
+                                            already performed, the count was cleared and
+                                            the value of that read is lost.
+Alias read meeting an increment of its      The value read includes every event counted
+count (release 1.1)                         before the access cycle. The increment of the
+                                            access cycle becomes the new count. No event
+                                            is lost or counted twice.
+Core reset during an alias read             The reset clears every count. A read whose
+(release 1.1)                               acknowledge flag was set before the reset
+                                            returns its value. Any other is performed, or
+                                            performed again, after the reset and the clear
+                                            pass, and returns the events counted since the
+                                            reset.
+Write-clear of a count and an alias read    They are two transfers on one port and never
+of it (release 1.1)                         meet. The write clears the count and loses the
+                                            increment of its cycle. An alias read just
+                                            after it returns the events since the clear.
 Access in the first cycle after a reset     A hit is taken at the first edge at which
                                             hit_ready is 1. A request raised in the first
                                             clk_reg cycle after rst_reg_n rises is served.
@@ -146,8 +163,11 @@ Access in the first cycle after a reset     A hit is taken at the first edge at 
 The register map, fields and reset values are those of the
 specification (section 8.2). A read of a count register returns its
 value at the access. A write to a count register clears it, and
-increments in the same cycle are lost. ``STATUS.ready`` is 0 from the
-first cycle of a core reset until the clear pass ends.
+increments in the same cycle are lost. From release 1.1 a read of a
+count alias (0x0018 to 0x001C) returns the value that a read of the
+count would return and clears it without losing any event, and a write
+to an alias is ignored (specification, section 8.4). ``STATUS.ready``
+is 0 from the first cycle of a core reset until the clear pass ends.
 
 7 Scan
 ======

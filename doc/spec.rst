@@ -156,7 +156,8 @@ hit increments exactly one counter (``DROP_TIME``, ``DROP_CHANNEL`` or
 ``DROP_SLOT``). Words discarded by the link rules of section 6.2 count
 in ``DROP_WORD``. Counters are 32 bits, saturate and clear on any
 write. Every hit that is not dropped counts in ``HIT_COUNT`` when it
-leaves the lane.
+leaves the lane. From release 1.1 each counter can also be read and
+cleared in one access through its alias (section 8.4).
 
 4 Histogram map
 ===============
@@ -379,44 +380,58 @@ A request that meets a core reset waits until the reset and the clear
 pass have ended, and is then performed. A request never gets an
 acknowledge while the core is in reset.
 
+A register reset (``rst_reg_n`` alone) ends a transfer in progress
+without an acknowledge, and the controller must start it again. The
+access may already have been performed in the core. For a write the
+repeated transfer writes the same value again. For a read of a count
+alias (section 8.4) the count has already been cleared, so the value of
+that read is lost, and the repeated read returns only the events
+counted since the clear.
+
 8.2 Register map
 ----------------
 
 Addresses are word addresses. Unmapped addresses read as zero and
 ignore writes.
 
-=========  ================  ======  ===========================================
-Address    Name              Access  Fields
-=========  ================  ======  ===========================================
-0x0000     ``ID``            RO      0x48414343
-0x0001     ``CTRL``          RW      [0] track, [6:4] shift
-0x0002     ``STATUS``        RO      [0] ready (reset and clear done), [1] idle
-                                     (data path, without the register access),
-                                     [2] base set, [7:4] links synchronized,
-                                     [11:8] links ended
-0x0003     ``DRIFT_SET``     RW      [15:0] drift in 1/16 channel, signed
-0x0004     ``DRIFT``         RO      [15:0] tracker drift ``D``, signed
-0x0005     ``ZL_WINDOW``     RW      [9:0] ``ZL_LO``, [25:16] ``ZL_HI``
-0x0006     ``ZL_REF``        RW      [13:0] reference, 1/16 channel
-0x0007     ``DRIFT_MIN``     RW      [15:0] least zero-loss hits a frame
-0x0008     ``T_MIN``         RW      [19:0] signed
-0x0009     ``T_LO``          RW      [19:0] signed
-0x000A     ``T_HI``          RW      [19:0] signed
-0x000B     ``T_MAX``         RW      [19:0] signed
-0x0010     ``DROP_TIME``     RO/C    32-bit count
-0x0011     ``DROP_CHANNEL``  RO/C    32-bit count
-0x0012     ``DROP_SLOT``     RO/C    32-bit count
-0x0013     ``DROP_WORD``     RO/C    32-bit count
-0x0014     ``HIT_COUNT``     RO/C    32-bit count
-0x0020+n   ``WALK[n]``       RW      [15:0] ``W_n``, [31:16] ``S_n``, n = 0..31
-0x0100     ``TBL_LO``        RW      staging word [31:0]
-0x0101     ``TBL_HI``        RW      staging word [63:32]
-0x0102     ``TBL_CMD``       WO      [7:0] word, [9:8] lane, [13:12] operation
-=========  ================  ======  ===========================================
+=========  ===================  ======  ===========================================
+Address    Name                 Access  Fields
+=========  ===================  ======  ===========================================
+0x0000     ``ID``               RO      0x48414343
+0x0001     ``CTRL``             RW      [0] track, [6:4] shift
+0x0002     ``STATUS``           RO      [0] ready (reset and clear done), [1] idle
+                                        (data path, without the register access),
+                                        [2] base set, [7:4] links synchronized,
+                                        [11:8] links ended
+0x0003     ``DRIFT_SET``        RW      [15:0] drift in 1/16 channel, signed
+0x0004     ``DRIFT``            RO      [15:0] tracker drift ``D``, signed
+0x0005     ``ZL_WINDOW``        RW      [9:0] ``ZL_LO``, [25:16] ``ZL_HI``
+0x0006     ``ZL_REF``           RW      [13:0] reference, 1/16 channel
+0x0007     ``DRIFT_MIN``        RW      [15:0] least zero-loss hits a frame
+0x0008     ``T_MIN``            RW      [19:0] signed
+0x0009     ``T_LO``             RW      [19:0] signed
+0x000A     ``T_HI``             RW      [19:0] signed
+0x000B     ``T_MAX``            RW      [19:0] signed
+0x0010     ``DROP_TIME``        RO/C    32-bit count
+0x0011     ``DROP_CHANNEL``     RO/C    32-bit count
+0x0012     ``DROP_SLOT``        RO/C    32-bit count
+0x0013     ``DROP_WORD``        RO/C    32-bit count
+0x0014     ``HIT_COUNT``        RO/C    32-bit count
+0x0018     ``DROP_TIME_RC``     RC      alias of ``DROP_TIME`` (release 1.1)
+0x0019     ``DROP_CHANNEL_RC``  RC      alias of ``DROP_CHANNEL`` (release 1.1)
+0x001A     ``DROP_SLOT_RC``     RC      alias of ``DROP_SLOT`` (release 1.1)
+0x001B     ``DROP_WORD_RC``     RC      alias of ``DROP_WORD`` (release 1.1)
+0x001C     ``HIT_COUNT_RC``     RC      alias of ``HIT_COUNT`` (release 1.1)
+0x0020+n   ``WALK[n]``          RW      [15:0] ``W_n``, [31:16] ``S_n``, n = 0..31
+0x0100     ``TBL_LO``           RW      staging word [31:0]
+0x0101     ``TBL_HI``           RW      staging word [63:32]
+0x0102     ``TBL_CMD``          WO      [7:0] word, [9:8] lane, [13:12] operation
+=========  ===================  ======  ===========================================
 
 Settings reset to zero on a core reset, except ``T_MAX`` which resets to
 0x7FFFF. Writes take effect in one clk_core cycle, so a hit sees a
-register's old or new value whole.
+register's old or new value whole. RO/C is read-only with clear on
+write, and RC is read and clear (section 8.4).
 
 8.3 Table access
 ----------------
@@ -428,6 +443,41 @@ into the staging register; 2, fill all 256 words of the lane with the
 staging word. Each access takes one cycle of the lane's table port, and
 the lane's input waits for it. A fill takes 256 cycles. The acknowledge
 comes after the access has ended. Tables are not cleared by reset.
+
+8.4 Counters
+------------
+
+A counter takes the events of one clk_core cycle (0 to 4, one a lane)
+into a registered increment, which it adds in the next cycle. Each
+count is kept as two 16-bit halves with a registered carry between
+them. A read returns the low half, and the high half with any pending
+carry added, or 0xFFFFFFFF once the count has saturated. A saturated
+count stays at 0xFFFFFFFF until it is cleared.
+
+A read of a count at 0x0010 to 0x0014 leaves it unchanged. A write
+there, whatever the data, clears it to zero, and the increment added in
+the clear's own cycle is lost, as are the events between an earlier
+read and the clear.
+
+A read of an alias at 0x0018 to 0x001C returns exactly what a read of
+the count would return in the same access cycle. In that same clk_core
+cycle the count takes that cycle's increment as its new value, in place
+of adding it, so each event is counted either in the value read or in
+the count left, never in both and never in neither. A saturated count
+read through its alias returns 0xFFFFFFFF and restarts from that
+cycle's increment. A write to an alias is ignored.
+
+Conservation rule. For each counter, the sum of the values read through
+its alias, plus the count left at the end, equals the number of events
+since the last core reset or write-clear, with two exceptions:
+
+- a count that saturated between two alias reads returns 0xFFFFFFFF
+  for that interval, so the events above 0xFFFFFFFF are not counted;
+- an alias read cut by a register reset (section 8.1) loses its value.
+
+The aliases add no register. Keeping the value of a cut alias read
+would need a register to hold it and a path to add it back, which the
+release 1.1 change leaves out.
 
 9 Clocking
 ==========
