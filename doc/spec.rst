@@ -775,3 +775,81 @@ cells. After the timing and area changes of the RTL, two pending
 entries give 72,786 synthesized and 80,353 placed cells including
 5,000 taps, against a plan of about 50,000. Each further pending entry
 adds about 390 cells a bank.
+
+15 Release 1.1 ECO
+==================
+
+Release 1.1 adds the count aliases of section 8.4 as a late change to
+the frozen layout of release 1.0.1 (commit 9a62381, run r18). The
+release's RTL, testbench, constraints and flow scripts stay as they
+are, so ``make`` still rebuilds release 1.0.1 with the stage
+fingerprints of run r18, and the change is made on its final database.
+
+15.1 Patched copy
+-----------------
+
+The RTL change and the new tests are patches in ``eco/``
+(``rtl.patch``, ``tb.patch``). ``make eco1-src`` copies the release's
+``rtl``, ``tb`` and ``tests`` folders to ``build/eco1/src`` and applies
+them. The ECO's design description (``eco/design.json``) names the
+copy's files. The release's synthesis script runs from the copy, with
+a description whose paths count from there, and writes
+``build/eco1/syn/hacc.v``, so the release netlist in ``build/syn`` is
+never overwritten. The change adds no register, and the patched
+netlist holds the same 8,981 registers as the release's.
+
+15.2 Stages
+-----------
+
+The ECO runs as the following stages, each keyed on the content of
+its inputs like the release's stages and each writing a fingerprint
+to ``build/eco1/flow/fingerprints.txt``.
+
+============  ================================================================
+Stage         Work
+============  ================================================================
+``cones``     ``eco/cones.py`` compares the patched netlist with the release's
+              final netlist. The registers whose next state the RTL change
+              alters are named in ``ECO1_REGISTERS`` (the 170 count registers
+              and the 32-bit read-data register). Each must have a new
+              next-state function. The fan-in cone of each is copied from the
+              patched netlist down to registers, ports, macro pins and any net
+              whose function, buffers and drive strengths aside, already
+              exists in the layout, which is then used.
+``edit``      ``eco/eco1_edit.tcl`` takes the release's final database, removes
+              the filler cells, creates the copied cells and nets and moves
+              each changed register's D pin to its new cone. Combinational
+              cells left without a load are removed, back through their
+              inputs. New inputs move to the nearest buffer of the tree that
+              drives their net, and a database net that feeds two or more new
+              inputs gives them a buffer of their own. The new cells are
+              placed with every start cell locked, and repaired for slew and
+              setup with every start cell and net held.
+``route``     ``eco/eco1_route.sh`` routes the nets whose pins changed, with
+              every other net held as special wiring in a scratch session
+              from the DEF (``eco/route_held.py``), and splices the new wiring
+              into the edited DEF. After extraction, setup at SS and hold at
+              FF in function and at SS and FF in shift are repaired on the new
+              cells, one corner and mode a session, and the changed nets are
+              routed again the same way, for three rounds at most.
+``final``     The release's final stage and GDS writer, run on the ECO's
+              folder: fill, supply connection, netlist, GDS.
+============  ================================================================
+
+The clock trees, scan chains, ports and pins are those of the
+release, since no register is added and no clock net is rerouted.
+
+15.3 Sign-off
+-------------
+
+The ECO has its own sign-off configuration (``signoff/hacc_eco1.toml``,
+``hacc-eco1``) with the same locked limits. Its ``[frozen]`` table
+starts at the release's final database and keeps the ports, pins, pin
+order, outline, clock trees and placement, with the filler cells as
+the one exception, since they are removed and placed again. Its goals
+bound the cells added, removed and moved and the nets rerouted. The
+bounds are the cone count plus an allowance measured on a trial round,
+set before the final run. A planted fault that clears an aliased count
+to zero, in place of loading the increment of its cycle, must fail the
+testbench. ``make signoff`` signs off release 1.0.1 and then the ECO,
+and runs every own script on the ECO layout as well.

@@ -259,6 +259,12 @@ class Hacc:
             return values[address - 0x0008] & 0xFFFFF
         if 0x0010 <= address <= 0x0014:
             return tuple(self.counters.values())[address - 0x0010]
+        if 0x0018 <= address <= 0x001C:
+            # Read and clear (release 1.1): events of later steps count again from zero
+            name = tuple(self.counters)[address - 0x0018]
+            value = self.counters[name]
+            self.counters[name] = 0
+            return value
         if 0x0020 <= address < 0x0040:
             return self.walk_regs[address - 0x0020]
         if address == 0x0100:

@@ -121,6 +121,20 @@ class Lane(unittest.TestCase):
         model.reg_write(0x0011, 0)
         self.assertEqual(model.reg_read(0x0011), 0)
 
+    def test_read_and_clear_aliases(self):
+        model = block()
+        model.reg_write(0x0003, 0x8000)
+        model.offer(0, hm.marker_word(10, start=True))
+        for _ in range(3):
+            model.offer(0, hm.hit_word(11, 0, 0, 0))
+        model.reg_write(0x0019, 0)
+        self.assertEqual(model.reg_read(0x0011), 3)
+        self.assertEqual(model.reg_read(0x0019), 3)
+        self.assertEqual(model.reg_read(0x0011), 0)
+        model.offer(0, hm.hit_word(11, 0, 0, 0))
+        self.assertEqual(model.reg_read(0x0019) + model.reg_read(0x0011), 1)
+        self.assertEqual(model.reg_read(0x0018), 0)
+
 
 class Histogram(unittest.TestCase):
 
