@@ -59,5 +59,6 @@ signoff: final
 	    $(MAKE) --no-print-directory $$target || { status=1 ; echo "$$target: failed" ; } ; \
 	done ; \
 	$(SIGNOFF) run $(CONFIG) -j 8 --record || status=1 ; \
+	$(MAKE) --no-print-directory release-fingerprints || status=1 ; \
 	$(MAKE) --no-print-directory eco1-signoff || status=1 ; \
 	exit $$status

@@ -156,7 +156,116 @@ These cases were found by reading the plan against the requirements.
      - ``test=drift`` (tracking on, known peak offset), run r18;
        ``python3 model/test_model.py``
 
-3 Changes after the plan
+3 Release 1.1 review
+====================
+
+The release 1.1 change (read-and-clear count aliases, made as an ECO on
+the layout of release 1.0.1) was reviewed twice by reviewers who had no
+part in it: the plan first (E1 to E3), then the specification change
+and the ECO scripts before the final layout run (E4 to E10). E6 and E7
+are faults of the release 1.0.1 register port that the second review
+found by simulation. The port is outside the late change, whose scope
+is the counters and the read-data register, so both are stated in the
+specification and not designed out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 28 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - An alias read executes and clears the count, then ``rst_reg_n``
+       alone cuts the transfer before ``reg_ack``. The repeated read
+       returns only the events since the clear, so the reads and the
+       count left fall short by the first read's value.
+     - high
+     - The loss is stated (spec 8.1, 8.4, interface 5). Keeping the
+       value would need a new flip-flop.
+     - ``test=alias`` (register reset in each cycle of an alias read
+       under traffic, exactly the stated loss)
+   * - E2
+     - Run as the release runs it, the synthesis script reads the
+       project's design description, so the "patched" netlist is the
+       release's and overwrites ``build/syn/hacc.v``.
+     - medium
+     - The release script runs from the patched copy in
+       ``build/eco1/src`` with its own description and writes to
+       ``build/eco1/syn`` (spec 15.1).
+     - ``equiv`` and ``rtl`` of ``hacc-eco1`` in ``make signoff``;
+       ``make release-fingerprints`` (release stages equal to run r18)
+   * - E3
+     - Bounds on rerouted nets and added cells taken from the cone count
+       alone fail a correct ECO: the router moves neighbouring nets and
+       clock trunks, and a moved trunk shifts clk_core insertion, which
+       had 13.6 ps left.
+     - medium
+     - Changed nets are routed with every other net held (spec 15.2);
+       bounds are the cone count plus an allowance from the trial round.
+     - ``frozen`` and ``goals`` of ``hacc-eco1``; ``make eco1-own``
+       (clock report on the ECO layout)
+   * - E4
+     - The ECO's bench was the release's, which never reads 0x0018 to
+       0x001C, so no alias behaviour was tested and the planted fault
+       could not fail it.
+     - high
+     - The alias tests are in ``eco/tb.patch``, which ``make eco1-src``
+       requires.
+     - ``test=alias``; ``faults`` of ``hacc-eco1``
+       (``alias_clear_zero``)
+   * - E5
+     - The sweep removes start cells, and ``frozen`` placement fails on
+       any removed start cell that is not listed.
+     - high
+     - ``make eco1-except`` lists the removed cells from the edit stage
+       as exceptions (spec 15.3).
+     - ``frozen`` of ``hacc-eco1``
+   * - E6
+     - ``rst_reg_n`` falls while an acknowledge is passing the clk_reg
+       synchronizer. The port side clears ``read_hold`` at once, and
+       ``reg_ack`` rises with zero data before the clk_reg side is
+       reset.
+     - medium
+     - Stated (spec 8.1, interface 5): the controller drops
+       ``reg_req`` at the reset and ignores ``reg_ack`` until it ends.
+     - ``test=alias`` and ``test=reset_port`` (controller as stated);
+       the acknowledge with zero data itself is not tested
+   * - E7
+     - ``rst_reg_n`` cuts a table fill, which runs on. A request raised
+       before the fill ends is acknowledged without being performed,
+       and an alias read then returns the previous read's data, counted
+       twice.
+     - medium
+     - Stated (spec 8.1, interface 5): after such a reset the controller
+       waits 256 clk_core cycles.
+     - not tested
+   * - E8
+     - ``hacc-eco1`` had no bounds on the ECO's size, E1 to E3 were not
+       in this table, and nothing compared the release's fingerprints
+       with run r18's.
+     - medium
+     - Goals from the trial round; this table;
+       ``make release-fingerprints`` in ``make signoff``.
+     - ``goals`` of ``hacc-eco1``; ``make release-fingerprints``
+   * - E9
+     - The route stage counted antenna violations and never failed, so
+       an antenna or an unrouted net would first show at sign-off.
+     - low
+     - The stage fails on any antenna violation or unrouted net
+       (spec 15.2).
+     - ``eco/eco1_routed.tcl`` in each route round
+   * - E10
+     - Which interval an alias read that meets a core reset belongs to
+       could not be told from the specification.
+     - low
+     - Stated (spec 8.4): the sum is taken from the first alias read
+       performed wholly after the reset.
+     - ``test=alias`` (core reset in each cycle of an alias read)
+
+4 Changes after the plan
 ========================
 
 The divided clocks are taken from clock gates on the gated core clock,

@@ -133,11 +133,19 @@ Core reset during a readout                 m_axis_tvalid drops in the first res
 Core reset during a register transfer       The request is held until the reset and the clear
                                             pass end, then served. No acknowledge is given
                                             early, and read data are from after the reset.
-Register reset during a register transfer   The transfer ends without an acknowledge. The
-                                            controller must start it again. If the access
-                                            was a count alias read that the core had
-                                            already performed, the count was cleared and
-                                            the value of that read is lost.
+Register reset during a register transfer   The transfer ends without an acknowledge, or
+                                            with one whose data are zero if it was
+                                            already passing the clk_reg synchronizer
+                                            (specification, section 8.1). The controller
+                                            drops reg_req, ignores reg_ack until the reset
+                                            ends, and starts the transfer again. If the
+                                            access was a count alias read that the core
+                                            had already performed, the count was cleared
+                                            and the value of that read is lost.
+Register reset during a table fill          The fill runs to its end. A request raised
+                                            before then is acknowledged at the end without
+                                            being performed, so the controller waits 256
+                                            clk_core cycles after such a reset.
 Alias read meeting an increment of its      The value read includes every event counted
 count (release 1.1)                         before the access cycle. The increment of the
                                             access cycle becomes the new count. No event

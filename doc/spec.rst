@@ -388,6 +388,19 @@ alias (section 8.4) the count has already been cleared, so the value of
 that read is lost, and the repeated read returns only the events
 counted since the clear.
 
+The controller drops ``reg_req`` when ``rst_reg_n`` falls and ignores
+``reg_ack`` until the reset has ended. The port side of the handshake
+is reset within two clk_core cycles, but ``reg_ack`` only after two
+clk_reg edges, so an acknowledge that was already passing the clk_reg
+synchronizer can still rise in that time, with ``reg_rdata`` at zero.
+
+A register reset does not stop an access that the core has begun. A
+table fill (section 8.3) runs on for up to 256 clk_core cycles, and a
+request raised before it ends is acknowledged when the fill ends,
+without being performed, and a read then returns the previous read's
+data. After a register reset that may have cut a fill, the controller
+waits 256 clk_core cycles (13 clk_reg cycles) before its next request.
+
 8.2 Register map
 ----------------
 
@@ -474,6 +487,12 @@ since the last core reset or write-clear, with two exceptions:
 - a count that saturated between two alias reads returns 0xFFFFFFFF
   for that interval, so the events above 0xFFFFFFFF are not counted;
 - an alias read cut by a register reset (section 8.1) loses its value.
+
+A core reset clears every count. An alias read that meets a core reset
+returns either its value from before the reset, if its acknowledge flag
+was already set, or the events counted since the reset, and the ports
+do not show which. The sum is therefore taken from the first alias read
+performed wholly after the reset.
 
 The aliases add no register. Keeping the value of a cut alias read
 would need a register to hold it and a path to add it back, which the
@@ -831,7 +850,9 @@ Stage         Work
               into the edited DEF. After extraction, setup at SS and hold at
               FF in function and at SS and FF in shift are repaired on the new
               cells, one corner and mode a session, and the changed nets are
-              routed again the same way, for three rounds at most.
+              routed again the same way, for three rounds at most. Each
+              route is checked for antenna violations and unrouted nets, and
+              the stage fails on either.
 ``final``     The release's final stage and GDS writer, run on the ECO's
               folder: fill, supply connection, netlist, GDS.
 ============  ================================================================
@@ -845,8 +866,10 @@ release, since no register is added and no clock net is rerouted.
 The ECO has its own sign-off configuration (``signoff/hacc_eco1.toml``,
 ``hacc-eco1``) with the same locked limits. Its ``[frozen]`` table
 starts at the release's final database and keeps the ports, pins, pin
-order, outline, clock trees and placement, with the filler cells as
-the one exception, since they are removed and placed again. Its goals
+order, outline, clock trees and placement. The start cells that the
+sweep removes are its exceptions, listed by ``make eco1-except`` from
+the edit stage (``signoff/hacc_eco1_removed.toml``); the check fails on
+any other removed or moved cell, and on a listed cell that stays. Its goals
 bound the cells added, removed and moved and the nets rerouted. The
 bounds are the cone count plus an allowance measured on a trial round,
 set before the final run. A planted fault that clears an aliased count

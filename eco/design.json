@@ -71,8 +71,8 @@
       "+test=idle +seed=7",
       "+test=reset_core +seed=8",
       "+test=reset_port +seed=9",
-      "+test=reset_both +seed=1",
-      "+test=reset_both +seed=2"
+      "+test=reset_both +seed=1 +next_seed=2",
+      "+test=alias +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

@@ -18,6 +18,11 @@ file delete $report_file
 # Fill goes back in at the end, around the new cells
 remove_fillers
 
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUST_M2)
+set_global_routing_layer_adjustment M3 $::env(ROUTE_ADJUST_M3)
+set_global_routing_layer_adjustment M4-M7 0.25
+
 # Start state: every cell's place, status and master, every net's pins
 set start_cells [dict create]
 foreach inst [$block getInsts] {
@@ -348,8 +353,21 @@ dict for {name iterms} $tap_loads {
 }
 puts "tap buffers: $taps"
 
+# Rows under the clock nets' M2 wiring and M1 and M2 vias are kept
+# free of new cells (eco/clock_keepout.py), since those wires stay
+set keepouts {}
+proc eco_keepout {x1 y1 x2 y2} {
+    global keepouts
+    lappend keepouts [list $x1 $y1 $x2 $y2]
+}
+source $::env(ECO_KEEPOUTS)
+
 proc place_new_cells {} {
-    global block start_cells
+    global block start_cells keepouts
+    set blockages {}
+    foreach box $keepouts {
+        lappend blockages [odb::dbBlockage_create $block {*}$box]
+    }
     set statuses [dict create]
     foreach inst [$block getInsts] {
         if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -360,6 +378,9 @@ proc place_new_cells {} {
     detailed_placement
     dict for {name inst} $statuses {
         $inst setPlacementStatus PLACED
+    }
+    foreach blockage $blockages {
+        odb::dbBlockage_destroy $blockage
     }
     check_placement -verbose
 }
@@ -391,7 +412,6 @@ proc hold_start {} {
 }
 hold_start
 
-set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -placement
 write_slack_table $report_file placed
 report_checks -path_delay max -sort_by_slack -group_path_count 3 -fields {fanout cap slew} > $report_dir/eco1_placed_paths.txt
@@ -451,15 +471,38 @@ foreach net [$block getNets] {
     $net setDoNotTouch 0
 }
 
+# Old wires of the changed nets go, since they reach removed pins or
+# miss new ones
+foreach name $changed_nets {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
+# A global route of the whole design gives the changed nets guides that
+# see the congestion of the held wiring, which the held-net router's
+# scratch session, where that wiring is special, can't see. It is not
+# incremental, since that crashed on the swept nets.
+global_route -congestion_report_file $report_dir/eco1_congestion.rpt
+write_guides $build_dir/eco1_edit.guide
+
 set list [open $build_dir/eco1_nets.txt w]
 puts $list [join [lsort $changed_nets] \n]
+close $list
+set list [open $build_dir/eco1_cells.txt w]
+foreach inst [$block getInsts] {
+    if {![dict exists $start_cells [$inst getName]]} {
+        puts $list [$inst getName]
+    }
+}
 close $list
 set list [open $build_dir/eco1_removed.txt w]
 puts $list [join [lsort $removed] \n]
 close $list
 
 write_def $build_dir/eco1_edit.def
-save_checkpoint eco1_edit $build_dir/eco1_nets.txt
+save_checkpoint eco1_edit $build_dir/eco1_nets.txt $build_dir/eco1_edit.guide
 
 set report [open $report_file a]
 puts $report [format "%-28s %10d" "registers rewired" $register_count]

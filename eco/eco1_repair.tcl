@@ -24,6 +24,9 @@ set block [ord::get_db_block]
 # Routed nets take the extraction, and nets that repair changes its
 # placement estimate
 set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUST_M2)
+set_global_routing_layer_adjustment M3 $::env(ROUTE_ADJUST_M3)
+set_global_routing_layer_adjustment M4-M7 0.25
 estimate_parasitics -placement
 read_spef -corner $corner $build_dir/$::env(ECO_SPEF)
 set ::clock_tree_built 1
@@ -99,7 +102,14 @@ if {$check eq "setup"} {
         -max_passes $::env(ECO_SETUP_PASSES) -skip_pin_swap -skip_gate_cloning
 }
 
-# Cells that were there before stay put; the new and resized ones move
+# Cells that were there before stay put; the new and resized ones move,
+# clear of the rows under low clock wiring (eco/clock_keepout.py)
+proc eco_keepout {x1 y1 x2 y2} {
+    global block blockages
+    lappend blockages [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+}
+set blockages {}
+source $::env(ECO_KEEPOUTS)
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -113,6 +123,9 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+}
 check_placement -verbose
 
 # ------------------------------------------------------------------
@@ -121,10 +134,12 @@ check_placement -verbose
 
 set changed_cells 0
 set nets [dict create]
+set cell_list [open $build_dir/eco1_round_cells.txt a]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before_cells $name] || [dict get $before_cells $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
         incr changed_cells
+        puts $cell_list $name
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -133,6 +148,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
+close $cell_list
 foreach net [$block getNets] {
     set name [$net getName]
     if {[$net getSigType] ni {POWER GROUND} &&
@@ -146,13 +162,23 @@ foreach name [dict keys $nets] {
 }
 close $list
 
+foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+# Guides of the whole design, as in the edit stage
+global_route -congestion_report_file $report_dir/$::env(ECO_OUTPUT)_congestion.rpt
+write_guides $build_dir/$::env(ECO_OUTPUT).guide
+
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
 }
 foreach net [$block getNets] {
     $net setDoNotTouch 0
 }
-save_checkpoint $::env(ECO_OUTPUT)
+save_checkpoint $::env(ECO_OUTPUT) $build_dir/$::env(ECO_OUTPUT).guide
 
 set report [open $report_file a]
 puts $report [format "%-28s %10d" "$tag changed cells" $changed_cells]

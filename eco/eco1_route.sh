@@ -16,8 +16,9 @@ fail() {
 # Route of the listed nets, every other net held, and the database and
 # extraction of the result
 route() {
-  local def=$1 nets=$2 output=$3
-  ECO_DEF=$def ECO_NETS=$nets ECO_OUT=$build/$output ECO_THREADS=$ROUTE_THREADS \
+  local def=$1 guides=$2 nets=$3 cells=$4 output=$5
+  ECO_DEF=$def ECO_GUIDES=$guides ECO_NETS=$nets ECO_FREE_CELLS=$cells ECO_OUT=$build/$output \
+    ECO_THREADS=$ROUTE_THREADS \
     $NO_ASLR $OPENROAD -python -exit -no_splash -threads "$ROUTE_THREADS" eco/route_held.py \
     > "$logs/$output.log" 2>&1 || { tail -20 "$logs/$output.log"; fail "route $output"; }
   CORNERS=ss ECO_DEF=$build/$output/spliced.def ECO_OUTPUT=$output \
@@ -25,7 +26,9 @@ route() {
     || { tail -20 "$logs/${output}_checks.log"; fail "checks of $output"; }
 }
 
-route "$build/eco1_edit.def" "$build/eco1_nets.txt" eco1_route_1
+# Signal nets with pin-level wiring over a new cell are routed again as
+# well, since they can take its pins' access points
+route "$build/eco1_edit.def" "$build/eco1_edit.guide" "$build/eco1_nets.txt" "$build/eco1_cells.txt" eco1_route_1
 latest=eco1_route_1
 
 # ------------------------------------------------------------------
@@ -35,8 +38,8 @@ latest=eco1_route_1
 # Setup at SS, then hold one corner and mode a session, on the
 # extraction of the last route. A round that changes nothing ends.
 for round in $(seq "$ECO1_ROUNDS"); do
-  rm -f "$build/eco1_round_nets.txt"
-  touch "$build/eco1_round_nets.txt"
+  rm -f "$build/eco1_round_nets.txt" "$build/eco1_round_cells.txt"
+  touch "$build/eco1_round_nets.txt" "$build/eco1_round_cells.txt"
   input=$latest
   for session in setup:ss:func $(for hold in $ECO1_HOLD_SESSIONS; do echo "hold:$hold"; done); do
     IFS=: read -r check corner mode <<< "$session"
@@ -53,7 +56,10 @@ for round in $(seq "$ECO1_ROUNDS"); do
   if [ "$changed" -eq 0 ]; then
     break
   fi
-  route "$build/fingerprints/$input.def" "$build/eco1_round_nets.txt" eco1_route_$((round + 1))
+  sort -u "$build/eco1_round_cells.txt" -o "$build/eco1_round_cells.txt"
+  route "$build/fingerprints/$input.def" "$build/$input.guide" "$build/eco1_round_nets.txt" \
+    "$build/eco1_round_cells.txt" \
+    eco1_route_$((round + 1))
   latest=eco1_route_$((round + 1))
 done
 

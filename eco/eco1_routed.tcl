@@ -42,9 +42,23 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 # ------------------------------------------------------------------
 
 set antenna_nets [check_antennas -report_file $report_dir/${output}_antenna.txt]
+
+# Every net with two pins or more must have wires
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unrouted
+    }
+}
+
 set report [open $report_file a]
 puts $report [format "%-28s %10s" "$output antenna nets" $antenna_nets]
+puts $report [format "%-28s %10d" "$output unrouted nets" $unrouted]
 puts $report ""
 close $report
 puts "routed checks: [expr {[clock seconds] - $start}] s"
 exec cat $report_file >@ stdout
+if {$antenna_nets != 0 || $unrouted != 0} {
+    utl::error ECO 10 "$output: $antenna_nets antenna nets, $unrouted unrouted nets"
+}

@@ -2,7 +2,7 @@
 #  hacc_eco1.toml  Sign-off of release 1.1, the count-alias ECO
 # ==================================================================
 
-include = "signoff/hacc.limits.toml"
+include = ["signoff/hacc.limits.toml", "signoff/hacc_eco1_removed.toml"]
 name    = "hacc-eco1"
 design  = "eco/design.json"
 patience = 4.0
@@ -191,14 +191,14 @@ reason = "the row and reserved fields of the hit word are not used by the histog
 #  Frozen release
 # ------------------------------------------------------------------
 
-# The ECO starts from release 1.0.1's final database. The swept gates
-# of the old cones and the filler cells, which are taken out and placed
-# again around the new cells, are the only start cells that go.
+# The ECO starts from release 1.0.1's final database. The start cells
+# that the sweep removes, the old cones' gates and buffers, are the
+# exceptions, listed in the included file that make eco1-except writes
+# from the edit stage.
 [frozen]
 start  = "build/flow/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER*"]
-reason = "filler cells are removed ahead of the ECO's placement and placed again after its route"
+reason = "the old fan-in cones of the changed registers drive nothing once the new cones are in, and are removed"
 
 # ------------------------------------------------------------------
 #  ECO size
