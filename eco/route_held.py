@@ -224,7 +224,8 @@ if os.path.exists(drc_report):
 # The router stops with DRT-1231 when a routed pin has no access point. Its
 # log names the pin: list that cell in ECO_FREE_CELLS and run again.
 try:
-    design.evalTclString(f"detailed_route -output_drc {drc_report} -droute_end_iter 64 -verbose 1")
+    end_iter = int(os.environ.get("ECO_END_ITER", "64"))
+    design.evalTclString(f"detailed_route -output_drc {drc_report} -droute_end_iter {end_iter} -verbose 1")
 except RuntimeError as error:
     sys.exit(f"detailed route stopped ({error}); for DRT-1231, list the named pin's cell in ECO_FREE_CELLS")
 markers = 0

@@ -204,8 +204,31 @@ reason = "the old fan-in cones of the changed registers drive nothing once the n
 #  ECO size
 # ------------------------------------------------------------------
 
-# Bounds set from the cone count and the trial round (see the run
-# record of release 1.1)
+# Set before the final run from the cone count and the trial round of
+# run r19. The edit stage adds 1,815 cells: the 1,549 cells of the copied
+# cones, 262 buffers for database nets that feed two or more new inputs
+# and 4 from the first repair. The repair rounds on the routed design are
+# allowed 285 more (about 18% of the cone). The sweep removes exactly the
+# 1,401 cells listed as exceptions, and no start cell moves. The first
+# route takes the 3,366 nets whose pins changed and the 964 held signal
+# nets whose pin-level wiring lies over a new cell; 670 more are allowed
+# for the nets that the router's last markers name and for the repair
+# rounds.
+[[goal]]
+figure = "cells_added"
+max    = 2100
+
+[[goal]]
+figure = "cells_removed"
+max    = 1401
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 5000
 
 # ------------------------------------------------------------------
 #  Faults
