@@ -44,7 +44,7 @@ ECO1_ENV = FLOW_DIR=flow BUILD_DIR=$(ECO1_BUILD) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SD
            ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
            ECO_SETUP_PASSES=$(ECO1_SETUP_PASSES)
 
-.PHONY: eco1-src eco1-synth eco1 eco1-views eco1-copy-views eco1-clock-report eco1-own eco1-signoff eco1-except release-fingerprints
+.PHONY: eco1-src eco1-synth eco1 eco1-views eco1-copy-views eco1-clock-report eco1-own eco1-signoff eco1-except release-fingerprints eco1-picture
 
 # ------------------------------------------------------------------
 #  Patched copy and its synthesis
@@ -267,3 +267,13 @@ release-fingerprints: $(BUILD_DIR)/6_final.gds
 	@grep -v '^#' runs/r18_fingerprints.txt | diff - $(FINGERPRINTS) \
 	    && echo "release fingerprints: all $$(grep -vc '^#' runs/r18_fingerprints.txt) stages equal run r18's" \
 	    || { echo "release fingerprints: differ from run r18's" ; exit 1 ; }
+
+# ------------------------------------------------------------------
+#  Picture of the ECO area
+# ------------------------------------------------------------------
+
+# The new cells highlighted on the final layout, drawn off screen
+eco1-picture: $(ECO1_ODB)
+	BUILD_DIR=$(ECO1_BUILD) IMAGE_STAGE=6_final ECO_PREFIX=$(ECO1_PREFIX) QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -gui -no_init -no_splash -no_settings -threads $(THREADS) \
+	    -log $(ECO1_LOGS)/image.log eco/eco1_image.tcl
