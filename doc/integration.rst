@@ -383,8 +383,38 @@ SYMMETRY, so a placer will not flip it by itself. The pins and straps
 follow the layers' preferred directions, so the block must never be
 turned by 90 degrees.
 
-9 Known weaknesses
-==================
+9 Release 1.1
+=============
+
+Release 1.1 adds read-and-clear aliases of the five counts at 0x0018 to
+0x001C (specification, section 8.4). A read there returns what a read
+of the count returns and clears the count without losing an event, so
+software that polls the counts no longer loses the increments between
+a read and the old write-clear. The old addresses behave as in release
+1.0.1. Nothing else changes for the chip team: the ports, pins, pin
+order, outline, clock insertion, port budgets, scan chains and the
+power grid are those of release 1.0.1, and the views of release 1.1
+are in ``views/eco1/``.
+
+Two rules of the register port need the controller's care:
+
+- An alias read that a register reset (``rst_reg_n`` alone) cuts after
+  the core has performed it loses its value, since the count is already
+  cleared. The repeated read returns only the events since then. This
+  loss is specified and not designed out, because keeping the value
+  would need a new register.
+- The controller drops ``reg_req`` at a register reset and ignores
+  ``reg_ack`` until the reset has ended, and after a register reset
+  that may have cut a table fill it waits 256 clk_core cycles before
+  its next request (specification, section 8.1). These hold for
+  release 1.0.1 as well.
+
+Release 1.1 was made as an ECO on the routed database of release 1.0.1.
+That layout carries no spare cells, so a later change can't be made in
+metal alone: it needs new cells, as this one did.
+
+10 Known weaknesses
+===================
 
 The block is signed off: the whole sign-off run on the layout of run
 r18 gave SIGNOFF PASS. The limits below are known.

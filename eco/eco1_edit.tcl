@@ -501,6 +501,9 @@ set list [open $build_dir/eco1_removed.txt w]
 puts $list [join [lsort $removed] \n]
 close $list
 
+# Supply pins of the new cells, by the release's connection rules
+global_connect
+
 write_def $build_dir/eco1_edit.def
 save_checkpoint eco1_edit $build_dir/eco1_nets.txt $build_dir/eco1_edit.guide
 

@@ -178,6 +178,7 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] {
     $net setDoNotTouch 0
 }
+global_connect
 save_checkpoint $::env(ECO_OUTPUT) $build_dir/$::env(ECO_OUTPUT).guide
 
 set report [open $report_file a]

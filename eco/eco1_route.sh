@@ -23,6 +23,12 @@ fail() {
 route() {
   local def=$1 guides=$2 nets=$3 cells=$4 output=$5
   local try log iterations=$ECO1_ROUTE_ITER
+  # A route whose database is newer than its inputs was finished by an
+  # earlier, interrupted run of this stage
+  if [ "$build/$output.odb" -nt "$def" ] && [ "$build/$output.odb" -nt "$guides" ] && [ -s "$build/$output.spef" ]; then
+    echo "ECO1 route $output: taken from the earlier run"
+    return
+  fi
   cp "$nets" "$build/${output}_nets.txt"
   cp "$cells" "$build/${output}_cells.txt"
   for try in $(seq "$ECO1_ROUTE_TRIES"); do
@@ -32,7 +38,14 @@ route() {
          $NO_ASLR $OPENROAD -python -exit -no_splash -threads "$ROUTE_THREADS" eco/route_held.py > "$log" 2>&1; then
       break
     fi
-    [ "$try" -lt "$ECO1_ROUTE_TRIES" ] || { tail -20 "$log"; fail "route $output, $try tries"; }
+    # After the last try the route goes on with its markers, which the
+    # sign-off's routing and DRC checks then report
+    if [ "$try" -eq "$ECO1_ROUTE_TRIES" ]; then
+      [ -s "$build/$output/spliced.def" ] && [ -s "$build/$output/route_drc.rpt" ] \
+        || { tail -20 "$log"; fail "route $output, $try tries"; }
+      echo "ECO1 route $output: $(grep -c 'violation type' "$build/$output/route_drc.rpt") markers left after $try tries"
+      break
+    fi
     if grep -q 'DRT-1231' "$log"; then
       grep -o 'DRT-1231\] Pin [^ ]*' "$log" | awk '{ print $3 }' | sed 's|/[^/]*$||' >> "$build/${output}_cells.txt"
       sort -u "$build/${output}_cells.txt" -o "$build/${output}_cells.txt"
@@ -40,7 +53,7 @@ route() {
       def=$build/${output}_try$try.def
       mv "$build/$output/spliced.def" "$def"
       grep -o 'net:[^ ]*' "$build/$output/route_drc.rpt" | sed 's/^net://' | sort -u \
-        | grep -vxF -f "$build/eco1_clock_nets.txt" > "$build/${output}_nets.txt"
+        | grep -vxE 'VDD|VSS' | grep -vxF -f "$build/eco1_clock_nets.txt" > "$build/${output}_nets.txt"
       : > "$build/${output}_cells.txt"
       iterations=64
     else

@@ -14,6 +14,12 @@ set start [clock seconds]
 read_physical
 read_def $::env(ECO_DEF)
 set block [ord::get_db_block]
+
+# A database read from DEF has no supply connection rules, and the
+# later stages connect new cells and fill by them
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
 save_checkpoint $output
 
 # ------------------------------------------------------------------

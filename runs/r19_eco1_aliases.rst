@@ -76,3 +76,117 @@ edited design:
 The route stage therefore stops its first try after 20 iterations and
 routes, in a second try from that result, only the signal nets that
 the remaining markers name, every other net held.
+
+3 Route of the ECO
+==================
+
+``make eco1`` ran the edit and the first route in the build. The edit
+stage gave the same fingerprint as the manual trial
+(``995c39bf...``), and the route repeated the trial's counts:
+
+- Try 1, the 3,366 changed nets and the 964 freed neighbours, 20
+  iterations: 9,005, 2,940, 2,778, 1,051, 714, 522, 358, 285, 221,
+  146, 94, 65, 34, 34, 34, then 12 from iteration 17 on (about 35
+  minutes, most of it whole-die iterations).
+- Try 2, from try 1's result, with only the 11 signal nets that the
+  markers named (the first list also held ``VDD``, which the script now
+  leaves out): 127, 61, 51, 38, 30, 28, 28, 12, 12, then 9, ending with
+  5 markers after 64 iterations (1,180 s). Two are M3 spacing and one
+  an M3 short to the ``VDD`` vias, two are shorts between
+  ``eco1_tap_net_197``, ``_038000_`` and ``net9409``, all in the dense
+  new cells near (50, 57) um.
+- Try 3, the same nets with every held signal net within 2 um of a
+  marker freed, freed 807 nets and was stopped; with 0.5 um it freed
+  181 and went from 2,528 to 593 violations in 13 iterations, and was
+  stopped too. A plain detailed route of try 2's result with every net
+  regular, which may move the neighbouring wires, stayed at 9 and was
+  stopped.
+
+The stage now routes the marker nets in its later tries and goes on
+with the last result when markers remain, so that sign-off reports
+them.
+
+4 Sign-off of the trial layout
+==============================
+
+Try 2's layout was taken through the rest by hand: its database from
+DEF with extraction (``eco/eco1_routed.tcl``: 0 antenna nets, 0
+unrouted nets), the release's final stage (fill) and GDS writer, and
+``signoff run signoff/hacc_eco1.toml -j 8 -D flow=build/eco1/try2``.
+The first fill left the new cells and the fill without supply pins,
+because a database read from DEF has no connection rules; the edit,
+repair and routed-check sessions now call ``global_connect`` with the
+release's rules, and the trial's final database was connected the same
+way before the GDS.
+
+The sign-off of the trial layout, check by check:
+
+=============  ======  ==========================================================
+Check          Result  Lines from the report
+=============  ======  ==========================================================
+lock, design   pass
+bench          pass    17 of 17 items, with ``test=alias``
+coverage       pass
+mutants        pass    same survivor as release 1.0.1 (queue increment bit 3)
+gatesim        pass    24 of 24 items, patched netlist and ECO netlist
+equiv, rtl     pass    ECO netlist against the patched netlist and RTL
+frozen         pass    ports, pins, pin order, outline, clock trees, placement;
+                       the 1,401 swept cells as listed exceptions
+placement      pass
+grid, ir       pass
+clocks         pass    19 of 19 items, port skew and clock slew included
+power          pass
+slack          fail    setup/func/SS: -0.16117 ns, 57 of 20,703 endpoints;
+                       hold and every other mode and corner met
+electrical     fail    slew/func/SS: 481 pins over, worst 0.6995 ns (at most
+                       0.32)
+routing        fail    766 corner-spacing violations (157 on M2, 585 on M3),
+                       2 M3 spacing and 3 shorts
+drc            fail    M2.S.6: 77, M3.S.6: 253 (corner-to-corner spacing, on
+                       66 of 330 windows)
+lvs            fail    2 shorts: ``VDD`` to ``eco1_net_1007``, ``_038000_`` to
+                       ``eco1_tap_net_197`` to ``net9409``
+goals          fail    nets_rerouted 5,709 against the first bound of 5,000
+rebuilt        error   no views of release 1.1 are committed
+=============  ======  ==========================================================
+
+The ECO's figures: cells added 1,815, cells removed 1,401, cells moved
+0, nets rerouted 5,709 (the check counts the nets of the swept cells as
+well), with clock insertion and skew within every limit (clocks).
+Antenna, fault and record results of this run are not in this record,
+because the run had not ended when it was written.
+
+5 Causes and what follows
+=========================
+
+Two causes stand behind every miss.
+
+Setup and slew. The cone copy takes a layout net wherever the patched
+cone reads a function that the layout already has, and the edit holds
+every such net and its driver, so that repair touches only new cells.
+Where that net's driver sits far from the new cells, its wire to them
+is long and can't be buffered. The worst path runs through an old
+read-mux gate (``_096333_``, AO22x1) that drives 25.5 fF at a 407 ps
+slew into the new cone, 240 ps for the one stage. The 262 tap buffers
+cover only nets with two or more new inputs. The fix is a new buffer
+beside the driver of every held net whose new loads lie far from it,
+so that the new part of the wire is a new net that repair can size
+and buffer.
+
+Routing. The detailed router keeps its spacing rules against the held
+wiring as special wiring, but not the corner-to-corner spacing of M2
+and M3, which the sign-off's routing check and the kit's deck judge
+(M2.S.6, M3.S.6). In the dense cluster of new cells by the register
+unit (the picture, ``doc/images/eco1_area.png``) it also left 5
+markers that neither a narrower nor a wider freeing of the held wiring
+cleared. Holding every other net as special wiring, as the plan has
+it, therefore does not give a clean layout here. The fix to try first
+is the release's own ECO route: the changed nets routed on the whole
+database with every wire regular, the router free to move neighbours,
+and the clock trunks and insertion checked afterwards by the clock
+report, with the nets it moves counted against the bound.
+
+Release 1.1 is therefore not signed off, and its misses stand in
+``signoff/pending`` with the figures above. ``make signoff`` runs the
+ECO stages as committed; the route stage now goes on with its markers
+after its last try, so that the sign-off reports them.

@@ -211,9 +211,10 @@ reason = "the old fan-in cones of the changed registers drive nothing once the n
 # allowed 285 more (about 18% of the cone). The sweep removes exactly the
 # 1,401 cells listed as exceptions, and no start cell moves. The first
 # route takes the 3,366 nets whose pins changed and the 964 held signal
-# nets whose pin-level wiring lies over a new cell; 670 more are allowed
-# for the nets that the router's last markers name and for the repair
-# rounds.
+# nets whose pin-level wiring lies over a new cell. The trial layout of
+# run r19 read 5,709 nets rerouted, since the check also counts the
+# 1,401 nets of the swept cells; 670 more are allowed for the nets that
+# the router's last markers name and for the repair rounds.
 [[goal]]
 figure = "cells_added"
 max    = 2100
@@ -228,7 +229,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 5000
+max    = 6400
 
 # ------------------------------------------------------------------
 #  Faults

@@ -38,6 +38,38 @@ checks pass, as do every target of the own clock report and the own
 scripts. The run records in `runs/` give each step's cause and
 figures, and `signoff/pending` is empty.
 
+## Release 1.1
+
+Release 1.1 adds read-and-clear aliases of the five counts at 0x0018 to
+0x001C (specification, sections 8.4 and 15). A read there returns what
+a read of the count returns in that cycle, and the count keeps only that
+cycle's increment, so no event is lost between a read and a clear. A
+write there is ignored, and the old addresses behave as in release
+1.0.1. A register reset that cuts an alias read after the core has
+performed it loses that read's value (design review, E1); the
+specification states this loss.
+
+The change is a late one on the frozen layout, so it is made as an ECO
+on the final database of release 1.0.1, and the release's RTL,
+testbench, constraints and flow scripts are unchanged. The RTL and test
+changes are patches in `eco/` that make applies to a copy in
+`build/eco1/src`, synthesized by the release's own script into
+`build/eco1/syn`. The ECO copies the fan-in cones of the 202 changed
+registers into the release database, removes the gates that then drive
+nothing, places the new cells with every start cell locked and routes
+the changed nets with every other net held (`eco/eco1.mk`). It has its
+own sign-off configuration, `signoff/hacc_eco1.toml` (`hacc-eco1`), with
+the locked limits, a `[frozen]` table on the release database and
+bounds on the ECO's size. Run record: `runs/r19_eco1_aliases.rst`.
+
+Release 1.1 is **not signed off**. Its trial layout (run r19) passes
+the bench, gate-level runs, equivalence with the patched RTL, the
+frozen check, clocks, grid, IR drop and power, and misses setup at SS
+by 161 ps, slew on 481 pins, and routing, DRC and LVS on the held-net
+route's corner-spacing violations and 5 markers. The misses stand in
+`signoff/pending`, and section 5 of the run record gives their causes
+and the fixes that follow. Release 1.0.1 remains the signed-off layout.
+
 ## Release 1.0.1
 
 Release 1.0.1 is commit 9a62381: the RTL, constraints and targets of
