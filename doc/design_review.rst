@@ -203,8 +203,11 @@ specification and not designed out.
        clock trunks, and a moved trunk shifts clk_core insertion, which
        had 13.6 ps left.
      - medium
-     - Changed nets are routed with every other net held (spec 15.2);
-       bounds are the cone count plus an allowance from the trial round.
+     - Changed nets were routed with every other net held; that left
+       corner-spacing violations against the held wiring (run r19), so
+       they are routed on the whole database and the clock report
+       measures insertion and skew on the ECO layout (spec 15.2, 15.3).
+       Bounds are the cone count plus an allowance from the trial rounds.
      - ``frozen`` and ``goals`` of ``hacc-eco1``; ``make eco1-own``
        (clock report on the ECO layout)
    * - E4

@@ -840,25 +840,33 @@ Stage         Work
               each changed register's D pin to its new cone. Combinational
               cells left without a load are removed, back through their
               inputs. New inputs move to the nearest buffer of the tree that
-              drives their net, and a database net that feeds two or more new
-              inputs gives them a buffer of their own. The new cells are
-              placed with every start cell locked, and repaired for slew and
-              setup with every start cell and net held.
-``route``     ``eco/eco1_route.sh`` routes the nets whose pins changed, with
-              every other net held as special wiring in a scratch session
-              from the DEF (``eco/route_held.py``), and splices the new wiring
-              into the edited DEF. After extraction, setup at SS and hold at
-              FF in function and at SS and FF in shift are repaired on the new
-              cells, one corner and mode a session, and the changed nets are
-              routed again the same way, for three rounds at most. Each
-              route is checked for antenna violations and unrouted nets, and
-              the stage fails on either.
+              drives their net. A database net that feeds two or more new
+              inputs, or one more than 15 um from its driver, gives them a
+              buffer of its own beside that driver, since the database net
+              and its driver are held. The new cells are placed with every
+              start cell locked, outside the rows under the clock nets' low
+              wiring (``eco/clock_keepout.py``), and repaired for slew and
+              setup with every start cell and net held. The changed nets lose
+              their old wires and get guides from a global route of the
+              whole design.
+``route``     ``eco/eco1_route.sh`` routes the changed nets on the whole
+              database (``eco/eco1_droute.tcl``), where the router may move a
+              neighbouring wire to clear a marker. After extraction, setup at
+              SS and hold at FF in function and at SS and FF in shift are
+              repaired on the new cells, one corner and mode a session, and
+              the nets that repair changes are routed again the same way, for
+              three rounds at most. Each route fails on a router marker, an
+              antenna violation or an unrouted net.
 ``final``     The release's final stage and GDS writer, run on the ECO's
               folder: fill, supply connection, netlist, GDS.
 ============  ================================================================
 
-The clock trees, scan chains, ports and pins are those of the
-release, since no register is added and no clock net is rerouted.
+The clock trees' cells, scan chains, ports and pins are those of the
+release, since no register is added. The router may move clock wires
+next to a changed net, so clock insertion and skew are measured again
+on the ECO layout. Holding every other net as special wiring, as first
+planned, left corner-spacing violations against the held wires (run
+r19), which is why the route runs on the whole database.
 
 15.3 Sign-off
 -------------

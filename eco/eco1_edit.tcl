@@ -312,9 +312,10 @@ foreach inst $new_cells {
 }
 puts "new inputs moved to a nearer buffer of their tree: $moved_inputs"
 
-# A database net that now feeds many new inputs would slow its old
-# loads and can't be repaired, since it is held. Those inputs move to a
-# new buffer beside them, which repair may then buffer further.
+# A database net is held with its driver, so a long wire from it to new
+# inputs, or many new inputs on it, could never be repaired. Such inputs
+# move to a new buffer beside the net's driver, whose net repair may
+# then size and buffer.
 set taps 0
 set tap_loads [dict create]
 foreach inst $new_cells {
@@ -326,26 +327,29 @@ foreach inst $new_cells {
     }
 }
 set buffer_master [[ord::get_db] findMaster $::env(ECO_TAP_BUFFER)]
+set tap_reach [dbu $::env(ECO_TAP_DISTANCE)]
 dict for {name iterms} $tap_loads {
-    if {[llength $iterms] < $::env(ECO_TAP_LOADS)} {
-        continue
-    }
     set net [$block findNet $name]
-    set tap_net [odb::dbNet_create $block $::env(ECO_PREFIX)_tap_net_$taps]
-    set tap [odb::dbInst_create $block $buffer_master $::env(ECO_PREFIX)_tap_$taps]
-    set xs {}
-    set ys {}
+    lassign [driver_centre $net] dx dy
+    set far 0
     foreach iterm $iterms {
         lassign [centre [$iterm getInst]] x y
-        lappend xs $x
-        lappend ys $y
+        if {abs($x - $dx) + abs($y - $dy) > $tap_reach} {
+            set far 1
+        }
+    }
+    if {[llength $iterms] < $::env(ECO_TAP_LOADS) && !$far} {
+        continue
+    }
+    set tap_net [odb::dbNet_create $block $::env(ECO_PREFIX)_tap_net_$taps]
+    set tap [odb::dbInst_create $block $buffer_master $::env(ECO_PREFIX)_tap_$taps]
+    foreach iterm $iterms {
         $iterm disconnect
         $iterm connect $tap_net
     }
     [$tap findITerm A] connect $net
     [$tap findITerm Y] connect $tap_net
-    $tap setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $tap setLocation $dx $dy
     $tap setPlacementStatus PLACED
     lappend new_cells $tap
     dict set touched [$tap_net getName] 1

@@ -204,20 +204,20 @@ reason = "the old fan-in cones of the changed registers drive nothing once the n
 #  ECO size
 # ------------------------------------------------------------------
 
-# Set before the final run from the cone count and the trial round of
-# run r19. The edit stage adds 1,815 cells: the 1,549 cells of the copied
-# cones, 262 buffers for database nets that feed two or more new inputs
-# and 4 from the first repair. The repair rounds on the routed design are
-# allowed 285 more (about 18% of the cone). The sweep removes exactly the
-# 1,401 cells listed as exceptions, and no start cell moves. The first
-# route takes the 3,366 nets whose pins changed and the 964 held signal
-# nets whose pin-level wiring lies over a new cell. The trial layout of
-# run r19 read 5,709 nets rerouted, since the check also counts the
-# 1,401 nets of the swept cells; 670 more are allowed for the nets that
-# the router's last markers name and for the repair rounds.
+# Set from the cone count and the trial rounds before the sign-off of
+# run r20. Its edit stage adds 2,537 cells: the 1,549 cells of the
+# copied cones, 984 buffers beside the drivers of database nets that
+# feed two or more new inputs or one more than 15 um away, and 4 from
+# the first repair. The repair rounds on the routed design are allowed
+# 313 more (about 20% of the cone). The sweep removes exactly the 1,401
+# cells listed as exceptions, and no start cell moves. The route takes
+# the 4,088 nets whose pins changed, and the check also counts the
+# 1,401 nets of the swept cells (trial layout of run r19); 2,511 more
+# are allowed for the neighbouring nets that the router moves and for
+# the repair rounds.
 [[goal]]
 figure = "cells_added"
-max    = 2100
+max    = 2850
 
 [[goal]]
 figure = "cells_removed"
@@ -229,7 +229,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 6400
+max    = 8000
 
 # ------------------------------------------------------------------
 #  Faults

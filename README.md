@@ -177,7 +177,8 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs `signoff run signoff/hacc.toml --only lock,design,bench,coverage,mutants`,
+It runs `signoff run signoff/hacc.toml --only lock,design,bench,coverage,mutants`
+and the same for release 1.1 (`signoff/hacc_eco1.toml`, on the patched copy),
 the flow through placement (which stops on an SDC name that matches
 nothing, an untimed endpoint or port, an illegal macro or an
 unconnected supply), the floorplan and scan check
@@ -202,8 +203,15 @@ Other targets:
 | `make clock_report` | skew, insertion and clock slew per corner and mode |
 | `make measure` | latency, close delay and idle power ratio on the final database, failing on any miss or any run that can't be made |
 | `make own-targets` | SLVT share, utilization, latency, close delay and idle power ratio |
-| `make signoff` | the whole chain to GDS, the scripts above, the views and `signoff run --record` |
+| `make signoff` | the whole chain to GDS, the scripts above, the views and `signoff run --record`, then the release 1.1 ECO and its own scripts and sign-off |
 | `make fingerprints` | the build's record of stage fingerprints (section Repeatability) |
+| `make release-fingerprints` | holds the release 1.0.1 stages of the build to run r18's fingerprints |
+| `make eco1-src`, `make eco1-synth` | the patched copy of release 1.1 and its synthesis |
+| `make eco1` | the release 1.1 ECO on the release's final database: cones, edit, route and repair rounds, fill and GDS |
+| `make eco1-views`, `make eco1-copy-views` | views of the ECO layout, kept in `views/eco1/` |
+| `make eco1-own` | every own script on the ECO layout: clock report, scan flush, four-state reset, SLVT share, utilization, latency, close delay, idle power |
+| `make eco1-except`, `make eco1-picture` | the swept cells as `[frozen]` exceptions; the picture of the new cells |
+| `make sign-function-eco1` | `signoff run signoff/hacc_eco1.toml --only lock,design,bench,coverage,mutants` |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
@@ -242,7 +250,8 @@ from the same commit; the fingerprints then show at which stage.
 The project needs the installed sign-off command `signoff`, Yosys (with
 `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3
 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Only
-SIGNOFF PASS from `signoff run signoff/hacc.toml` signs the block off.
+SIGNOFF PASS from `signoff run signoff/hacc.toml` signs the block off,
+and from `signoff run signoff/hacc_eco1.toml` release 1.1.
 
 ## Contents
 
@@ -256,5 +265,6 @@ SIGNOFF PASS from `signoff run signoff/hacc.toml` signs the block off.
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and `flow.mk` |
 | `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | run table and records |
-| `views/` | LEF, Liberty and pin order written by `make views`, held to the build by sign-off |
+| `views/` | LEF, Liberty and pin order written by `make views`, held to the build by sign-off; `views/eco1/` those of release 1.1 |
+| `eco/` | release 1.1: RTL and testbench patches, design description, ECO scripts and the planted fault |
 | `tests/` | run scripts of the project's own simulations |
