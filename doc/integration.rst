@@ -392,9 +392,11 @@ of the count returns and clears the count without losing an event, so
 software that polls the counts no longer loses the increments between
 a read and the old write-clear. The old addresses behave as in release
 1.0.1. Nothing else changes for the chip team: the ports, pins, pin
-order, outline, clock insertion, port budgets, scan chains and the
-power grid are those of release 1.0.1, and the views of release 1.1
-are in ``views/eco1/``.
+order, outline, port budgets, scan chains and the power grid are those
+of release 1.0.1. Release 1.1 is not signed off yet (runs r19 and r20:
+setup at SS is not met on the ECO layout), and its views will be kept
+in ``views/eco1/`` once it is; until then the views of release 1.0.1
+apply.
 
 Two rules of the register port need the controller's care:
 

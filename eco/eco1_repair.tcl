@@ -93,10 +93,12 @@ foreach net [$block getNets] {
 #  Repair
 # ------------------------------------------------------------------
 
+# Buffer removal is skipped: its slew estimate crashed in the global
+# router's pin grid on this database (run r20)
 if {$check eq "setup"} {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(ECO_SETUP_PASSES) \
-        -skip_pin_swap -skip_gate_cloning
+        -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 } else {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5 \
         -max_passes $::env(ECO_SETUP_PASSES) -skip_pin_swap -skip_gate_cloning

@@ -33,6 +33,8 @@ r15    make signoff, clean checkout  17d4b01    +6.8     0         -13   0      
 r16    r15 build with 3ba1c22's ECO  3ba1c22    +5.7     0         +1.7  0         0    10,784
 r17    repeatability search          (none)     -        -         -     -         -    -
 r18    two fresh clones, alike       2895b7d    +13.8    0         +6.8  0         0    10,775
+r19    release 1.1 ECO trial         ad8cb6f    -161.2   -2,898    +24.3 -         5    -
+r20    release 1.1 ECO, route 1      8a817e2    -141.5   -1,586    +22.3 -         0    -
 =====  ============================  =========  =======  ========  ====  ========  ===  ==========
 
 Records of the runs that decided something:
@@ -74,3 +76,9 @@ Records of the runs that decided something:
 - ``r18_repeatable_release.rst``: two fresh clones of 2895b7d with the
   same fingerprint at every stage, their SIGNOFF PASS with the views
   of that build, and release 1.0.1.
+- ``r19_eco1_aliases.rst``: release 1.1's count aliases as an ECO on
+  the release 1.0.1 database: the cone copy, the held-net route trials
+  and the sign-off of the trial layout, check by check.
+- ``r20_eco1_route.rst``: the same ECO with buffers beside far drivers
+  and the route on the whole database, free of markers, and the crash
+  of its first repair session.

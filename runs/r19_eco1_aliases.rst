@@ -52,8 +52,8 @@ inputs a buffer of its own beside them (262 buffers), left -34.8 ps at
 SS on three old paths (bank ``rmw_valid`` into the wake unit), which
 the placement estimate reads worse than the extraction does.
 
-The held-net route (``eco/route_held.py``) was tried three times on the
-edited design:
+The held-net route (``eco/route_held.py`` at commit ad8cb6f, since
+replaced) was tried three times on the edited design:
 
 - Global route in the scratch session, new cells placed anywhere: the
   router started with 24,373 violations and had 20,958 left in its
@@ -102,9 +102,8 @@ stage gave the same fingerprint as the manual trial
   regular, which may move the neighbouring wires, stayed at 9 and was
   stopped.
 
-The stage now routes the marker nets in its later tries and goes on
-with the last result when markers remain, so that sign-off reports
-them.
+At commit ad8cb6f the stage routed the marker nets in its later tries
+and went on with the last result when markers remained.
 
 4 Sign-off of the trial layout
 ==============================
@@ -186,7 +185,4 @@ database with every wire regular, the router free to move neighbours,
 and the clock trunks and insertion checked afterwards by the clock
 report, with the nets it moves counted against the bound.
 
-Release 1.1 is therefore not signed off, and its misses stand in
-``signoff/pending`` with the figures above. ``make signoff`` runs the
-ECO stages as committed; the route stage now goes on with its markers
-after its last try, so that the sign-off reports them.
+Both fixes were made for run r20 (``runs/r20_eco1_route.rst``).

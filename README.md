@@ -22,7 +22,9 @@ edge, the stream at the east edge.
 
 ## Status
 
-The design is **signed off**, and a clean checkout rebuilds it exactly.
+Release 1.0.1 is **signed off**, and a clean checkout rebuilds it
+exactly. Release 1.1, the count aliases made as an ECO on it, is in
+work and not signed off (section Release 1.1).
 Run r18 built two fresh clones of 2895b7d, each with an empty build
 folder, by `make signoff` at the default 8 threads. They wrote the same
 fingerprint at all 20 stages, from the synthesized netlist through the
@@ -62,20 +64,37 @@ own sign-off configuration, `signoff/hacc_eco1.toml` (`hacc-eco1`), with
 the locked limits, a `[frozen]` table on the release database and
 bounds on the ECO's size. Run record: `runs/r19_eco1_aliases.rst`.
 
-Release 1.1 is **not signed off**. Its trial layout (run r19) passes
-the bench, gate-level runs, equivalence with the patched RTL, the
-frozen check, clocks, grid, IR drop and power, and misses setup at SS
-by 161 ps, slew on 481 pins, and routing, DRC and LVS on the held-net
-route's corner-spacing violations and 5 markers. The misses stand in
-`signoff/pending`, and section 5 of the run record gives their causes
-and the fixes that follow. Release 1.0.1 remains the signed-off layout.
+Release 1.1 is **not signed off**, and release 1.0.1 remains the
+signed-off layout. The trial layout of run r19, routed with every other
+net held as the plan has it, passes the bench, gate-level runs,
+equivalence with the patched RTL and its RTL, the frozen check,
+clocks, grid, IR drop and power, and misses setup at SS by 161 ps,
+slew on 481 pins, and routing, DRC and LVS: the router kept no
+corner spacing to the held wiring and left 5 markers. Run r20 routes
+the changed nets on the whole database, with buffers beside far
+drivers, and ends with no router marker, antenna or open, at -141.5 ps
+of setup before repair; its first repair session crashed in OpenROAD's
+buffer removal, which the flow now skips, and its sign-off was not
+run. The misses stand in `signoff/pending`. `make signoff` builds and
+signs off release 1.0.1 and then runs the ECO as committed, which is
+not expected to pass yet.
+
+![New cells of the ECO, run r19](doc/images/eco1_area.png)
+
+New cells of the ECO highlighted on the r19 trial layout (drawn by
+`eco/eco1_image.tcl`, reduced to 600 pixels): the copied cones sit
+beside the register unit in the south-west, between the table and bank
+macros.
 
 ## Release 1.0.1
 
 Release 1.0.1 is commit 9a62381: the RTL, constraints and targets of
 release 1.0, the flow made repeatable, and the views in `views/`
-written from the layout of run r18. Later commits change only documents
-and run records. What changed from 1.0:
+written from the layout of run r18. Later commits keep its RTL,
+testbench, constraints, flow scripts and settings, so `make` still
+builds its layout with run r18's fingerprints (`make
+release-fingerprints`), and add release 1.1 beside it. What changed
+from 1.0:
 
 - The layout is rebuilt exactly from the commit. Run r17 found why a
   clean checkout of 1.0 gave another layout: the clock tree stage took
@@ -115,6 +134,13 @@ the wake register's input missing setup by 215 ps.
 The table gives each target of the specification against its latest
 measurement, the run that made it and that run's commit
 (`runs/index.rst`).
+
+Release 1.1 is not closed; its latest figures (run r20, routed ECO
+before repair, commit 8a817e2) are setup at SS -141.5 ps on 31
+endpoints, hold at SS +22.3 ps, 0 router markers, 0 antenna nets; the
+r19 trial's sign-off found clocks, IR drop and power within their
+limits (`runs/r19_eco1_aliases.rst`, `runs/r20_eco1_route.rst`). The
+table below is release 1.0.1's.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
