@@ -218,7 +218,8 @@ specification and not designed out.
      - The alias tests are in ``eco/tb.patch``, which ``make eco1-src``
        requires.
      - ``test=alias``; ``faults`` of ``hacc-eco1``
-       (``alias_clear_zero``)
+       (``alias_clear_zero``), both passed in the sign-off of the r19
+       trial layout
    * - E5
      - The sweep removes start cells, and ``frozen`` placement fails on
        any removed start cell that is not listed.

@@ -147,13 +147,23 @@ lvs            fail    2 shorts: ``VDD`` to ``eco1_net_1007``, ``_038000_`` to
                        ``eco1_tap_net_197`` to ``net9409``
 goals          fail    nets_rerouted 5,709 against the first bound of 5,000
 rebuilt        error   no views of release 1.1 are committed
+faults         pass    ``alias_clear_zero`` fails the bench
+record         error   no recorded figures of ``hacc-eco1`` yet
 =============  ======  ==========================================================
+
+The remaining checks: ``faults`` passed (the planted clear to zero in
+place of the increment failed the bench), ``antenna`` was not
+applicable, and ``record`` stopped on the missing rows of
+``hacc-eco1`` in ``runs/signoff.csv``, since this run was not
+recorded. The verdict line read::
+
+    SIGNOFF FAIL hacc-eco1 (not signed off): 24 passed; failed: routing, drc, lvs, slack, electrical, rebuilt, goals, record; not applicable: antenna, levels
 
 The ECO's figures: cells added 1,815, cells removed 1,401, cells moved
 0, nets rerouted 5,709 (the check counts the nets of the swept cells as
-well), with clock insertion and skew within every limit (clocks).
-Antenna, fault and record results of this run are not in this record,
-because the run had not ended when it was written.
+well), worst hold +4.6 ps over every corner and mode, power 91.11 mW
+(91.03 mW in release 1.0.1), wire 635,430 um (597,895 um), with clock
+insertion and skew within every limit (clocks).
 
 5 Causes and what follows
 =========================

@@ -58,11 +58,27 @@ The first repair session (setup at SS, on the new cells only) crashed
 after about 12 minutes in OpenROAD's ``repair_timing``: a buffer
 removal move estimated slews through the global router's pin grid and
 stopped with a segmentation fault (``GlobalRouter::getPinGridPositions``
-under ``UnbufferMove::doMove``). The session now skips buffer removal.
-A session with that setting was started on the route 1 database and
-had not ended when this record was written, so the repair rounds, the
-final stage, the views, the own scripts and the sign-off of release
-1.1 were not run on r20.
+under ``UnbufferMove::doMove``). Four more sessions on the route 1
+database each stopped in the first repair pass, with setup read at
+-141.463 ps as extracted:
+
+- Buffer removal skipped (``-skip_buffer_removal``, kept in the flow):
+  segmentation fault in ``GlobalRouter::addDirtyNet``, called by the
+  global router's database callback when a threshold-voltage swap
+  changed a cell's master.
+- The routing layers and the global router's adjustments set only after
+  repair: the same fault.
+- Every net's guides cleared before repair: the same fault.
+- An incremental global route started before repair and ended after
+  it, as the release's own ECO does: RSZ-0074, no tree could be built
+  from the global routes for the new net ``eco1_tap_net_200``.
+
+The database of route 1 was read from the edit stage's checkpoint,
+whose guides came from a global route of the whole design after the
+sweep had destroyed nets; the release's ECO, whose repair runs
+cleanly, never destroys a net. That is the first place to look. The
+repair rounds, the final stage, the views, the own scripts and the
+sign-off of release 1.1 were not run on r20.
 
 4 Open
 ======

@@ -73,8 +73,8 @@ slew on 481 pins, and routing, DRC and LVS: the router kept no
 corner spacing to the held wiring and left 5 markers. Run r20 routes
 the changed nets on the whole database, with buffers beside far
 drivers, and ends with no router marker, antenna or open, at -141.5 ps
-of setup before repair; its first repair session crashed in OpenROAD's
-buffer removal, which the flow now skips, and its sign-off was not
+of setup before repair; every repair session on that database crashed
+in OpenROAD's repair (run r20, section 3), so its sign-off was not
 run. The misses stand in `signoff/pending`. `make signoff` builds and
 signs off release 1.0.1 and then runs the ECO as committed, which is
 not expected to pass yet.
