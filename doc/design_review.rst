@@ -260,7 +260,8 @@ specification and not designed out.
      - low
      - The stage fails on any antenna violation or unrouted net
        (spec 15.2).
-     - ``eco/eco1_routed.tcl`` in each route round
+     - ``eco/eco1_droute.tcl`` in each route round (0 markers, 0 antenna
+       nets and 0 open nets in run r20)
    * - E10
      - Which interval an alias read that meets a core reset belongs to
        could not be told from the specification.

@@ -25,8 +25,12 @@ release's 8,981 registers. Five register names differ, all of equal
 registers that synthesis merges, where another copy's name survived
 (``u_bank13.bank_rst`` is ``u_bank14.bank_rst``, and the read command
 and clear flags of banks 8 and 13 are those of banks 9 and 12).
-``eco/cones.py`` pairs them by the function of their inputs. No
-register is added.
+``eco/cones.py`` pairs them by the function of their inputs; its
+first version, which paired names only, stopped on them ("register
+u_bank12.read_command of the patched netlist has no single match in
+the layout"). No register is added. ``make release-fingerprints``
+was also run once on a record with one stage's fingerprint altered,
+and failed, naming that stage.
 
 Synthesis maps unchanged logic differently from one run to the next:
 4,910 of the 8,981 registers have a next-state cone whose structure,
