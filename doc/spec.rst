@@ -839,23 +839,37 @@ Stage         Work
               the filler cells, creates the copied cells and nets and moves
               each changed register's D pin to its new cone. Combinational
               cells left without a load are removed, back through their
-              inputs. New inputs move to the nearest buffer of the tree that
-              drives their net. A database net that feeds two or more new
+              inputs. New inputs stay on the root of the buffer tree that
+              drives their net, its earliest arrival. A database net that
+              feeds two or more new
               inputs, or one more than 15 um from its driver, gives them a
               buffer of its own beside that driver, since the database net
               and its driver are held. The new cells are placed with every
               start cell locked, outside the rows under the clock nets' low
               wiring (``eco/clock_keepout.py``), and repaired for slew and
-              setup with every start cell and net held. The changed nets lose
-              their old wires and get guides from a global route of the
-              whole design.
+              setup with every start cell and net held, with a fanout bound
+              of 16 on the new nets and 60 ps of setup kept for their route
+              (``ECO1_MAX_FANOUT``, ``ECO1_EDIT_SETUP_MARGIN``). The changed
+              nets lose their old wires and get guides from a global route
+              of the whole design; a held database net among them also
+              gets the corridor of its release wiring
+              (``eco/old_guides.py``), so that it is not routed round the
+              held wiring at twice its length.
 ``route``     ``eco/eco1_route.sh`` routes the changed nets on the whole
               database (``eco/eco1_droute.tcl``), where the router may move a
-              neighbouring wire to clear a marker. After extraction, setup at
-              SS and hold at FF in function and at SS and FF in shift are
-              repaired on the new cells, one corner and mode a session, and
-              the nets that repair changes are routed again the same way, for
-              three rounds at most. Each route fails on a router marker, an
+              neighbouring wire to clear a marker. A stop on a pin without
+              access point (DRT-1231) frees that cell's nets too, and the
+              route runs again, three times at most. After extraction, setup
+              at SS and hold at FF in function and at SS and FF in shift are
+              repaired on the new cells, one corner and mode a session. Each
+              repair session first detaches the wires of every net that it
+              may change (every net that is not held), since OpenROAD's
+              repair failed on the routed database with them in (section
+              15.4), and attaches them again after repair to each net that
+              kept its pins and cells; the extracted parasitics stay in the
+              timer. The nets that repair changed are routed again the same
+              way, for three rounds at most, and a round that changes no net
+              keeps the last route. Each route fails on a router marker, an
               antenna violation or an unrouted net.
 ``final``     The release's final stage and GDS writer, run on the ECO's
               folder: fill, supply connection, netlist, GDS.
@@ -884,3 +898,19 @@ set before the final run. A planted fault that clears an aliased count
 to zero, in place of loading the increment of its cycle, must fail the
 testbench. ``make signoff`` signs off release 1.0.1 and then the ECO,
 and runs every own script on the ECO layout as well.
+
+15.4 Repair on the routed database
+----------------------------------
+
+OpenROAD's ``repair_timing`` did not run on a database out of the
+detailed router, which keeps no global-route guides. On the ECO's
+route (run r20) and on the release's final database alike (run r21), a
+cell swap stopped with a segmentation fault in the global router's
+database callback (``GlobalRouter::addDirtyNet``), and a buffer
+removal in its pin grid. With a global route, or the edit stage's
+guides, read in first, repair stopped with RSZ-0074: the estimator
+asked the router for trees of routed nets that it had not routed. A
+session whose changeable nets have no wires, as in the edit stage,
+repairs cleanly; that is why each repair session detaches their wires
+first (section 15.2). Buffer removal stays off in the ECO's setup
+repair.

@@ -18,8 +18,13 @@
 #                     input gets a buffer too
 #   ECO1_TAP_BUFFER   that buffer
 #   ECO1_SETUP_PASSES setup repair passes on the new cells
+#   ECO1_EDIT_SETUP_MARGIN ps of setup kept by the edit stage's repair on the
+#                     placement estimate, for the route of the new nets
+#   ECO1_MAX_FANOUT   loads of a new net at most in the edit stage's repair
 #   ECO1_HOLD_SESSIONS corner:mode of each hold session, on extracted wires
 #   ECO1_ROUNDS       repair and route rounds at most
+#   ECO1_ROUTE_TRIES  detailed routes at most for one round, each after a
+#                     DRT-1231 stop
 ECO1_DIR          := build/eco1
 ECO1_SRC          := $(ECO1_DIR)/src
 ECO1_SYNTH        := $(ECO1_DIR)/syn/hacc.v
@@ -33,8 +38,11 @@ ECO1_TAP_LOADS    ?= 2
 ECO1_TAP_DISTANCE ?= 15
 ECO1_TAP_BUFFER   ?= BUFx4_ASAP7_75t_R
 ECO1_SETUP_PASSES ?= 50
+ECO1_EDIT_SETUP_MARGIN ?= 60
+ECO1_MAX_FANOUT   ?= 16
 ECO1_HOLD_SESSIONS ?= ff:func ss:shift ff:shift
 ECO1_ROUNDS       ?= 3
+ECO1_ROUTE_TRIES  ?= 3
 
 ECO1_ENV = FLOW_DIR=flow BUILD_DIR=$(ECO1_BUILD) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) \
            ECO_PREFIX=$(ECO1_PREFIX) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
@@ -103,14 +111,15 @@ $(ECO1_BUILD)/cones.tcl: $(ECO1_KEYS)/cones.key
 	    --edits $@ --summary $(ECO1_BUILD)/cones.txt
 	flow/fingerprint.sh $(ECO1_FINGERPRINTS) eco1_cones $@
 
-$(eval $(call eco1_key,edit,$(ECO1_BUILD)/cones.tcl,$(ECO1_BUILD)/cones.tcl $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(SDC) flow/common.tcl flow/stage_reports.tcl eco/clock_keepout.py eco/eco1_edit.tcl,$(ECO1_TAP_LOADS) $(ECO1_TAP_DISTANCE) $(ECO1_TAP_BUFFER) $(ECO_SLEW_MARGIN) $(ECO_SETUP_MARGIN) $(ECO1_SETUP_PASSES)))
+$(eval $(call eco1_key,edit,$(ECO1_BUILD)/cones.tcl,$(ECO1_BUILD)/cones.tcl $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(SDC) flow/common.tcl flow/stage_reports.tcl eco/clock_keepout.py eco/old_guides.py eco/eco1_edit.tcl,$(ECO1_TAP_LOADS) $(ECO1_TAP_DISTANCE) $(ECO1_TAP_BUFFER) $(ECO_SLEW_MARGIN) $(ECO1_EDIT_SETUP_MARGIN) $(ECO1_MAX_FANOUT) $(ECO1_SETUP_PASSES)))
 
 $(ECO1_BUILD)/eco1_edit.odb: export CORNERS = ss
 $(ECO1_BUILD)/eco1_edit.odb: $(ECO1_KEYS)/edit.key
 	python3 eco/clock_keepout.py $(BUILD_DIR)/6_final.def $(ECO1_BUILD)/keepout.tcl
-	$(ECO1_ENV) ECO_START=$(BUILD_DIR)/6_final.odb ECO_EDITS=$(ECO1_BUILD)/cones.tcl \
+	$(ECO1_ENV) ECO_START=$(BUILD_DIR)/6_final.odb ECO_START_DEF=$(BUILD_DIR)/6_final.def ECO_EDITS=$(ECO1_BUILD)/cones.tcl \
 	    ECO_KEEPOUTS=$(ECO1_BUILD)/keepout.tcl \
 	    ECO_TAP_LOADS=$(ECO1_TAP_LOADS) ECO_TAP_DISTANCE=$(ECO1_TAP_DISTANCE) ECO_TAP_BUFFER=$(ECO1_TAP_BUFFER) \
+	    ECO_EDIT_SETUP_MARGIN=$(ECO1_EDIT_SETUP_MARGIN) ECO_MAX_FANOUT=$(ECO1_MAX_FANOUT) \
 	    $(RUN_OPENROAD) -log $(ECO1_LOGS)/edit.log eco/eco1_edit.tcl > /dev/null \
 	    || { tail -20 $(ECO1_LOGS)/edit.log ; exit 1 ; }
 
@@ -118,11 +127,11 @@ $(ECO1_BUILD)/eco1_edit.odb: $(ECO1_KEYS)/edit.key
 #  Route and repair rounds
 # ------------------------------------------------------------------
 
-$(eval $(call eco1_key,route,$(ECO1_BUILD)/eco1_edit.odb,$(ECO1_BUILD)/eco1_edit.def $(ECO1_BUILD)/eco1_nets.txt $(SDC) $(SHIFT_SDC) flow/common.tcl flow/stage_reports.tcl eco/eco1_droute.tcl eco/eco1_repair.tcl eco/eco1_route.sh,$(ECO1_ROUNDS) [$(ECO1_HOLD_SESSIONS)] $(ECO_SLEW_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO1_SETUP_PASSES) $(ROUTE_THREADS) $(ROUTE_END_ITER)))
+$(eval $(call eco1_key,route,$(ECO1_BUILD)/eco1_edit.odb,$(ECO1_BUILD)/eco1_edit.def $(ECO1_BUILD)/eco1_nets.txt $(SDC) $(SHIFT_SDC) flow/common.tcl flow/stage_reports.tcl eco/eco1_droute.tcl eco/eco1_repair.tcl eco/eco1_route.sh,$(ECO1_ROUNDS) $(ECO1_ROUTE_TRIES) [$(ECO1_HOLD_SESSIONS)] $(ECO_SLEW_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO1_SETUP_PASSES) $(ROUTE_THREADS) $(ROUTE_END_ITER)))
 
 $(ECO1_BUILD)/eco.odb: $(ECO1_KEYS)/route.key
 	$(ECO1_ENV) RUN_OPENROAD='$(RUN_OPENROAD)' ROUTE_THREADS=$(ROUTE_THREADS) ECO1_ROUNDS=$(ECO1_ROUNDS) \
-	    ECO_KEEPOUTS=$(ECO1_BUILD)/keepout.tcl \
+	    ECO1_ROUTE_TRIES=$(ECO1_ROUTE_TRIES) ECO_KEEPOUTS=$(ECO1_BUILD)/keepout.tcl \
 	    ECO1_HOLD_SESSIONS='$(ECO1_HOLD_SESSIONS)' eco/eco1_route.sh
 
 # ------------------------------------------------------------------

@@ -14,6 +14,33 @@ set start [clock seconds]
 # it to clear a marker
 read_db $build_dir/$::env(ECO_INPUT).odb
 set block [ord::get_db_block]
+
+# The router can stop with DRT-1231 on a pin of a held cell whose net
+# kept its wires (run r21: a scan enable beside new buffers). Each pin
+# named by an earlier attempt's stop has its cell's nets routed again.
+set access_file $build_dir/${output}_access_pins.txt
+set access_nets 0
+if {[file exists $access_file]} {
+    set source [open $access_file]
+    foreach pin [split [read $source] \n] {
+        if {$pin eq ""} {
+            continue
+        }
+        set inst [$block findInst [file dirname $pin]]
+        if {$inst eq "NULL"} {
+            utl::error ECO 11 "no cell for pin $pin"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr access_nets
+            }
+        }
+    }
+    close $source
+}
+puts "nets freed for pins without access: $access_nets"
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route \

@@ -255,24 +255,10 @@ foreach inst $new_cells {
 }
 
 # A database net is matched through its buffers, so the edit list names
-# the root of a buffer tree. Each new input moves to the net of that
-# tree whose driver is nearest, which spreads the new loads over the
-# existing tree as synthesis spread them over its own.
-proc tree_nets {net} {
-    set found [list $net]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend found {*}[tree_nets [$output getNet]]
-                }
-            }
-        }
-    }
-    return $found
-}
-
+# the root of a buffer tree, and the new inputs stay on that root: it
+# is the tree's earliest arrival. Moved to the buffer of the tree
+# nearest to them, as run r20 did, the read-data cones read the address
+# decode three held buffers later, 262 ps of the -141.5 ps path at SS.
 proc driver_centre {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -283,34 +269,6 @@ proc driver_centre {net} {
     lassign [$bterm getFirstPinLocation] found x y
     return [list $x $y]
 }
-
-set moved_inputs 0
-foreach inst $new_cells {
-    lassign [centre $inst] x y
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {![$iterm isInputSignal] || $net eq "NULL" || [string match $::env(ECO_PREFIX)_* [$net getName]]} {
-            continue
-        }
-        set best $net
-        set best_distance {}
-        foreach candidate [tree_nets $net] {
-            lassign [driver_centre $candidate] cx cy
-            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-            if {$best_distance eq {} || $distance < $best_distance} {
-                set best $candidate
-                set best_distance $distance
-            }
-        }
-        if {$best ne $net} {
-            $iterm disconnect
-            $iterm connect $best
-            dict set touched [$best getName] 1
-            incr moved_inputs
-        }
-    }
-}
-puts "new inputs moved to a nearer buffer of their tree: $moved_inputs"
 
 # A database net is held with its driver, so a long wire from it to new
 # inputs, or many new inputs on it, could never be repaired. Such inputs
@@ -399,7 +357,9 @@ place_new_cells
 # The changed registers stay free, since repair buffers their new D
 # nets, and are never resized because every scan flop is on the
 # don't-use list. A database net that the cones read is held too, so it
-# keeps its buffers and gains only the new loads.
+# keeps its buffers and gains only the new loads. Left free, repair
+# stopped on it, since it may not buffer ahead of a held load (RSZ-3006,
+# run r21).
 proc hold_start {} {
     global block start_cells start_nets registers
     foreach inst [$block getInsts] {
@@ -419,8 +379,12 @@ hold_start
 estimate_parasitics -placement
 write_slack_table $report_file placed
 report_checks -path_delay max -sort_by_slack -group_path_count 3 -fields {fanout cap slew} > $report_dir/eco1_placed_paths.txt
+# The placement estimate read the routed setup 115 ps better than the
+# extraction in run r20, where a tap net of 122 loads was left whole:
+# the new nets get a fanout bound and a margin of their own here.
+set_max_fanout $::env(ECO_MAX_FANOUT) [current_design]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(ECO_SETUP_PASSES) -skip_pin_swap -skip_gate_cloning
+repair_timing -setup -setup_margin $::env(ECO_EDIT_SETUP_MARGIN) -max_passes $::env(ECO_SETUP_PASSES) -skip_pin_swap -skip_gate_cloning
 place_new_cells
 estimate_parasitics -placement
 write_slack_table $report_file repaired
@@ -476,20 +440,32 @@ foreach net [$block getNets] {
 }
 
 # Old wires of the changed nets go, since they reach removed pins or
-# miss new ones
+# miss new ones. The held database nets among them are listed first, for
+# the guides along their old wiring below.
+set list [open $build_dir/eco1_old_route_nets.txt w]
 foreach name $changed_nets {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
+        if {[dict exists $start_nets $name]} {
+            puts $list $name
+        }
         odb::dbWire_destroy [$net getWire]
     }
 }
+close $list
 
 # A global route of the whole design gives the changed nets guides that
 # see the congestion of the held wiring, which the held-net router's
 # scratch session, where that wiring is special, can't see. It is not
-# incremental, since that crashed on the swept nets.
+# incremental, since that crashed on the swept nets. A held database
+# net's guides also take the corridor of its release wiring
+# (eco/old_guides.py), whose tracks its lost wires free.
 global_route -congestion_report_file $report_dir/eco1_congestion.rpt
-write_guides $build_dir/eco1_edit.guide
+write_guides $build_dir/eco1_edit_grt.guide
+puts [exec python3 [file dirname [info script]]/old_guides.py --def $::env(ECO_START_DEF) \
+    --nets $build_dir/eco1_old_route_nets.txt --guides $build_dir/eco1_edit_grt.guide \
+    --out $build_dir/eco1_edit.guide]
+read_guides $build_dir/eco1_edit.guide
 
 set list [open $build_dir/eco1_nets.txt w]
 puts $list [join [lsort $changed_nets] \n]

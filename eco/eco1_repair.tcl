@@ -67,6 +67,24 @@ foreach net [$block getNets] {
     }
 }
 
+# Wires of every net that repair may change are detached before repair
+# and attached again after it to each net that kept its pins and cells.
+# On the routed database, repair's cell swaps stopped in the global
+# router's database callbacks (run r20), and with a global route in
+# first its estimate asked for trees that the router had not built
+# (RSZ-0074, run r21). The edit stage, whose new nets have no wires yet,
+# repairs cleanly. Their extracted parasitics stay in the timer.
+set detached [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![dict exists $held_nets [$net getName]]
+        && [$net getWire] ne "NULL"} {
+        set wire [$net getWire]
+        $wire detach
+        dict set detached [$net getName] $wire
+    }
+}
+puts "wires detached for repair: [dict size $detached]"
+
 proc net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -93,8 +111,9 @@ foreach net [$block getNets] {
 #  Repair
 # ------------------------------------------------------------------
 
-# Buffer removal is skipped: its slew estimate crashed in the global
-# router's pin grid on this database (run r20)
+# Buffer removal is skipped: with the global route in, its slew
+# estimate asked the router for trees of routed nets that it had not
+# routed (RSZ-0074, run r21), and without it, it crashed (run r20)
 if {$check eq "setup"} {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(ECO_SETUP_PASSES) \
@@ -170,6 +189,21 @@ foreach name [dict keys $nets] {
         odb::dbWire_destroy [$net getWire]
     }
 }
+set reattached 0
+dict for {name wire} $detached {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![dict exists $nets $name]} {
+        $wire attach $net
+        incr reattached
+    } else {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "wires attached again: $reattached of [dict size $detached]"
+
+# Slack after repair, before the global route takes over the estimate
+write_slack_table $report_file "$tag+"
+
 # Guides of the whole design, as in the edit stage
 global_route -congestion_report_file $report_dir/$::env(ECO_OUTPUT)_congestion.rpt
 write_guides $build_dir/$::env(ECO_OUTPUT).guide
@@ -188,5 +222,4 @@ puts $report [format "%-28s %10d" "$tag changed cells" $changed_cells]
 puts $report [format "%-28s %10d" "$tag changed nets" [dict size $nets]]
 puts $report ""
 close $report
-write_slack_table $report_file "$tag+"
 puts "repair $tag: [expr {[clock seconds] - $start}] s"

@@ -15,12 +15,23 @@ fail() {
 
 # Detailed route of a checkpoint whose changed nets have no wires, then
 # its extraction and checks (eco/eco1_droute.tcl)
+# A stop on DRT-1231 names a pin without access point: its cell's nets
+# lose their wires too, and the route runs again from its input.
 route() {
-  local input=$1 output=$2
-  CORNERS=ss ECO_INPUT=$input ECO_OUTPUT=$output \
-    $RUN_OPENROAD -log "$logs/$output.log" eco/eco1_droute.tcl > /dev/null \
-    || { tail -20 "$logs/$output.log"; fail "route $output"; }
-  grep -E "^$output " "$build/reports/eco1.txt" | tail -4
+  local input=$1 output=$2 attempt log
+  rm -f "$build/${output}_access_pins.txt"
+  for attempt in $(seq "$ECO1_ROUTE_TRIES"); do
+    log=$logs/${output}_$attempt.log
+    if CORNERS=ss ECO_INPUT=$input ECO_OUTPUT=$output \
+        $RUN_OPENROAD -log "$log" eco/eco1_droute.tcl > /dev/null; then
+      grep -E "^$output " "$build/reports/eco1.txt" | tail -4
+      return 0
+    fi
+    grep -q 'DRT-1231' "$log" || { tail -20 "$log"; fail "route $output"; }
+    grep -o 'DRT-1231\] Pin [^ ]*' "$log" | awk '{ print $3 }' >> "$build/${output}_access_pins.txt"
+    echo "ECO1 route $output attempt $attempt stopped on DRT-1231: $(tail -1 "$build/${output}_access_pins.txt")"
+  done
+  fail "route $output stopped $ECO1_ROUTE_TRIES times"
 }
 
 route eco1_edit eco1_route_1
