@@ -25,6 +25,8 @@
 #   ECO1_ROUNDS       repair and route rounds at most
 #   ECO1_ROUTE_TRIES  detailed routes at most for one round, each after a
 #                     DRT-1231 stop
+#   ECO1_VT_MARGIN    ps of setup below which held cells on a path take
+#                     their SLVT twins after the last route
 ECO1_DIR          := build/eco1
 ECO1_SRC          := $(ECO1_DIR)/src
 ECO1_SYNTH        := $(ECO1_DIR)/syn/hacc.v
@@ -43,6 +45,7 @@ ECO1_MAX_FANOUT   ?= 16
 ECO1_HOLD_SESSIONS ?= ff:func ss:shift ff:shift
 ECO1_ROUNDS       ?= 3
 ECO1_ROUTE_TRIES  ?= 3
+ECO1_VT_MARGIN    ?= 5
 
 ECO1_ENV = FLOW_DIR=flow BUILD_DIR=$(ECO1_BUILD) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) \
            ECO_PREFIX=$(ECO1_PREFIX) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
@@ -127,11 +130,11 @@ $(ECO1_BUILD)/eco1_edit.odb: $(ECO1_KEYS)/edit.key
 #  Route and repair rounds
 # ------------------------------------------------------------------
 
-$(eval $(call eco1_key,route,$(ECO1_BUILD)/eco1_edit.odb,$(ECO1_BUILD)/eco1_edit.def $(ECO1_BUILD)/eco1_nets.txt $(SDC) $(SHIFT_SDC) flow/common.tcl flow/stage_reports.tcl eco/eco1_droute.tcl eco/eco1_repair.tcl eco/eco1_route.sh,$(ECO1_ROUNDS) $(ECO1_ROUTE_TRIES) [$(ECO1_HOLD_SESSIONS)] $(ECO_SLEW_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO1_SETUP_PASSES) $(ROUTE_THREADS) $(ROUTE_END_ITER)))
+$(eval $(call eco1_key,route,$(ECO1_BUILD)/eco1_edit.odb,$(ECO1_BUILD)/eco1_edit.def $(ECO1_BUILD)/eco1_nets.txt $(SDC) $(SHIFT_SDC) flow/common.tcl flow/stage_reports.tcl eco/eco1_droute.tcl eco/eco1_repair.tcl eco/eco1_vt.tcl eco/eco1_route.sh,$(ECO1_ROUNDS) $(ECO1_ROUTE_TRIES) $(ECO1_VT_MARGIN) [$(ECO1_HOLD_SESSIONS)] $(ECO_SLEW_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO1_SETUP_PASSES) $(ROUTE_THREADS) $(ROUTE_END_ITER)))
 
 $(ECO1_BUILD)/eco.odb: $(ECO1_KEYS)/route.key
 	$(ECO1_ENV) RUN_OPENROAD='$(RUN_OPENROAD)' ROUTE_THREADS=$(ROUTE_THREADS) ECO1_ROUNDS=$(ECO1_ROUNDS) \
-	    ECO1_ROUTE_TRIES=$(ECO1_ROUTE_TRIES) ECO_KEEPOUTS=$(ECO1_BUILD)/keepout.tcl \
+	    ECO1_ROUTE_TRIES=$(ECO1_ROUTE_TRIES) ECO1_VT_MARGIN=$(ECO1_VT_MARGIN) ECO_KEEPOUTS=$(ECO1_BUILD)/keepout.tcl \
 	    ECO1_HOLD_SESSIONS='$(ECO1_HOLD_SESSIONS)' eco/eco1_route.sh
 
 # ------------------------------------------------------------------

@@ -66,7 +66,14 @@ for round in $(seq "$ECO1_ROUNDS"); do
   latest=eco1_route_$((round + 1))
 done
 
+# Held cells on release paths below the margin, or driving a net over
+# the slew limit, take their SLVT twins (eco/eco1_vt.tcl)
+CORNERS=ss ECO_INPUT=$latest ECO_SPEF=$latest.spef ECO_OUTPUT=eco1_vt ECO_VT_MARGIN=$ECO1_VT_MARGIN \
+  $RUN_OPENROAD -log "$logs/eco1_vt.log" eco/eco1_vt.tcl > /dev/null \
+  || { tail -20 "$logs/eco1_vt.log"; fail "threshold-voltage swaps"; }
+grep -E "^eco1_vt" "$build/reports/eco1.txt" | tail -3
+
 # The release's final stage (fill, supply connection, netlist) reads
 # eco.odb from the build folder
-cp "$build/$latest.odb" "$build/eco.odb"
-echo "ECO1 routed: $latest"
+cp "$build/eco1_vt.odb" "$build/eco.odb"
+echo "ECO1 routed: $latest, then eco1_vt"
