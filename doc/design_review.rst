@@ -205,9 +205,11 @@ specification and not designed out.
      - medium
      - Changed nets were routed with every other net held; that left
        corner-spacing violations against the held wiring (run r19), so
-       they are routed on the whole database and the clock report
-       measures insertion and skew on the ECO layout (spec 15.2, 15.3).
-       Bounds are the cone count plus an allowance from the trial rounds.
+       they are routed on the whole database, held nets that gain loads
+       along the corridor of their release wiring (run r21), and the
+       clock report measures insertion and skew on the ECO layout (spec
+       15.2, 15.3). Bounds are the cone count plus an allowance from the
+       trial rounds.
      - ``frozen`` and ``goals`` of ``hacc-eco1``; ``make eco1-own``
        (clock report on the ECO layout)
    * - E4
@@ -261,7 +263,7 @@ specification and not designed out.
      - The stage fails on any antenna violation or unrouted net
        (spec 15.2).
      - ``eco/eco1_droute.tcl`` in each route round (0 markers, 0 antenna
-       nets and 0 open nets in run r20)
+       nets and 0 open nets in every route of runs r20 and r21)
    * - E10
      - Which interval an alias read that meets a core reset belongs to
        could not be told from the specification.

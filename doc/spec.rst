@@ -870,7 +870,12 @@ Stage         Work
               timer. The nets that repair changed are routed again the same
               way, for three rounds at most, and a round that changes no net
               keeps the last route. Each route fails on a router marker, an
-              antenna violation or an unrouted net.
+              antenna violation or an unrouted net. After the last route,
+              a held cell on a path below 5 ps of setup at SS, or driving
+              a net over the slew limit, takes its SLVT twin of the same
+              footprint (``eco/eco1_vt.tcl``, ``ECO1_VT_MARGIN``); no wire
+              changes and no cell moves, and the release's hold buffers
+              are left as they are.
 ``final``     The release's final stage and GDS writer, run on the ECO's
               folder: fill, supply connection, netlist, GDS.
 ============  ================================================================

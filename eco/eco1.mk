@@ -52,7 +52,7 @@ ECO1_ENV = FLOW_DIR=flow BUILD_DIR=$(ECO1_BUILD) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SD
            ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
            ECO_SETUP_PASSES=$(ECO1_SETUP_PASSES)
 
-.PHONY: eco1-src eco1-synth eco1 eco1-views eco1-copy-views eco1-clock-report eco1-own eco1-signoff eco1-except release-fingerprints eco1-picture
+.PHONY: eco1-fingerprints eco1-src eco1-synth eco1 eco1-views eco1-copy-views eco1-clock-report eco1-own eco1-signoff eco1-except release-fingerprints eco1-picture
 
 # ------------------------------------------------------------------
 #  Patched copy and its synthesis
@@ -240,7 +240,7 @@ ECO1_CONFIG ?= signoff/hacc_eco1.toml
 
 eco1-signoff: eco1
 	@status=0 ; \
-	for target in eco1-views eco1-own ; do \
+	for target in eco1-views eco1-own eco1-fingerprints ; do \
 	    $(MAKE) --no-print-directory $$target || { status=1 ; echo "$$target: failed" ; } ; \
 	done ; \
 	$(SIGNOFF) run $(ECO1_CONFIG) -j 8 --record || status=1 ; \
@@ -285,3 +285,12 @@ eco1-picture: $(ECO1_ODB)
 	BUILD_DIR=$(ECO1_BUILD) IMAGE_STAGE=6_final ECO_PREFIX=$(ECO1_PREFIX) QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -gui -no_init -no_splash -no_settings -threads $(THREADS) \
 	    -log $(ECO1_LOGS)/image.log eco/eco1_image.tcl
+
+# The ECO's stages against run r21's record: every stage of the record,
+# from the patched synthesis to the GDS, with an equal fingerprint in
+# this build (later stages, such as the views, are not in the record)
+eco1-fingerprints: $(ECO1_BUILD)/6_final.gds
+	@grep -v '^#' runs/r21_eco1_fingerprints.txt | sort | diff - <(awk 'NR == FNR { if ($$1 !~ /^#/) want[$$1] = 1 ; next } \
+	    ($$1 in want)' runs/r21_eco1_fingerprints.txt $(ECO1_FINGERPRINTS) | sort) \
+	    && echo "ECO fingerprints: all $$(grep -vc '^#' runs/r21_eco1_fingerprints.txt) stages equal run r21's" \
+	    || { echo "ECO fingerprints: differ from run r21's" ; exit 1 ; }

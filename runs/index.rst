@@ -35,6 +35,7 @@ r17    repeatability search          (none)     -        -         -     -      
 r18    two fresh clones, alike       2895b7d    +13.8    0         +6.8  0         0    10,775
 r19    release 1.1 ECO trial         ad8cb6f    -161.2   -2,898    +24.3 -         5    -
 r20    release 1.1 ECO, route 1      8a817e2    -141.5   -1,586    +22.3 -         0    -
+r21    release 1.1 ECO and sign-off  bd4a014    +9.4     0         +4.0  -         0    10,891
 =====  ============================  =========  =======  ========  ====  ========  ===  ==========
 
 Records of the runs that decided something:
@@ -82,3 +83,8 @@ Records of the runs that decided something:
 - ``r20_eco1_route.rst``: the same ECO with buffers beside far drivers
   and the route on the whole database, free of markers, and the crash
   of its first repair session.
+- ``r21_eco1_closure.rst``: why OpenROAD's repair crashed on the routed
+  ECO database, the edit stage's changes judged at the route, and the
+  ECO built by ``make eco1`` at bd4a014: SIGNOFF PASS of ``hacc-eco1``,
+  the own scripts with scan_clk skew missed by 0.3 ps, and a fresh
+  clone with the same fingerprint at all 26 ECO stages.

@@ -14,3 +14,18 @@ hacc,setup_slack_ns,0.013768
 hacc,synth_cells,72584
 hacc,timed_endpoints,41650
 hacc,wire_length_um,597895
+hacc-eco1,bench_cycles,13985
+hacc-eco1,bench_hits_per_cycle,3.477
+hacc-eco1,cell_area_um2,10891.4
+hacc-eco1,core_area_um2,29871.5
+hacc-eco1,die_area_um2,31415.8
+hacc-eco1,excepted_endpoints,758
+hacc-eco1,exceptions,16
+hacc-eco1,hold_slack_ns,0.003994
+hacc-eco1,max_delays_ns,12.882
+hacc-eco1,period_ns,0.941
+hacc-eco1,power_mw,91.1225
+hacc-eco1,setup_slack_ns,0.009354
+hacc-eco1,synth_cells,72513
+hacc-eco1,timed_endpoints,41650
+hacc-eco1,wire_length_um,639751

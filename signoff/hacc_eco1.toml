@@ -205,16 +205,17 @@ reason = "the old fan-in cones of the changed registers drive nothing once the n
 # ------------------------------------------------------------------
 
 # Set from the cone count and the trial rounds before the sign-off of
-# run r20. Its edit stage adds 2,537 cells: the 1,549 cells of the
-# copied cones, 984 buffers beside the drivers of database nets that
-# feed two or more new inputs or one more than 15 um away, and 4 from
-# the first repair. The repair rounds on the routed design are allowed
-# 313 more (about 20% of the cone). The sweep removes exactly the 1,401
-# cells listed as exceptions, and no start cell moves. The route takes
-# the 4,088 nets whose pins changed, and the check also counts the
-# 1,401 nets of the swept cells (trial layout of run r19); 2,511 more
-# are allowed for the neighbouring nets that the router moves and for
-# the repair rounds.
+# run r20, and kept for run r21. The edit stage of r20 added 2,537
+# cells: the 1,549 cells of the copied cones, 984 buffers beside the
+# drivers of database nets that feed two or more new inputs or one more
+# than 15 um away, and 4 from the first repair (r21: 1,549, 981 and 39,
+# 2,569 in all). The repair rounds on the routed design are allowed
+# about 20% of the cone more; r21's added none. The sweep removes
+# exactly the 1,401 cells listed as exceptions, and no start cell moves.
+# The route takes the nets whose pins changed (4,088 in r20, 4,152 in
+# r21), and the check also counts the 1,401 nets of the swept cells
+# (trial layout of run r19); the rest is allowed for the neighbouring
+# nets that the router moves and for the repair rounds.
 [[goal]]
 figure = "cells_added"
 max    = 2850

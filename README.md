@@ -23,8 +23,11 @@ edge, the stream at the east edge.
 ## Status
 
 Release 1.0.1 is **signed off**, and a clean checkout rebuilds it
-exactly. Release 1.1, the count aliases made as an ECO on it, is in
-work and not signed off (section Release 1.1).
+exactly. Release 1.1, the count aliases made as an ECO on it, gives
+**SIGNOFF PASS** on its layout (run r21) and rebuilds exactly, but one
+own target is missed: scan_clk skew at SS in shift is 80.3 ps against
+80 ps (section Release 1.1). Release 1.0.1 stays the signed-off
+layout for hand-off until that is closed.
 Run r18 built two fresh clones of 2895b7d, each with an empty build
 folder, by `make signoff` at the default 8 threads. They wrote the same
 fingerprint at all 20 stages, from the synthesized netlist through the
@@ -56,35 +59,47 @@ on the final database of release 1.0.1, and the release's RTL,
 testbench, constraints and flow scripts are unchanged. The RTL and test
 changes are patches in `eco/` that make applies to a copy in
 `build/eco1/src`, synthesized by the release's own script into
-`build/eco1/syn`. The ECO copies the fan-in cones of the 202 changed
-registers into the release database, removes the gates that then drive
-nothing, places the new cells with every start cell locked and routes
-the changed nets with every other net held (`eco/eco1.mk`). It has its
-own sign-off configuration, `signoff/hacc_eco1.toml` (`hacc-eco1`), with
-the locked limits, a `[frozen]` table on the release database and
-bounds on the ECO's size. Run record: `runs/r19_eco1_aliases.rst`.
+`build/eco1/syn`. The ECO (`eco/eco1.mk`, specification section 15)
+copies the fan-in cones of the 202 changed registers into the release
+database and removes the 1,401 gates that then drive nothing. It
+places the new cells with every start cell locked and routes the
+changed nets on the whole database, held nets that gain loads along
+the corridor of their release wiring. Repair rounds on the extracted
+layout work on the new cells; at the end, 15 held cells on release paths
+that the change slowed take their SLVT twins of the same footprint. It
+has its own sign-off configuration, `signoff/hacc_eco1.toml`
+(`hacc-eco1`), with the locked limits, a `[frozen]` table on the
+release database and bounds on the ECO's size.
 
-Release 1.1 is **not signed off**, and release 1.0.1 remains the
-signed-off layout. The trial layout of run r19, routed with every other
-net held as the plan has it, passes the bench, gate-level runs,
-equivalence with the patched RTL and its RTL, the frozen check,
-clocks, grid, IR drop and power, and misses setup at SS by 161 ps,
-slew on 481 pins, and routing, DRC and LVS: the router kept no
-corner spacing to the held wiring and left 5 markers. Run r20 routes
-the changed nets on the whole database, with buffers beside far
-drivers, and ends with no router marker, antenna or open, at -141.5 ps
-of setup before repair; every repair session on that database crashed
-in OpenROAD's repair (run r20, section 3), so its sign-off was not
-run. The misses stand in `signoff/pending`. `make signoff` builds and
-signs off release 1.0.1 and then runs the ECO as committed, which is
-not expected to pass yet.
+Release 1.1 is the layout of run r21, built by `make eco1` at commit
+bd4a014 (`runs/r21_eco1_closure.rst`); the commit that adds its views
+and records keeps the same scripts and settings. On that layout:
 
-![New cells of the ECO, run r19](doc/images/eco1_area.png)
+- `signoff run signoff/hacc_eco1.toml -j 8` gives **SIGNOFF PASS**
+  with `signoff/pending` empty (32 passed): setup at SS +9.4 ps, hold +4.0 ps at
+  FF, no slew or capacitance over its limit, routing, DRC and LVS
+  clean, ports, pins, pin order, outline, clock trees and placement
+  unchanged from release 1.0.1, 2,569 cells added, 1,401 removed, none
+  moved, 6,422 nets rerouted.
+- The own scripts pass except the clock report: scan_clk skew at SS in
+  shift is **80.3 ps against 80 ps**. Release 1.0.1 met it by 0.9 ps;
+  new wires beside the clock trees' wiring added coupling, which also
+  raised clk_core insertion at SS from 336.4 to 347.7 ps (limit 350).
+  It is open.
+- A fresh clone of bd4a014, starting from the release's build folder,
+  built the same fingerprint at all 26 ECO stages, from the patched
+  synthesis to the GDS (`make eco1-fingerprints`,
+  `runs/r21_eco1_fingerprints.txt`). A `make signoff` of both
+  configurations from an empty build folder was not run for this
+  release.
 
-New cells of the ECO highlighted on the r19 trial layout (drawn by
-`eco/eco1_image.tcl`, reduced to 600 pixels): the copied cones sit
+![New cells of the ECO, run r21](doc/images/eco1_area.png)
+
+New cells of the ECO highlighted on the r21 layout (drawn by
+`make eco1-picture`, reduced to 600 pixels): the copied cones sit
 beside the register unit in the south-west, between the table and bank
-macros.
+macros; the scattered cells are the buffers beside the drivers of
+database nets that the cones read.
 
 ## Release 1.0.1
 
@@ -135,34 +150,38 @@ The table gives each target of the specification against its latest
 measurement, the run that made it and that run's commit
 (`runs/index.rst`).
 
-Release 1.1 is not closed; its latest figures (run r20, routed ECO
-before repair, commit 8a817e2) are setup at SS -141.5 ps on 31
-endpoints, hold at SS +22.3 ps, 0 router markers, 0 antenna nets; the
-r19 trial's sign-off found clocks, IR drop and power within their
-limits (`runs/r19_eco1_aliases.rst`, `runs/r20_eco1_route.rst`). The
-table below is release 1.0.1's.
+The last column gives release 1.1 on the layout of run r21 (commit
+bd4a014; `signoff run signoff/hacc_eco1.toml` and `make eco1-own`).
 
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| Setup at SS, func | met at 941 ps | WNS +13.8 ps | r18, 2895b7d |
-| Hold at SS, TT, FF, both modes | met | worst +6.8 ps (FF, shift) | r18, 2895b7d |
-| Skew within a domain | 80 ps | clk_core 54.4 ps, clk_div2 30.3 ps, clk_div4 3.3 ps, clk_reg 2.7 ps at SS; scan_clk 79.1 ps in shift | r18, 2895b7d, `make clock_report` |
-| Skew across crossing endpoints | 80 ps | 55.0 ps at SS, 42.3 ps at FF, 46.2 ps at TT | r18, 2895b7d, `make clock_report` |
-| Insertion delay | 350 ps clk_core, 420 ps divided | 336.4 ps and 360.8 ps at SS | r18, 2895b7d, `make clock_report` |
-| Sustained throughput | at least 3.0 hits per cycle | 3.48 hits per cycle (model 3.49) | r18, 2895b7d, bench |
-| Hit latency, uncontended | at most 18 cycles | 15 awake, 16 from idle, RTL and final netlist | r18, 2895b7d, `make own-targets` |
-| Slot close delay | 40 cycles | 40 cycles, RTL and final netlist | r18, 2895b7d, `make own-targets` |
-| Idle power | at most 15% of full load | 2.5% (0.609 mW idle against 24.17 mW, standard cells at TT) | r18, 2895b7d, `make own-targets` |
-| SLVT share | at most 35% of cells | 4.4% | r18, 2895b7d, `make own-targets` |
-| Static IR drop | at most 3% per rail | 2.24% on VDD | r18, 2895b7d |
-| Die area | at most 31,416 um2 | 31,416 um2 (217.08 x 144.72 um) | r18, 2895b7d |
-| Placed cells | about 50,000 (estimate) | 84,255 in the final database, 80,336 placed with taps; 72,584 synthesized | r18, 2895b7d |
-| Utilization | 53% at the start | 61.0% final | r18, 2895b7d |
-| Routing | M1 to M7, no violation | 0 overflow, 0 router violations, 598 mm | r18, 2895b7d |
-| Bench coverage | 90% of lines and branches | 99.6% of lines, 98.3% of branches | r18, 2895b7d |
-| Mutants | 85% and 70% caught | 29 of 30 and 20 of 20 | r18, 2895b7d |
+| Target | Specification | Release 1.0.1 | Run, commit | Release 1.1 (r21) |
+|---|---|---|---|---|
+| Setup at SS, func | met at 941 ps | WNS +13.8 ps | r18, 2895b7d | +9.4 ps |
+| Hold at SS, TT, FF, both modes | met | worst +6.8 ps (FF, shift) | r18, 2895b7d | worst +4.0 ps (FF, both modes) |
+| Skew within a domain | 80 ps | clk_core 54.4 ps, clk_div2 30.3 ps, clk_div4 3.3 ps, clk_reg 2.7 ps at SS; scan_clk 79.1 ps in shift | r18, 2895b7d, `make clock_report` | clk_core 65.1 ps, clk_div2 30.3 ps, clk_div4 3.4 ps, clk_reg 2.7 ps at SS; scan_clk **80.3 ps** in shift, missed |
+| Skew across crossing endpoints | 80 ps | 55.0 ps at SS, 42.3 ps at FF, 46.2 ps at TT | r18, 2895b7d, `make clock_report` | 57.4 ps at SS, 44.6 ps at FF, 48.4 ps at TT |
+| Insertion delay | 350 ps clk_core, 420 ps divided | 336.4 ps and 360.8 ps at SS | r18, 2895b7d, `make clock_report` | 347.7 ps and 363.0 ps at SS |
+| Sustained throughput | at least 3.0 hits per cycle | 3.48 hits per cycle (model 3.49) | r18, 2895b7d, bench | 3.48 hits per cycle |
+| Hit latency, uncontended | at most 18 cycles | 15 awake, 16 from idle, RTL and final netlist | r18, 2895b7d, `make own-targets` | 15 awake, 16 from idle, RTL and final netlist |
+| Slot close delay | 40 cycles | 40 cycles, RTL and final netlist | r18, 2895b7d, `make own-targets` | 40 cycles, RTL and final netlist |
+| Idle power | at most 15% of full load | 2.5% (0.609 mW idle against 24.17 mW, standard cells at TT) | r18, 2895b7d, `make own-targets` | 2.5% (0.611 mW idle against 24.32 mW, standard cells at TT) |
+| SLVT share | at most 35% of cells | 4.4% | r18, 2895b7d, `make own-targets` | 4.41% |
+| Static IR drop | at most 3% per rail | 2.24% on VDD | r18, 2895b7d | 2.24% on VDD |
+| Die area | at most 31,416 um2 | 31,416 um2 (217.08 x 144.72 um) | r18, 2895b7d | 31,416 um2, unchanged |
+| Placed cells | about 50,000 (estimate) | 84,255 in the final database, 80,336 placed with taps; 72,584 synthesized | r18, 2895b7d | 85,423 in the final database (2,569 added, 1,401 removed) |
+| Utilization | 53% at the start | 61.0% final | r18, 2895b7d | 61.4% final |
+| Routing | M1 to M7, no violation | 0 overflow, 0 router violations, 598 mm | r18, 2895b7d | 0 router violations, 640 mm; 6,422 nets rerouted |
+| Bench coverage | 90% of lines and branches | 99.6% of lines, 98.3% of branches | r18, 2895b7d | 99.8% of lines, 98.5% of branches (patched RTL) |
+| Mutants | 85% and 70% caught | 29 of 30 and 20 of 20 | r18, 2895b7d | 29 of 30 and 20 of 20 |
 
 Known weaknesses:
+
+- Release 1.1 misses its scan_clk skew at SS in shift by 0.3 ps
+  (80.3 ps), and its clk_core insertion at SS has 2.3 ps left, since
+  the ECO's wiring runs beside the clock trees' wires (run r21).
+- Release 1.1 slows release paths that a new load or a longer route of
+  a held net touches; 15 held cells on such paths or nets take their
+  SLVT twins, and the worst slew at SS is 319.6 ps against 320 ps (run
+  r21).
 
 - With two pending entries, one link alternating between two words of
   one bank is taken at about half rate, since a bank takes a queue entry
@@ -233,7 +252,8 @@ Other targets:
 | `make fingerprints` | the build's record of stage fingerprints (section Repeatability) |
 | `make release-fingerprints` | holds the release 1.0.1 stages of the build to run r18's fingerprints |
 | `make eco1-src`, `make eco1-synth` | the patched copy of release 1.1 and its synthesis |
-| `make eco1` | the release 1.1 ECO on the release's final database: cones, edit, route and repair rounds, fill and GDS |
+| `make eco1` | the release 1.1 ECO on the release's final database: cones, edit, route and repair rounds, SLVT swaps of held cells, fill and GDS |
+| `make eco1-fingerprints` | holds the ECO stages of the build to run r21's fingerprints |
 | `make eco1-views`, `make eco1-copy-views` | views of the ECO layout, kept in `views/eco1/` |
 | `make eco1-own` | every own script on the ECO layout: clock report, scan flush, four-state reset, SLVT share, utilization, latency, close delay, idle power |
 | `make eco1-except`, `make eco1-picture` | the swept cells as `[frozen]` exceptions; the picture of the new cells |
@@ -266,6 +286,11 @@ What this rests on, from the search of run r17:
   randomization).
 - The detailed router's result does not depend on its thread count (7
   and 8 threads gave the same DEF), nor did placement's (4 and 8).
+
+The ECO of release 1.1 writes its stages' fingerprints into
+`build/eco1/flow/fingerprints.txt` the same way; a fresh clone built
+the same fingerprint at all 26 of them as the main build of run r21
+(`make eco1-fingerprints`).
 
 Repeatability was shown on one machine with its installed tool builds.
 Another machine or another build of OpenROAD may give another layout
