@@ -12,31 +12,31 @@ the clock tree is built the clocks are ideal, and hold is read only from
 the tree on. Overflow is the global router's total, DRC the router's
 violation count, and area the standard-cell area without macros.
 
-=====  ============================  =========  =======  ========  ====  ========  ===  ==========
-Run    Stage reached                 Commit     WNS      TNS       Hold  Overflow  DRC  Area um2
-=====  ============================  =========  =======  ========  ====  ========  ===  ==========
-r01    synthesis, PENDING_ENTRIES 4  349e36b    -226     -559,813  +9    -         -    11,661
-r02    placement, RTL in rework      (none)     -27.3    -197      -     0         -    9,939
-r03    placement, PENDING_ENTRIES 2  362bb24    +16.0    0         -     0         -    9,964
-r04    clock tree, frozen RTL        ac6cdef    -129.6   -6,916    -183  -         -    -
-r05    route and GDS, frozen RTL     136595b    -139.1   -9,290    -164  0         0    10,723
-r06    sign-off of r05               7ac940b    -139.1   -         -190  0         0    10,723
-r07    clock tree trials, r04 input  (none)     -215.2   -         -91   -         -    -
-r08    make signoff, clean checkout  0414f91    -118.0   -6,940    -52   0         0    10,682
-r09    ECO stage trials              (none)     -57.2    -978      -8    -         0    -
-r10    ECO stage and sign-off        05ef521    -1.8     -3        -21   0         0    11,726
-r11    wire model against r10        (none)     -101.4   -7,242    -     -         -    -
-r12    make signoff, clean checkout  9e66e16    -18.7    -125      -18   0         0    10,785
-r13    make signoff, clean checkout  05dcd95    -0.5     -1        -13   0         0    10,805
-r14    make signoff, stopped in CTS  f9c4210    -        -         -     -         -    -
-r15    make signoff, clean checkout  17d4b01    +6.8     0         -13   0         0    10,773
-r16    r15 build with 3ba1c22's ECO  3ba1c22    +5.7     0         +1.7  0         0    10,784
-r17    repeatability search          (none)     -        -         -     -         -    -
-r18    two fresh clones, alike       2895b7d    +13.8    0         +6.8  0         0    10,775
-r19    release 1.1 ECO trial         ad8cb6f    -161.2   -2,898    +24.3 -         5    -
-r20    release 1.1 ECO, route 1      8a817e2    -141.5   -1,586    +22.3 -         0    -
-r21    release 1.1 ECO and sign-off  bd4a014    +9.4     0         +4.0  -         0    10,891
-=====  ============================  =========  =======  ========  ====  ========  ===  ==========
+=====  ============================  =========  =======  ========  =====  ========  ===  ==========
+Run    Stage reached                 Commit     WNS      TNS       Hold   Overflow  DRC  Area um2
+=====  ============================  =========  =======  ========  =====  ========  ===  ==========
+r01    synthesis, PENDING_ENTRIES 4  349e36b    -226     -559,813  +9     -         -    11,661
+r02    placement, RTL in rework      (none)     -27.3    -197      -      0         -    9,939
+r03    placement, PENDING_ENTRIES 2  362bb24    +16.0    0         -      0         -    9,964
+r04    clock tree, frozen RTL        ac6cdef    -129.6   -6,916    -183   -         -    -
+r05    route and GDS, frozen RTL     136595b    -139.1   -9,290    -164   0         0    10,723
+r06    sign-off of r05               7ac940b    -139.1   -         -190   0         0    10,723
+r07    clock tree trials, r04 input  (none)     -215.2   -         -91    -         -    -
+r08    make signoff, clean checkout  0414f91    -118.0   -6,940    -52    0         0    10,682
+r09    ECO stage trials              (none)     -57.2    -978      -8     -         0    -
+r10    ECO stage and sign-off        05ef521    -1.8     -3        -21    0         0    11,726
+r11    wire model against r10        (none)     -101.4   -7,242    -      -         -    -
+r12    make signoff, clean checkout  9e66e16    -18.7    -125      -18    0         0    10,785
+r13    make signoff, clean checkout  05dcd95    -0.5     -1        -13    0         0    10,805
+r14    make signoff, stopped in CTS  f9c4210    -        -         -      -         -    -
+r15    make signoff, clean checkout  17d4b01    +6.8     0         -13    0         0    10,773
+r16    r15 build with 3ba1c22's ECO  3ba1c22    +5.7     0         +1.7   0         0    10,784
+r17    repeatability search          (none)     -        -         -      -         -    -
+r18    two fresh clones, alike       2895b7d    +13.8    0         +6.8   0         0    10,775
+r19    release 1.1 ECO trial         ad8cb6f    -161.2   -2,898    +24.3  -         5    -
+r20    release 1.1 ECO, route 1      8a817e2    -141.5   -1,586    +22.3  -         0    -
+r21    release 1.1 ECO and sign-off  bd4a014    +9.4     0         +4.0   -         0    10,891
+=====  ============================  =========  =======  ========  =====  ========  ===  ==========
 
 Records of the runs that decided something:
 

@@ -79,12 +79,12 @@ pins were over the slew limit, all on held database nets that had
 gained a tap. Such a net loses its wires and is routed again, and the
 route went round the held wiring on M2 and M3:
 
-============  =========================  =========================
-Net           Release 1.0.1              r21 scratch route
-============  =========================  =========================
-``_036847_``  70.8 um, 13.6 fF, M6 trunk  152.0 um, 30.6 fF, M2 to M7
-``_036441_``  69.5 um, 14.5 fF, M6 trunk  131.9 um, 25.7 fF, M2 to M5
-============  =========================  =========================
+============  ===========================  ============================
+Net           Release 1.0.1                r21 scratch route
+============  ===========================  ============================
+``_036847_``  70.8 um, 13.6 fF, M6 trunk   152.0 um, 30.6 fF, M2 to M7
+``_036441_``  69.5 um, 14.5 fF, M6 trunk   131.9 um, 25.7 fF, M2 to M5
+============  ===========================  ============================
 
 Its held INVx1 driver went from 261 ps of slew to 541 ps. Left free
 for repair, such nets stopped the edit stage, since repair may not
