@@ -144,6 +144,11 @@ held nets driven by INVx1 cells. ``eco/eco1_vt.tcl`` gave 15 held
 cells their SLVT twins: 10 on the paths below 5 ps of setup, 5 held
 drivers of nets over the slew limit; no hold buffer was swapped.
 
+The ECO area on the final layout is ``doc/images/eco1_area.png``
+(``make eco1-picture``, reduced to 600 pixels): the copied cones beside
+the register unit in the south-west, and the taps beside their drivers
+across the west half of the core.
+
 4 Sign-off of hacc-eco1
 =======================
 
@@ -179,6 +184,29 @@ bench        17 of 17, 3.477 hits per cycle; gatesim 24 of 24; equiv and rtl
 faults       the planted clear to zero (``alias_clear_zero``) fails the bench
 rebuilt      ``views/eco1`` equal the build's views
 ===========  ================================================================
+
+Timing before and after, worst slack in ps from the sign-off's own
+timer (release 1.0.1: ``signoff run signoff/hacc.toml --only slack``
+on the release's final database of this build, whose fingerprints
+equal run r18's):
+
+================  =============  =============
+Check             Release 1.0.1  Release 1.1
+================  =============  =============
+setup, func SS    +13.8          +9.4
+setup, func FF    +203.3         +210.0
+hold, func SS     +21.3          +22.2
+hold, func FF     +9.9           +4.0
+setup, shift SS   +860.2         +860.2
+setup, shift FF   +902.0         +902.0
+hold, shift SS    +23.2          +23.9
+hold, shift FF    +6.8           +4.0
+================  =============  =============
+
+The worst hold at FF, in both modes, is now the release path
+``u_lane1.s2_toa_walk[17]`` to ``u_lane1.s3_time[18]``, 5.9 ps less
+than in release 1.0.1 in function; no cell on it changed, so the
+clock arrivals moved it (section 5).
 
 A second ``signoff run signoff/hacc_eco1.toml -j 8`` on the same
 layout, with ``signoff/pending`` empty, gave **SIGNOFF PASS hacc-eco1:
