@@ -876,6 +876,22 @@ Stage         Work
               footprint (``eco/eco1_vt.tcl``, ``ECO1_VT_MARGIN``); no wire
               changes and no cell moves, and the release's hold buffers
               are left as they are.
+``clock``     ``eco/eco1_clock.sh`` takes away coupling that the ECO's wires
+              added to late clock wiring. At SS in shift, on the extracted
+              layout, it takes every scan_clk sink that arrives more than
+              76 ps after the earliest (``ECO1_CLOCK_SELECT``) and the clock
+              nets on its way from the port (``eco/eco1_clock_select.tcl``).
+              Against an extraction of the release's final database, each
+              signal net whose coupling to one of those clock nets grew by
+              more than 0.02 fF (``eco/clock_coupling.py``,
+              ``ECO1_CLOCK_MIN_COUPLING``) loses its wires and is routed
+              again, while a keep-out wire lies on each free track beside
+              those clock nets' wires on M4 to M7 (``eco/clock_strips.py``),
+              held as the fixed wiring of a net of its own for that one route
+              and removed after it (``eco/eco1_clock_route.tcl``). Clock nets
+              keep their wiring. The route fails on a router marker, an
+              antenna violation or an unrouted net, and the SLVT swaps then
+              run again on its extraction.
 ``final``     The release's final stage and GDS writer, run on the ECO's
               folder: fill, supply connection, netlist, GDS.
 ============  ================================================================

@@ -27,6 +27,12 @@
 #                     DRT-1231 stop
 #   ECO1_VT_MARGIN    ps of setup below which held cells on a path take
 #                     their SLVT twins after the last route
+#   ECO1_CLOCK_SELECT ps after the earliest scan_clk sink at SS in shift
+#                     beyond which the clock stage takes a sink's clock
+#                     nets (the limit is 80)
+#   ECO1_CLOCK_MIN_COUPLING fF of coupling added to one of those nets that
+#                     has a signal net routed again
+#   ECO1_CLOCK_LAYERS layers of clock wiring that get keep-outs beside them
 ECO1_DIR          := build/eco1
 ECO1_SRC          := $(ECO1_DIR)/src
 ECO1_SYNTH        := $(ECO1_DIR)/syn/hacc.v
@@ -46,6 +52,9 @@ ECO1_HOLD_SESSIONS ?= ff:func ss:shift ff:shift
 ECO1_ROUNDS       ?= 3
 ECO1_ROUTE_TRIES  ?= 3
 ECO1_VT_MARGIN    ?= 5
+ECO1_CLOCK_SELECT ?= 76
+ECO1_CLOCK_MIN_COUPLING ?= 0.02
+ECO1_CLOCK_LAYERS ?= M4 M5 M6 M7
 
 ECO1_ENV = FLOW_DIR=flow BUILD_DIR=$(ECO1_BUILD) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) \
            ECO_PREFIX=$(ECO1_PREFIX) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
@@ -138,14 +147,32 @@ $(ECO1_BUILD)/eco.odb: $(ECO1_KEYS)/route.key
 	    ECO1_HOLD_SESSIONS='$(ECO1_HOLD_SESSIONS)' eco/eco1_route.sh
 
 # ------------------------------------------------------------------
+#  Clock stage
+# ------------------------------------------------------------------
+
+# Signal nets whose new coupling slowed the late scan_clk sinks are
+# routed again off the tracks beside those sinks' clock wiring
+# (eco/eco1_clock.sh). It starts from the route stage's last database.
+$(eval $(call eco1_key,clock,$(ECO1_BUILD)/eco.odb,$(ECO1_BUILD)/eco1_vt.odb $(BUILD_DIR)/6_final.odb $(ECO1_BUILD)/eco1_held_cells.txt $(SDC) $(SHIFT_SDC) flow/common.tcl flow/stage_reports.tcl eco/extract.tcl eco/eco1_clock_select.tcl eco/clock_coupling.py eco/clock_strips.py eco/eco1_clock_route.tcl eco/eco1_vt.tcl eco/eco1_clock.sh,$(ECO1_CLOCK_SELECT) $(ECO1_CLOCK_MIN_COUPLING) [$(ECO1_CLOCK_LAYERS)] $(ECO1_ROUTE_TRIES) $(ECO1_VT_MARGIN) $(ROUTE_THREADS) $(ROUTE_END_ITER)))
+
+$(ECO1_BUILD)/eco1_clock_final.odb: $(ECO1_KEYS)/clock.key
+	$(ECO1_ENV) RUN_OPENROAD='$(RUN_OPENROAD)' ROUTE_THREADS=$(ROUTE_THREADS) ECO_START=$(BUILD_DIR)/6_final.odb \
+	    ECO1_ROUTE_TRIES=$(ECO1_ROUTE_TRIES) ECO1_VT_MARGIN=$(ECO1_VT_MARGIN) ECO1_CLOCK_SELECT=$(ECO1_CLOCK_SELECT) \
+	    ECO1_CLOCK_MIN_COUPLING=$(ECO1_CLOCK_MIN_COUPLING) ECO1_CLOCK_LAYERS='$(ECO1_CLOCK_LAYERS)' eco/eco1_clock.sh
+	flow/fingerprint.sh $(ECO1_FINGERPRINTS) eco1_clock_choice $(ECO1_BUILD)/eco1_clock_select_victims.txt \
+	    $(ECO1_BUILD)/eco1_clock_aggressors.txt $(ECO1_BUILD)/eco1_clock_strips.tcl
+
+# ------------------------------------------------------------------
 #  Fill, GDS and views
 # ------------------------------------------------------------------
 
-# The release's final stage and GDS writer, on the ECO's folder
-$(eval $(call eco1_key,final,$(ECO1_BUILD)/eco.odb,$(ECO1_BUILD)/eco.odb flow/common.tcl flow/final.tcl flow/stream.py,))
+# The release's final stage and GDS writer, on the ECO's folder; it
+# reads eco.odb, which takes the clock stage's result
+$(eval $(call eco1_key,final,$(ECO1_BUILD)/eco1_clock_final.odb,$(ECO1_BUILD)/eco1_clock_final.odb flow/common.tcl flow/final.tcl flow/stream.py,))
 
 $(ECO1_BUILD)/6_final.odb: export CORNERS = ss
 $(ECO1_BUILD)/6_final.odb: $(ECO1_KEYS)/final.key
+	cp $(ECO1_BUILD)/eco1_clock_final.odb $(ECO1_BUILD)/eco.odb
 	BUILD_DIR=$(ECO1_BUILD) $(RUN_OPENROAD) -log $(ECO1_LOGS)/final.log flow/final.tcl > /dev/null \
 	    || { tail -20 $(ECO1_LOGS)/final.log ; exit 1 ; }
 
@@ -286,11 +313,13 @@ eco1-picture: $(ECO1_ODB)
 	    $(OPENROAD) -gui -no_init -no_splash -no_settings -threads $(THREADS) \
 	    -log $(ECO1_LOGS)/image.log eco/eco1_image.tcl
 
-# The ECO's stages against run r21's record: every stage of the record,
-# from the patched synthesis to the GDS, with an equal fingerprint in
-# this build (later stages, such as the views, are not in the record)
+# The ECO's stages against the record of run r22: every stage of the
+# record, from the patched synthesis to the GDS, with an equal
+# fingerprint in this build (later stages, such as the views, are not
+# in the record)
+ECO1_RECORD ?= runs/r22_eco1_fingerprints.txt
 eco1-fingerprints: $(ECO1_BUILD)/6_final.gds
-	@grep -v '^#' runs/r21_eco1_fingerprints.txt | sort | diff - <(awk 'NR == FNR { if ($$1 !~ /^#/) want[$$1] = 1 ; next } \
-	    ($$1 in want)' runs/r21_eco1_fingerprints.txt $(ECO1_FINGERPRINTS) | sort) \
-	    && echo "ECO fingerprints: all $$(grep -vc '^#' runs/r21_eco1_fingerprints.txt) stages equal run r21's" \
-	    || { echo "ECO fingerprints: differ from run r21's" ; exit 1 ; }
+	@grep -v '^#' $(ECO1_RECORD) | sort | diff - <(awk 'NR == FNR { if ($$1 !~ /^#/) want[$$1] = 1 ; next } \
+	    ($$1 in want)' $(ECO1_RECORD) $(ECO1_FINGERPRINTS) | sort) \
+	    && echo "ECO fingerprints: all $$(grep -vc '^#' $(ECO1_RECORD)) stages equal $(ECO1_RECORD)" \
+	    || { echo "ECO fingerprints: differ from $(ECO1_RECORD)" ; exit 1 ; }
