@@ -196,7 +196,9 @@ specification and not designed out.
        ``build/eco1/src`` with its own description and writes to
        ``build/eco1/syn`` (spec 15.1).
      - ``equiv`` and ``rtl`` of ``hacc-eco1`` in ``make signoff``;
-       ``make release-fingerprints`` (release stages equal to run r18)
+       ``make release-fingerprints`` (release stages equal to run r18;
+       in run r22 all 19 layout stages were, and the views stage was
+       not, which is listed in ``signoff/pending``)
    * - E3
      - Bounds on rerouted nets and added cells taken from the cone count
        alone fail a correct ECO: the router moves neighbouring nets and
@@ -209,9 +211,12 @@ specification and not designed out.
        along the corridor of their release wiring (run r21), and the
        clock report measures insertion and skew on the ECO layout (spec
        15.2, 15.3). Bounds are the cone count plus an allowance from the
-       trial rounds.
+       trial rounds. Run r21's new wiring beside the clock trees took
+       scan_clk skew over its limit, so a clock stage routes the nets
+       that added coupling to the latest sinks' clock nets again, off
+       the tracks beside them (run r22).
      - ``frozen`` and ``goals`` of ``hacc-eco1``; ``make eco1-own``
-       (clock report on the ECO layout)
+       (clock report on the ECO layout, met in run r22)
    * - E4
      - The ECO's bench was the release's, which never reads 0x0018 to
        0x001C, so no alias behaviour was tested and the planted fault
@@ -262,8 +267,9 @@ specification and not designed out.
      - low
      - The stage fails on any antenna violation or unrouted net
        (spec 15.2).
-     - ``eco/eco1_droute.tcl`` in each route round (0 markers, 0 antenna
-       nets and 0 open nets in every route of runs r20 and r21)
+     - ``eco/eco1_droute.tcl`` in each route round and
+       ``eco/eco1_clock_route.tcl`` in the clock stage (0 markers, 0
+       antenna nets and 0 open nets in every route of runs r20 to r22)
    * - E10
      - Which interval an alias read that meets a core reset belongs to
        could not be told from the specification.

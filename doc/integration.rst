@@ -397,21 +397,20 @@ of release 1.0.1, and its LEF and pin order equal release 1.0.1's byte
 for byte. Its Liberty views (SS, TT, FF) are in ``views/eco1/``; the
 netlist, SPEF, SDC and GDS are written by ``make eco1-views`` into
 ``build/eco1/flow/views``. The sign-off of release 1.1 gives SIGNOFF
-PASS on the layout of run r21, but its scan_clk skew at SS in shift is
-80.3 ps against the 80 ps of the specification, so release 1.0.1
-remains the signed-off hand-off until that is closed. Timing figures
-that changed for the chip team (run r21, SS unless named):
+PASS on the layout of run r22, and every own target of the
+specification is met on it. Timing figures that changed for the chip
+team (run r22, SS unless named):
 
 ===============================  ==================  ==================
 Figure                           Release 1.0.1       Release 1.1
 ===============================  ==================  ==================
-clk_core insertion               336.4 ps            347.7 ps
-clk_div2 insertion               360.8 ps            363.0 ps
-scan_clk skew in shift           79.1 ps             80.3 ps (limit 80)
-Port skew, worst (func)          27.7 ps             37.3 ps (limit 47.1)
-Port skew, scan_clk in shift     38.1 ps             39.3 ps (limit 250)
-Internal setup, worst            +13.8 ps            +9.4 ps
-Hold, worst (FF)                 +6.8 ps             +4.0 ps
+clk_core insertion               336.4 ps            337.0 ps
+clk_div2 insertion               360.8 ps            357.5 ps
+scan_clk skew in shift           79.1 ps             75.5 ps (limit 80)
+Port skew, worst (func)          27.7 ps             29.1 ps (limit 47.1)
+Port skew, scan_clk in shift     38.1 ps             37.2 ps (limit 250)
+Internal setup, worst            +13.8 ps            +10.9 ps
+Hold, worst (FF)                 +6.8 ps             +5.7 ps
 ===============================  ==================  ==================
 
 The port budgets and the ports' drive and load are those of release
@@ -435,7 +434,7 @@ Two rules of the register port need the controller's care:
 Release 1.1 was made as an ECO on the routed database of release 1.0.1.
 That layout carries no spare cells, so a later change can't be made in
 metal alone: it needs new cells, as this one did (2,569 cells added,
-1,401 removed, none moved, 6,422 nets rerouted, and 15 release cells
+1,401 removed, none moved, 6,482 nets rerouted, and 15 release cells
 swapped to their SLVT twins in place).
 
 10 Known weaknesses
@@ -466,8 +465,8 @@ r18 gave SIGNOFF PASS. The limits below are known.
 - One mutant of the sign-off's set survives (29 of 30 caught). It
   changes only data of a queue entry that becomes invalid in the same
   update, so no output shows it (run r18).
-- Release 1.1 (run r21): scan_clk skew at SS in shift is 80.3 ps
-  against the 80 ps of the specification, and clk_core insertion at SS
-  is 347.7 ps against 350 ps, since the ECO's new wiring runs beside
-  the clock trees' wires. Release 1.1's Liberty views carry these
-  arrivals.
+- Release 1.1 (run r22): the ECO's new wiring adds coupling to clock
+  wiring; the ECO takes it off again only at the clock nets of the
+  latest scan_clk sinks, so other clock arrivals differ from release
+  1.0.1's by a few ps either way (see the table in section 9).
+  Release 1.1's Liberty views carry these arrivals.

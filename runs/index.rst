@@ -36,6 +36,7 @@ r18    two fresh clones, alike       2895b7d    +13.8    0         +6.8   0     
 r19    release 1.1 ECO trial         ad8cb6f    -161.2   -2,898    +24.3  -         5    -
 r20    release 1.1 ECO, route 1      8a817e2    -141.5   -1,586    +22.3  -         0    -
 r21    release 1.1 ECO and sign-off  bd4a014    +9.4     0         +4.0   -         0    10,891
+r22    fresh clone; ECO clock stage  643fed4    +10.9    0         +5.7   -         0    10,891
 =====  ============================  =========  =======  ========  =====  ========  ===  ==========
 
 Records of the runs that decided something:
@@ -88,3 +89,8 @@ Records of the runs that decided something:
   ECO built by ``make eco1`` at bd4a014: SIGNOFF PASS of ``hacc-eco1``,
   the own scripts with scan_clk skew missed by 0.3 ps, and a fresh
   clone with the same fingerprint at all 26 ECO stages.
+- ``r22_eco1_clock.rst``: release 1.0.1 rebuilt and signed off in a
+  fresh clone (19 of 20 stages as in r18, the views not), and the ECO's
+  clock stage, which took scan_clk skew from 80.3 to 75.5 ps: SIGNOFF
+  PASS of ``hacc-eco1`` with every own script passing, and a clone with
+  the same fingerprint at all 30 ECO stages.

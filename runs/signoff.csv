@@ -21,11 +21,11 @@ hacc-eco1,core_area_um2,29871.5
 hacc-eco1,die_area_um2,31415.8
 hacc-eco1,excepted_endpoints,758
 hacc-eco1,exceptions,16
-hacc-eco1,hold_slack_ns,0.003994
+hacc-eco1,hold_slack_ns,0.005681
 hacc-eco1,max_delays_ns,12.882
 hacc-eco1,period_ns,0.941
-hacc-eco1,power_mw,91.1225
-hacc-eco1,setup_slack_ns,0.009354
+hacc-eco1,power_mw,91.114
+hacc-eco1,setup_slack_ns,0.010878
 hacc-eco1,synth_cells,72513
 hacc-eco1,timed_endpoints,41650
-hacc-eco1,wire_length_um,639751
+hacc-eco1,wire_length_um,639655

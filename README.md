@@ -22,26 +22,26 @@ edge, the stream at the east edge.
 
 ## Status
 
-Release 1.0.1 is **signed off**, and a clean checkout rebuilds it
-exactly. Release 1.1, the count aliases made as an ECO on it, gives
-**SIGNOFF PASS** on its layout (run r21) and rebuilds exactly, but one
-own target is missed: scan_clk skew at SS in shift is 80.3 ps against
-80 ps (section Release 1.1). Release 1.0.1 stays the signed-off
-layout for hand-off until that is closed.
-Run r18 built two fresh clones of 2895b7d, each with an empty build
-folder, by `make signoff` at the default 8 threads. They wrote the same
-fingerprint at all 20 stages, from the synthesized netlist through the
-clock trees, routing, ECO, final database and GDS to the views
-(`runs/r18_repeatable_release.rst`). Taken to the release commit, which
-adds the views of that build, `make signoff` rebuilt no stage and gave
-SIGNOFF PASS (29 passed) in both clones, `rebuilt` included, and a
-third fresh clone of the release commit itself built the same layout
-and views and gave SIGNOFF PASS as well. Setup,
-hold, slew, capacitance, port budgets and skew, DRC, LVS, IR drop,
-power, equivalence and the bench, gate-level, coverage and mutant
-checks pass, as do every target of the own clock report and the own
-scripts. The run records in `runs/` give each step's cause and
-figures, and `signoff/pending` is empty.
+Release 1.0.1 is **signed off**. Release 1.1, the count aliases made
+as an ECO on it, gives **SIGNOFF PASS** on its layout (run r22), and
+every own script passes on it, the clock report included (section
+Release 1.1).
+
+Run r22 rebuilt release 1.0.1 in a fresh clone of 20c4883 from an empty
+build folder by `make signoff`: 19 of its 20 stages wrote run r18's
+fingerprint, from the synthesized netlist through the clock trees,
+routing, ECO and final database to the GDS, every own script passed,
+and `signoff run signoff/hacc.toml` gave SIGNOFF PASS (28 passed) with
+run r18's figures. The views stage wrote another fingerprint than
+r18's, though the committed views (LEF, Liberty, pin order) are
+byte-equal; `make release-fingerprints`, and with it `make signoff`,
+fails on that, and the item stands in `signoff/pending` (section
+Repeatability). Setup, hold, slew, capacitance, port budgets and skew,
+DRC, LVS, IR drop, power, equivalence and the bench, gate-level,
+coverage and mutant checks pass for both releases. Run r18 had built
+release 1.0.1 in three fresh clones with the same fingerprint at all 20
+stages (`runs/r18_repeatable_release.rst`). The run records in `runs/`
+give each step's cause and figures.
 
 ## Release 1.1
 
@@ -66,32 +66,39 @@ places the new cells with every start cell locked and routes the
 changed nets on the whole database, held nets that gain loads along
 the corridor of their release wiring. Repair rounds on the extracted
 layout work on the new cells; at the end, 15 held cells on release paths
-that the change slowed take their SLVT twins of the same footprint. It
-has its own sign-off configuration, `signoff/hacc_eco1.toml`
-(`hacc-eco1`), with the locked limits, a `[frozen]` table on the
-release database and bounds on the ECO's size.
+that the change slowed take their SLVT twins of the same footprint.
+A clock stage then routes again the signal nets whose coupling to the
+clock nets of the latest scan_clk sinks grew against the release, with
+keep-out wires beside those clock wires for that route. The ECO has its
+own sign-off configuration, `signoff/hacc_eco1.toml` (`hacc-eco1`),
+with the locked limits, a `[frozen]` table on the release database and
+bounds on the ECO's size.
 
-Release 1.1 is the layout of run r21, built by `make eco1` at commit
-bd4a014 (`runs/r21_eco1_closure.rst`); the commit that adds its views
+Release 1.1 is the layout of run r22, built by `make eco1` at commit
+643fed4 (`runs/r22_eco1_clock.rst`); the commit that adds its views
 and records keeps the same scripts and settings. On that layout:
 
 - `signoff run signoff/hacc_eco1.toml -j 8` gives **SIGNOFF PASS**
-  with `signoff/pending` empty (32 passed): setup at SS +9.4 ps, hold +4.0 ps at
-  FF, no slew or capacitance over its limit, routing, DRC and LVS
-  clean, ports, pins, pin order, outline, clock trees and placement
-  unchanged from release 1.0.1, 2,569 cells added, 1,401 removed, none
-  moved, 6,422 nets rerouted.
-- The own scripts pass except the clock report: scan_clk skew at SS in
-  shift is **80.3 ps against 80 ps**. Release 1.0.1 met it by 0.9 ps;
-  new wires beside the clock trees' wiring added coupling, which also
-  raised clk_core insertion at SS from 336.4 to 347.7 ps (limit 350).
-  It is open.
-- A fresh clone of bd4a014, starting from the release's build folder,
-  built the same fingerprint at all 26 ECO stages, from the patched
-  synthesis to the GDS (`make eco1-fingerprints`,
-  `runs/r21_eco1_fingerprints.txt`). A `make signoff` of both
-  configurations from an empty build folder was not run for this
-  release.
+  (31 passed): setup at SS +10.9 ps, hold +5.7 ps at FF, no slew or
+  capacitance over its limit, routing, DRC and LVS clean, ports,
+  pins, pin order, outline, clock trees and placement unchanged from
+  release 1.0.1, 2,569 cells added, 1,401 removed, none moved, 6,482
+  nets rerouted.
+- Every own script passes: the clock report (scan_clk skew at SS in
+  shift 75.5 ps, clk_core insertion at SS 337.0 ps), scan flush of
+  16 chains, four-state reset, SLVT share 4.41%, utilization 61.39%,
+  latency 15 cycles awake and 16 from idle, close delay 40 cycles,
+  idle power ratio 2.51%.
+- Run r21, the same ECO without the clock stage, missed the scan_clk
+  skew by 0.3 ps (80.3 ps): the ECO's wires beside the clock trees'
+  wiring added coupling. The clock stage rerouted 107 nets with 234
+  keep-outs and took 28.3 fF off the 32 clock nets of the 33 latest
+  sinks.
+- The ECO's build repeats: its first 24 stages, to the SLVT swaps,
+  wrote run r21's fingerprints in two build folders, and clone A of
+  run r22, taken to 643fed4, wrote the main build's fingerprint at all
+  30 stages, the clock stage and the GDS included (`make
+  eco1-fingerprints`, `runs/r22_eco1_fingerprints.txt`).
 
 ![New cells of the ECO, run r21](doc/images/eco1_area.png)
 
@@ -99,7 +106,8 @@ New cells of the ECO highlighted on the r21 layout (drawn by
 `make eco1-picture`, reduced to 600 pixels): the copied cones sit
 beside the register unit in the south-west, between the table and bank
 macros; the scattered cells are the buffers beside the drivers of
-database nets that the cones read.
+database nets that the cones read. The clock stage of run r22 moved
+only wires, so its cells and their places are those of the picture.
 
 ## Release 1.0.1
 
@@ -150,38 +158,47 @@ The table gives each target of the specification against its latest
 measurement, the run that made it and that run's commit
 (`runs/index.rst`).
 
-The last column gives release 1.1 on the layout of run r21 (commit
-bd4a014; `signoff run signoff/hacc_eco1.toml` and `make eco1-own`).
+The last column gives release 1.1 on the layout of run r22 (commit
+643fed4; `signoff run signoff/hacc_eco1.toml` and `make eco1-own`).
 
-| Target | Specification | Release 1.0.1 | Run, commit | Release 1.1 (r21) |
+| Target | Specification | Release 1.0.1 | Run, commit | Release 1.1 (r22) |
 |---|---|---|---|---|
-| Setup at SS, func | met at 941 ps | WNS +13.8 ps | r18, 2895b7d | +9.4 ps |
-| Hold at SS, TT, FF, both modes | met | worst +6.8 ps (FF, shift) | r18, 2895b7d | worst +4.0 ps (FF, both modes) |
-| Skew within a domain | 80 ps | clk_core 54.4 ps, clk_div2 30.3 ps, clk_div4 3.3 ps, clk_reg 2.7 ps at SS; scan_clk 79.1 ps in shift | r18, 2895b7d, `make clock_report` | clk_core 65.1 ps, clk_div2 30.3 ps, clk_div4 3.4 ps, clk_reg 2.7 ps at SS; scan_clk **80.3 ps** in shift, missed |
-| Skew across crossing endpoints | 80 ps | 55.0 ps at SS, 42.3 ps at FF, 46.2 ps at TT | r18, 2895b7d, `make clock_report` | 57.4 ps at SS, 44.6 ps at FF, 48.4 ps at TT |
-| Insertion delay | 350 ps clk_core, 420 ps divided | 336.4 ps and 360.8 ps at SS | r18, 2895b7d, `make clock_report` | 347.7 ps and 363.0 ps at SS |
+| Setup at SS, func | met at 941 ps | WNS +13.8 ps | r18, 2895b7d | +10.9 ps |
+| Hold at SS, TT, FF, both modes | met | worst +6.8 ps (FF, shift) | r18, 2895b7d | worst +5.7 ps (FF, shift) |
+| Skew within a domain | 80 ps | clk_core 54.4 ps, clk_div2 30.3 ps, clk_div4 3.3 ps, clk_reg 2.7 ps at SS; scan_clk 79.1 ps in shift | r18, 2895b7d, `make clock_report` | clk_core 55.1 ps, clk_div2 30.2 ps, clk_div4 3.4 ps, clk_reg 2.7 ps at SS; scan_clk 75.5 ps in shift |
+| Skew across crossing endpoints | 80 ps | 55.0 ps at SS, 42.3 ps at FF, 46.2 ps at TT | r18, 2895b7d, `make clock_report` | 54.0 ps at SS, 42.4 ps at FF, 45.8 ps at TT |
+| Insertion delay | 350 ps clk_core, 420 ps divided | 336.4 ps and 360.8 ps at SS | r18, 2895b7d, `make clock_report` | 337.0 ps and 357.5 ps at SS |
 | Sustained throughput | at least 3.0 hits per cycle | 3.48 hits per cycle (model 3.49) | r18, 2895b7d, bench | 3.48 hits per cycle |
 | Hit latency, uncontended | at most 18 cycles | 15 awake, 16 from idle, RTL and final netlist | r18, 2895b7d, `make own-targets` | 15 awake, 16 from idle, RTL and final netlist |
 | Slot close delay | 40 cycles | 40 cycles, RTL and final netlist | r18, 2895b7d, `make own-targets` | 40 cycles, RTL and final netlist |
-| Idle power | at most 15% of full load | 2.5% (0.609 mW idle against 24.17 mW, standard cells at TT) | r18, 2895b7d, `make own-targets` | 2.5% (0.611 mW idle against 24.32 mW, standard cells at TT) |
+| Idle power | at most 15% of full load | 2.5% (0.609 mW idle against 24.17 mW, standard cells at TT) | r18, 2895b7d, `make own-targets` | 2.5% (0.611 mW idle against 24.31 mW, standard cells at TT) |
 | SLVT share | at most 35% of cells | 4.4% | r18, 2895b7d, `make own-targets` | 4.41% |
 | Static IR drop | at most 3% per rail | 2.24% on VDD | r18, 2895b7d | 2.24% on VDD |
 | Die area | at most 31,416 um2 | 31,416 um2 (217.08 x 144.72 um) | r18, 2895b7d | 31,416 um2, unchanged |
 | Placed cells | about 50,000 (estimate) | 84,255 in the final database, 80,336 placed with taps; 72,584 synthesized | r18, 2895b7d | 85,423 in the final database (2,569 added, 1,401 removed) |
 | Utilization | 53% at the start | 61.0% final | r18, 2895b7d | 61.4% final |
-| Routing | M1 to M7, no violation | 0 overflow, 0 router violations, 598 mm | r18, 2895b7d | 0 router violations, 640 mm; 6,422 nets rerouted |
+| Routing | M1 to M7, no violation | 0 overflow, 0 router violations, 598 mm | r18, 2895b7d | 0 router violations, 640 mm; 6,482 nets rerouted |
 | Bench coverage | 90% of lines and branches | 99.6% of lines, 98.3% of branches | r18, 2895b7d | 99.8% of lines, 98.5% of branches (patched RTL) |
 | Mutants | 85% and 70% caught | 29 of 30 and 20 of 20 | r18, 2895b7d | 29 of 30 and 20 of 20 |
 
 Known weaknesses:
 
-- Release 1.1 misses its scan_clk skew at SS in shift by 0.3 ps
-  (80.3 ps), and its clk_core insertion at SS has 2.3 ps left, since
-  the ECO's wiring runs beside the clock trees' wires (run r21).
 - Release 1.1 slows release paths that a new load or a longer route of
   a held net touches; 15 held cells on such paths or nets take their
-  SLVT twins, and the worst slew at SS is 319.6 ps against 320 ps (run
-  r21).
+  SLVT twins, and the worst slew at SS is 318.2 ps against 320 ps (run
+  r22).
+- Release 1.1's clock stage takes off the coupling that the ECO added
+  only at the clock nets of the scan_clk sinks arriving more than 76 ps
+  after the earliest at SS in shift; the ECO's coupling on other clock
+  nets stays (run r21 counted 110.6 fF on all clock nets). It does
+  take off more than the ECO added on those nets (28.3 fF against
+  14.3 fF added), since a rerouted net leaves its release neighbours
+  too, so those sinks now arrive earlier than in release 1.0.1; hold
+  is judged by the sign-off on the result (run r22).
+- `make release-fingerprints` misses on the views stage of release
+  1.0.1 (run r22): the netlist, SPEF or mode SDCs of the views now
+  differ from run r18's, while every layout stage and the committed
+  views are equal (section Repeatability).
 
 - With two pending entries, one link alternating between two words of
   one bank is taken at about half rate, since a bank takes a queue entry
@@ -201,8 +218,9 @@ Known weaknesses:
   sign-off times (run r15, section 5 of its record). Their hold is
   closed by fixed delay stages sized from the sign-off figures (r16,
   and the same stages in r18).
-- scan_clk skew in shift meets its 80 ps limit at SS by 0.9 ps, and
-  clk_core insertion meets its 350 ps limit by 13.6 ps (r18).
+- In release 1.0.1, scan_clk skew in shift meets its 80 ps limit at SS
+  by 0.9 ps, and clk_core insertion meets its 350 ps limit by 13.6 ps
+  (r18).
 - Setup at SS is read after routing worse than on the global route
   for the paths that were repaired there: 30 to 46 ps in r15 and r16,
   58 ps in r18 (+15.3 ps after the global route's repair, -43.1 ps
@@ -252,8 +270,8 @@ Other targets:
 | `make fingerprints` | the build's record of stage fingerprints (section Repeatability) |
 | `make release-fingerprints` | holds the release 1.0.1 stages of the build to run r18's fingerprints |
 | `make eco1-src`, `make eco1-synth` | the patched copy of release 1.1 and its synthesis |
-| `make eco1` | the release 1.1 ECO on the release's final database: cones, edit, route and repair rounds, SLVT swaps of held cells, fill and GDS |
-| `make eco1-fingerprints` | holds the ECO stages of the build to run r21's fingerprints |
+| `make eco1` | the release 1.1 ECO on the release's final database: cones, edit, route and repair rounds, SLVT swaps of held cells, the clock stage, fill and GDS |
+| `make eco1-fingerprints` | holds the ECO stages of the build to run r22's fingerprints |
 | `make eco1-views`, `make eco1-copy-views` | views of the ECO layout, kept in `views/eco1/` |
 | `make eco1-own` | every own script on the ECO layout: clock report, scan flush, four-state reset, SLVT share, utilization, latency, close delay, idle power |
 | `make eco1-except`, `make eco1-picture` | the swept cells as `[frozen]` exceptions; the picture of the new cells |
@@ -288,9 +306,27 @@ What this rests on, from the search of run r17:
   and 8 threads gave the same DEF), nor did placement's (4 and 8).
 
 The ECO of release 1.1 writes its stages' fingerprints into
-`build/eco1/flow/fingerprints.txt` the same way; a fresh clone built
-the same fingerprint at all 26 of them as the main build of run r21
-(`make eco1-fingerprints`).
+`build/eco1/flow/fingerprints.txt` the same way. In run r22 the fresh
+clone of 20c4883 built the same fingerprint at all 26 ECO stages of run
+r21, and the main build the same at the 24 stages before the clock
+stage; clone A of run r22, taken to 643fed4, wrote the main build's
+fingerprint at all 30 stages, the clock stage and the GDS included
+(`make eco1-fingerprints`, which compares a build with
+`runs/r22_eco1_fingerprints.txt`).
+
+The views stage of release 1.0.1 no longer repeats run r18's
+fingerprint (run r22, section 1): a fresh clone and a second build
+folder both wrote `2bccd077` against r18's `be087169`, while all 19
+layout stages and the committed views (LEF, Liberty at SS, TT and FF,
+pin order) are equal. What differs lies in the views that are not
+committed, the netlist, the SPEF and the mode SDCs. The flow scripts and
+constraints have not changed since r18, so the cause lies in this
+machine's tools: an OpenROAD writer (the SPEF carries its version), or
+the sign-off command's SDC helper, which the constraints source and
+which picks the reference pin that the mode SDCs spell out. Which one
+was not settled. `make release-fingerprints` fails on it, so `make
+signoff` ends with a failure after both sign-off runs, and the item
+stands in `signoff/pending`.
 
 Repeatability was shown on one machine with its installed tool builds.
 Another machine or another build of OpenROAD may give another layout
