@@ -198,7 +198,8 @@ specification and not designed out.
      - ``equiv`` and ``rtl`` of ``hacc-eco1`` in ``make signoff``;
        ``make release-fingerprints`` (release stages equal to run r18;
        in run r22 all 19 layout stages were, and the views stage was
-       not, which is listed in ``signoff/pending``)
+       not, by the order of two pairs of macro derates in the mode
+       SDCs, which is listed in ``signoff/pending``)
    * - E3
      - Bounds on rerouted nets and added cells taken from the cone count
        alone fail a correct ECO: the router moves neighbouring nets and

@@ -27,20 +27,22 @@ beside other runs.
   release's ECO and the final database to the GDS.
 - The views stage did not: ``2bccd077`` against r18's ``be087169``.
   A second ``make views`` on a copy of the same build, in another
-  folder, gave ``2bccd077`` again, so the views repeat on this machine.
-  The views that are committed, ``hacc.lef``, ``hacc_ss.lib``,
-  ``hacc_tt.lib``, ``hacc_ff.lib`` and ``hacc_pins.txt``, are byte-equal
-  to the build's, and sign-off's ``rebuilt`` check passed; the
-  difference therefore lies in the views that are not committed: the
-  netlist, the SPEF and the two mode SDCs. The flow scripts and
-  constraints are unchanged since r18 (``git diff 9a62381 -- flow
-  constraints`` is empty), so the cause lies outside the project's
-  files: a writer of this machine's OpenROAD (the SPEF carries its
-  version line), or the sign-off command's SDC helper, which the
-  constraints source and which picks the reference pin that the mode
-  SDCs spell out. Which one was not settled, since r18's uncommitted
-  views are gone. ``make release-fingerprints`` fails on it, and
-  ``make signoff`` with it; the item is listed in ``signoff/pending``.
+  folder, gave ``2bccd077`` again. The views that are committed,
+  ``hacc.lef``, ``hacc_ss.lib``, ``hacc_tt.lib``, ``hacc_ff.lib`` and
+  ``hacc_pins.txt``, are byte-equal to the build's, and sign-off's
+  ``rebuilt`` check passed. The ECO's views then showed the cause: the
+  two ECO builds of this run (section 5) wrote the same LEF, Liberty,
+  pin order, netlist and SPEF, and mode SDCs that differ only in the
+  order of two pairs of lines, the cell derates of the two macro
+  libraries (``fakeregfile_128x64`` and ``fakeram_256x64``), which
+  OpenROAD's ``write_sdc`` orders differently from session to session.
+  With those two pairs swapped in both mode SDCs of clone A's release
+  views, the fingerprint computed as ``flow/fingerprint.sh`` does is
+  ``be087169``, r18's. The constraints are the same; only their order
+  differs. Sorting those lines would mean editing ``flow/views.tcl``, a
+  release flow script that release 1.1 does not edit, so ``make
+  release-fingerprints`` fails on it, and ``make signoff`` with it; the
+  item is listed in ``signoff/pending``.
 - Every own script passed on the release layout, with r18's figures:
   scan flush of 16 chains, four-state reset, clock report (clk_core
   insertion 336.4 ps at SS, scan_clk skew 79.1 ps at SS in shift), SLVT
@@ -211,14 +213,20 @@ now at 370.7 ps against the earliest at 295.2 ps.
   ``runs/r22_eco1_fingerprints.txt``, the clock stage's choice of nets
   and keep-outs, its route, SPEF and SLVT swaps, the final database and
   the GDS included.
+- The ECO's views stage, which is not in the record, gave ``00644ccc``
+  in the main build and ``7d5f8822`` in clone A: the same files but for
+  the order of the two pairs of macro derates in the mode SDCs
+  (section 1).
 
 6 Open
 ======
 
 - ``make release-fingerprints``: the views stage of release 1.0.1
-  differs from run r18's (section 1); the cause, a tool of this machine,
-  is not settled. It stands in ``signoff/pending``, and ``make signoff``
-  ends with a failure for it after both sign-off runs.
+  differs from run r18's, by the order in which ``write_sdc`` writes
+  two pairs of macro derates (section 1). It stands in
+  ``signoff/pending``, and ``make signoff`` ends with a failure for it
+  after both sign-off runs. The ECO's views have the same weakness;
+  ``make eco1-fingerprints`` holds the stages up to the GDS only.
 - Clone A ran the whole ``make signoff`` of 20c4883 for release 1.0.1;
   for release 1.1 it was taken to 643fed4 and ran ``make
   eco1-signoff`` on its own build, which was stopped in 20c4883's

@@ -33,10 +33,11 @@ fingerprint, from the synthesized netlist through the clock trees,
 routing, ECO and final database to the GDS, every own script passed,
 and `signoff run signoff/hacc.toml` gave SIGNOFF PASS (28 passed) with
 run r18's figures. The views stage wrote another fingerprint than
-r18's, though the committed views (LEF, Liberty, pin order) are
-byte-equal; `make release-fingerprints`, and with it `make signoff`,
-fails on that, and the item stands in `signoff/pending` (section
-Repeatability). Setup, hold, slew, capacitance, port budgets and skew,
+r18's: OpenROAD writes two pairs of macro derates into the mode SDCs in
+an order that varies between sessions, while the committed views (LEF,
+Liberty, pin order) are byte-equal; `make release-fingerprints`, and
+with it `make signoff`, fails on that, and the item stands in
+`signoff/pending` (section Repeatability). Setup, hold, slew, capacitance, port budgets and skew,
 DRC, LVS, IR drop, power, equivalence and the bench, gate-level,
 coverage and mutant checks pass for both releases. Run r18 had built
 release 1.0.1 in three fresh clones with the same fingerprint at all 20
@@ -196,9 +197,10 @@ Known weaknesses:
   too, so those sinks now arrive earlier than in release 1.0.1; hold
   is judged by the sign-off on the result (run r22).
 - `make release-fingerprints` misses on the views stage of release
-  1.0.1 (run r22): the netlist, SPEF or mode SDCs of the views now
-  differ from run r18's, while every layout stage and the committed
-  views are equal (section Repeatability).
+  1.0.1 (run r22): OpenROAD's `write_sdc` orders two pairs of macro
+  derates in the mode SDCs differently from session to session, while
+  every layout stage and the committed views are equal (section
+  Repeatability). The ECO's views have the same weakness.
 
 - With two pending entries, one link alternating between two words of
   one bank is taken at about half rate, since a bank takes a queue entry
@@ -318,15 +320,16 @@ The views stage of release 1.0.1 no longer repeats run r18's
 fingerprint (run r22, section 1): a fresh clone and a second build
 folder both wrote `2bccd077` against r18's `be087169`, while all 19
 layout stages and the committed views (LEF, Liberty at SS, TT and FF,
-pin order) are equal. What differs lies in the views that are not
-committed, the netlist, the SPEF and the mode SDCs. The flow scripts and
-constraints have not changed since r18, so the cause lies in this
-machine's tools: an OpenROAD writer (the SPEF carries its version), or
-the sign-off command's SDC helper, which the constraints source and
-which picks the reference pin that the mode SDCs spell out. Which one
-was not settled. `make release-fingerprints` fails on it, so `make
-signoff` ends with a failure after both sign-off runs, and the item
-stands in `signoff/pending`.
+pin order) are equal. The cause is OpenROAD's `write_sdc`: it writes
+the cell derates of the two macro libraries into the mode SDCs in an
+order that varies between sessions (the two ECO builds of run r22
+differ only there), and with those two pairs of lines swapped in both
+mode SDCs of the r22 views the fingerprint is r18's. The constraints
+are the same; only their order differs. Mending it means sorting those
+lines in `flow/views.tcl`, a release flow script that release 1.1 does
+not edit, so `make release-fingerprints` fails on it, `make signoff`
+ends with a failure after both sign-off runs, and the item stands in
+`signoff/pending`.
 
 Repeatability was shown on one machine with its installed tool builds.
 Another machine or another build of OpenROAD may give another layout
