@@ -140,6 +140,19 @@ netlist and GDS (``6_final``, ``gds``) as before.
 4 Sign-off and own scripts
 ==========================
 
+In clone A, whose own scripts had passed on the same layout at 643fed4
+(``make eco1-own`` within ``make eco1-signoff``: scan flush, four-state
+reset, SLVT share 4.41%, utilization 61.39%, latency, close delay, idle
+power 2.51%, and the clock report with scan_clk skew 75.5 ps at SS),
+the sign-off of that run failed only ``rebuilt``, since 643fed4 still
+held run r21's Liberty views in ``views/eco1``. Taken to 3dd13f2,
+which holds those of r22, ``signoff run signoff/hacc_eco1.toml -j 8``
+gave **SIGNOFF PASS hacc-eco1: 31 passed** (not applicable: lock, since
+the clone has no lock folder beside it, antenna and levels), the record
+check passing against ``runs/signoff.csv``, with the figures below.
+
+In the main build:
+
 ``make eco1-signoff`` in the main build (``eco1-views``, ``eco1-own``,
 ``eco1-fingerprints``, then ``signoff run signoff/hacc_eco1.toml -j 8
 --record``), with the views of this build copied to ``views/eco1/``
@@ -227,12 +240,12 @@ now at 370.7 ps against the earliest at 295.2 ps.
   ``signoff/pending``, and ``make signoff`` ends with a failure for it
   after both sign-off runs. The ECO's views have the same weakness;
   ``make eco1-fingerprints`` holds the stages up to the GDS only.
-- Clone A ran the whole ``make signoff`` of 20c4883 for release 1.0.1;
-  for release 1.1 it was taken to 643fed4 and ran ``make
-  eco1-signoff`` on its own build, which was stopped in 20c4883's
-  ``eco1-views`` once its 26 ECO stages had repeated r21's. No clone
-  ran ``make signoff`` of 643fed4 from an empty build folder; its
-  release stages are those of 20c4883, whose flow, constraints and
-  settings it keeps.
+- Clone A ran the whole ``make signoff`` of 20c4883 for release 1.0.1
+  and stopped it in 20c4883's ``eco1-views`` once its 26 ECO stages had
+  repeated r21's; it was then taken to 643fed4 for ``make
+  eco1-signoff`` and to 3dd13f2 for the sign-off (section 4). No clone
+  ran ``make signoff`` of the release 1.1 commit from an empty build
+  folder in one go; its release stages are those of 20c4883, whose
+  flow, constraints and settings it keeps.
 - The clock stage works only on the clock nets of the late scan_clk
   sinks; the coupling that the ECO added to other clock nets stays.

@@ -95,6 +95,10 @@ and records keeps the same scripts and settings. On that layout:
   wiring added coupling. The clock stage rerouted 107 nets with 234
   keep-outs and took 28.3 fF off the 32 clock nets of the 33 latest
   sinks.
+- In clone A of run r22, a fresh clone taken to 3dd13f2 by `git
+  pull` after building the ECO, `signoff run signoff/hacc_eco1.toml
+  -j 8` gave SIGNOFF PASS (31 passed, the record check included) with
+  the same figures, and its own scripts passed on the same layout.
 - The ECO's build repeats: its first 24 stages, to the SLVT swaps,
   wrote run r21's fingerprints in two build folders, and clone A of
   run r22, taken to 643fed4, wrote the main build's fingerprint at all
