@@ -100,7 +100,16 @@ and ``build/syn``, whose keys made every release stage current) and ran
 in 643fed4. A first try of the stage stopped before its route: the
 extraction spells net names with escapes that the database does not
 use (``u_regs\.g_walk\[12\]\.u_gate\.enable``), so names are now
-matched without escapes.
+matched without escapes. The stage's scripts stop on what they can't
+read, and were seen to: on the trial database ``eco/clock_strips.py``
+stopped on a via name that it had not read from the technology LEF
+(its ``DEFAULT`` is spelled ``Default`` there), and
+``eco/eco1_clock_route.tcl`` stopped on names that the database did
+not hold: an instance's name, which the first version of
+``eco/clock_coupling.py`` had taken for a net's where a coupling node
+is a pin (it now maps pins to their nets and stops on a node on no
+net), and the escaped net name above. Each was mended before the
+stage's last run.
 
 The stages up to the SLVT swaps wrote run r21's fingerprints at all 24
 of them (route 1 stopped once on DRT-1231 at
