@@ -297,11 +297,13 @@ eco1-except: $(ECO1_BUILD)/eco1_edit.odb
 # ------------------------------------------------------------------
 
 # The ECO must leave release 1.0.1's build as run r18 built it: every
-# stage's fingerprint equal to that run's record.
+# layout stage's fingerprint equal to that run's, and the views, written
+# in a fixed order since release 1.1.1, equal to run r23's.
+RELEASE_RECORD ?= runs/r23_fingerprints.txt
 release-fingerprints: $(BUILD_DIR)/6_final.gds
-	@grep -v '^#' runs/r18_fingerprints.txt | diff - $(FINGERPRINTS) \
-	    && echo "release fingerprints: all $$(grep -vc '^#' runs/r18_fingerprints.txt) stages equal run r18's" \
-	    || { echo "release fingerprints: differ from run r18's" ; exit 1 ; }
+	@grep -v '^#' $(RELEASE_RECORD) | diff - $(FINGERPRINTS) \
+	    && echo "release fingerprints: all $$(grep -vc '^#' $(RELEASE_RECORD)) stages equal $(RELEASE_RECORD)" \
+	    || { echo "release fingerprints: differ from $(RELEASE_RECORD)" ; exit 1 ; }
 
 # ------------------------------------------------------------------
 #  Picture of the ECO area
@@ -313,11 +315,11 @@ eco1-picture: $(ECO1_ODB)
 	    $(OPENROAD) -gui -no_init -no_splash -no_settings -threads $(THREADS) \
 	    -log $(ECO1_LOGS)/image.log eco/eco1_image.tcl
 
-# The ECO's stages against the record of run r22: every stage of the
-# record, from the patched synthesis to the GDS, with an equal
-# fingerprint in this build (later stages, such as the views, are not
-# in the record)
-ECO1_RECORD ?= runs/r22_eco1_fingerprints.txt
+# The ECO's stages against their record: every stage of the record,
+# from the patched synthesis to the GDS as run r22 built them and the
+# views as run r23 wrote them, with an equal fingerprint in this build.
+# The views are made first (make eco1-views; eco1-signoff does so).
+ECO1_RECORD ?= runs/r23_eco1_fingerprints.txt
 eco1-fingerprints: $(ECO1_BUILD)/6_final.gds
 	@grep -v '^#' $(ECO1_RECORD) | sort | diff - <(awk 'NR == FNR { if ($$1 !~ /^#/) want[$$1] = 1 ; next } \
 	    ($$1 in want)' $(ECO1_RECORD) $(ECO1_FINGERPRINTS) | sort) \

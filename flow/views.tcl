@@ -34,6 +34,68 @@ proc add_banner {path comment title} {
     close $copy
 }
 
+# write_sdc takes some commands from sets that the timer keys by
+# object address, so their order changes from one session to the next
+# (the cell derates of the two macro libraries were written in either
+# order). Each run of such lines is put in the order of the object it
+# names, the lines of one object kept in the order written, so the SDC
+# holds the same commands in an order that repeats. The commands taken
+# from such sets: set_timing_derate on a library cell, instance or net,
+# set_load on a net, set_clock_latency, set_propagated_clock on a pin,
+# set_clock_uncertainty on a pin or between two clocks. The others are
+# written sorted by name or in netlist or definition order.
+proc unordered_key {line} {
+    set patterns {
+        {^set_timing_derate .*(\[get_(lib_cells|cells|nets) .*\])$}
+        {^set_load .*(\[get_nets .*\])$}
+        {^set_clock_latency .*(\[get_(pins|ports|clocks) .*\])$}
+        {^set_propagated_clock (\[get_(pins|ports) .*\])$}
+        {^set_clock_uncertainty .*(\[get_(pins|ports) .*\])$}
+        {^set_clock_uncertainty .*(-(rise_|fall_)?from \[get_clocks .*)$}
+    }
+    set kind 0
+    foreach pattern $patterns {
+        incr kind
+        if {[regexp $pattern $line -> object]} {
+            return [list $kind $object]
+        }
+    }
+    return {}
+}
+
+proc sort_unordered {path} {
+    set source [open $path]
+    set lines [split [read $source] \n]
+    close $source
+    set out {}
+    set run {}
+    set run_kind {}
+    foreach line [concat $lines [list ""]] {
+        set key [unordered_key $line]
+        if {$key ne {} && [lindex $key 0] eq $run_kind} {
+            lappend run [list [lindex $key 1] $line]
+            continue
+        }
+        # lsort is a merge sort, so lines of one object keep their order
+        foreach row [lsort -index 0 $run] {
+            lappend out [lindex $row 1]
+        }
+        set run {}
+        set run_kind {}
+        if {$key ne {}} {
+            set run_kind [lindex $key 0]
+            lappend run [list [lindex $key 1] $line]
+        } else {
+            lappend out $line
+        }
+    }
+    # the sentinel line closed the last run; drop it again
+    set out [lrange $out 0 end-1]
+    set copy [open $path w]
+    puts -nonewline $copy [join $out \n]
+    close $copy
+}
+
 # ------------------------------------------------------------------
 #  Parasitics
 # ------------------------------------------------------------------
@@ -60,6 +122,7 @@ if {[info exists ::env(VIEW_MODE)]} {
     set mode $::env(VIEW_MODE)
     read_sdc $::env([string toupper $mode]_SDC)
     write_sdc -no_timestamp $view_dir/hacc_$mode.sdc
+    sort_unordered $view_dir/hacc_$mode.sdc
     add_banner $view_dir/hacc_$mode.sdc # "hacc_$mode.sdc  Constraints of hacc in $mode mode, read at [string toupper $corner]"
     puts "$mode constraints written to $view_dir"
     exit
