@@ -199,7 +199,8 @@ specification and not designed out.
        ``make release-fingerprints`` (release stages equal to run r18;
        in run r22 all 19 layout stages were, and the views stage was
        not, by the order of two pairs of macro derates in the mode
-       SDCs, which is listed in ``signoff/pending``)
+       SDCs; since release 1.1.1 the views write them in a fixed order,
+       and in run r23 all 20 stages were equal to the record)
    * - E3
      - Bounds on rerouted nets and added cells taken from the cone count
        alone fail a correct ECO: the router moves neighbouring nets and

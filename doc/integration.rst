@@ -49,7 +49,9 @@ without a driving cell, because the chip's own drivers stand at the
 ports. The mode constraints are the functional and shift constraints
 as the timer holds them after the clock tree, with the reference
 register of each port budget named, so they need no project script to
-be read. The netlist leaves out fillers and taps.
+be read; the lines that the timer keeps without an order are written in
+the order of the objects they name, so that the files repeat (section
+12). The netlist leaves out fillers and taps.
 
 2 Pins and budgets
 ==================
@@ -440,8 +442,10 @@ swapped to their SLVT twins in place).
 10 Known weaknesses
 ===================
 
-The block is signed off: the whole sign-off run on the layout of run
-r18 gave SIGNOFF PASS. The limits below are known.
+The block is signed off: the whole sign-off run gave SIGNOFF PASS on
+the layout of run r18 (release 1.0.1) and on that of run r22 (release
+1.1), and run r23 repeated both from a fresh clone of release 1.1.1
+(section 11). The limits below are known.
 
 - Hold in shift on the register port's inputs (reg_addr and reg_wdata
   into the core's access registers) is met through three fixed delay
@@ -470,3 +474,379 @@ r18 gave SIGNOFF PASS. The limits below are known.
   latest scan_clk sinks, so other clock arrivals differ from release
   1.0.1's by a few ps either way (see the table in section 9).
   Release 1.1's Liberty views carry these arrivals.
+- Release 1.1 slows release paths that a new load or a longer route of
+  a held net touches; 15 held cells on such paths or nets take their
+  SLVT twins, and the worst slew at SS is 318.2 ps against 320 ps (run
+  r22).
+- Release 1.1's clock stage takes off the coupling that the ECO added
+  only at the clock nets of the scan_clk sinks arriving more than 76 ps
+  after the earliest at SS in shift; the ECO's coupling on other clock
+  nets stays (run r21 counted 110.6 fF on all clock nets). It takes off
+  more than the ECO added on those nets (28.3 fF against 14.3 fF
+  added), since a rerouted net leaves its release neighbours too, so
+  those sinks now arrive earlier than in release 1.0.1; hold is judged
+  by the sign-off on the result (run r22).
+- The final database of release 1.0.1 holds 84,255 cells, and that of
+  release 1.1 85,423 (2,569 added, 1,401 removed), against the plan's
+  estimate of about 50,000 (runs r18 and r22).
+- The flow's shift-mode timing sessions do not find the paths from the
+  register port's inputs into the core's access registers, which
+  sign-off times (run r15, section 5 of its record). Their hold is
+  closed by the fixed delay stages above, sized from the sign-off
+  figures (r16, and the same stages in r18).
+- In release 1.0.1, scan_clk skew in shift meets its 80 ps limit at SS
+  by 0.9 ps, and clk_core insertion meets its 350 ps limit by 13.6 ps
+  (r18). Release 1.1 has 4.5 ps and 13.0 ps (r22).
+- Setup at SS is read after routing worse than on the global route
+  for the paths that were repaired there: 30 to 46 ps in r15 and r16,
+  58 ps in r18 (+15.3 ps after the global route's repair, -43.1 ps
+  routed and extracted). The release's ECO closes that gap, in two
+  rounds in r18.
+- The placement stage still calls OpenROAD's ``optimize_mirroring``,
+  whose order among nets of equal length follows their addresses (run
+  r17, section 4). Its result repeated in every build so far, and the
+  stage's last legalization resets the orientations it sets, but a
+  build whose ``place`` fingerprint differs would point there first.
+- The views stage puts in a fixed order only the SDC commands that
+  ``write_sdc`` takes from sets without an order in the OpenSTA source
+  that was read (section 12). A later OpenROAD that writes another such set
+  would show as a views fingerprint that does not repeat.
+- Repeatability was shown on one machine with its installed builds of
+  OpenROAD, Yosys and KLayout. The fingerprints tell at which stage
+  another machine or tool build departs from runs r18, r22 and r23.
+- ``eco/eco1_clock_route.tcl`` repeats about 20 lines of extraction and
+  route checks from ``eco/eco1_droute.tcl``. Sharing them would mean
+  editing ``eco/eco1_droute.tcl``, which is in the route stage's key, so
+  the ECO's route stages would be built again; the copy stays.
+
+11 Releases
+===========
+
+Each release is built from its commit by ``make signoff``, from a clean
+checkout with an empty build folder. The run records give each step's
+cause and figures.
+
+===========  =========  =============  ==========================================
+Release      Commit     Layout run     Sign-off
+===========  =========  =============  ==========================================
+1.1.1        db091a8    r22, rebuilt   run r23, fresh clone: SIGNOFF PASS of
+(current)               by r23         ``hacc`` and ``hacc-eco1``, ``make
+                                       signoff`` exit 0
+1.1          643fed4    r22            run r22: SIGNOFF PASS of ``hacc-eco1``,
+                                       31 passed
+1.0.1        9a62381    r18            run r18: SIGNOFF PASS of ``hacc``,
+                                       ``--release``, 30 passed
+1.0          34e2d10    r16            run r16; its layout can't be rebuilt
+                                       from its commit (run r17)
+===========  =========  =============  ==========================================
+
+11.1 Release 1.1.1
+------------------
+
+Release 1.1.1 is a maintenance release of release 1.1, at commit
+db091a8: its RTL, testbench, constraints, limits and layout are release
+1.1's, and its views' LEF, Liberty and pin order are byte-equal to
+those in ``views/`` and ``views/eco1/``. What changed:
+
+- The views stage writes the mode SDCs in a fixed order (section 12).
+  In release 1.0.1 and 1.1 ``make release-fingerprints``, and with it
+  ``make signoff``, failed on the order of two pairs of macro derates
+  that varied from one OpenROAD session to the next (run r22).
+- ``make release-fingerprints`` holds the release 1.0.1 build to run
+  r18's fingerprints at its 19 layout stages and to run r23's at the
+  views (``runs/r23_fingerprints.txt``); ``make eco1-fingerprints``
+  holds the ECO build to run r22's at its 30 stages and to run r23's at
+  the views (``runs/r23_eco1_fingerprints.txt``). Run r23's release
+  views fingerprint is run r18's, since the fixed order is the one that
+  r18's session wrote; the ECO's is that of run r22's main build.
+- One ``make signoff`` in a fresh clone of db091a8, with an empty build
+  folder and an empty ``HOME``, built and signed off both releases and
+  exited 0 (run r23).
+
+11.2 Release 1.1
+----------------
+
+Release 1.1 adds read-and-clear aliases of the five counts at 0x0018 to
+0x001C (specification, sections 8.4 and 15; section 9 here). A read
+there returns what a read of the count returns in that cycle, and the
+count keeps only that cycle's increment, so no event is lost between a
+read and a clear. A write there is ignored, and the old addresses
+behave as in release 1.0.1. A register reset that cuts an alias read
+after the core has performed it loses that read's value (design
+review, E1); the specification states this loss.
+
+The change is a late one on the frozen layout, so it is made as an ECO
+on the final database of release 1.0.1, and the release's RTL,
+testbench, constraints and flow scripts are unchanged. The RTL and test
+changes are patches in ``eco/`` that make applies to a copy in
+``build/eco1/src``, synthesized by the release's own script into
+``build/eco1/syn``. The ECO (``eco/eco1.mk``, specification section 15)
+copies the fan-in cones of the 202 changed registers into the release
+database and removes the 1,401 gates that then drive nothing. It
+places the new cells with every start cell locked and routes the
+changed nets on the whole database, held nets that gain loads along
+the corridor of their release wiring. Repair rounds on the extracted
+layout work on the new cells; at the end, 15 held cells on release
+paths that the change slowed take their SLVT twins of the same
+footprint. A clock stage then routes again the signal nets whose
+coupling to the clock nets of the latest scan_clk sinks grew against
+the release, with keep-out wires beside those clock wires for that
+route. The ECO has its own sign-off configuration,
+``signoff/hacc_eco1.toml`` (``hacc-eco1``), with the locked limits, a
+``[frozen]`` table on the release database and bounds on the ECO's
+size.
+
+Release 1.1 is the layout of run r22, built by ``make eco1`` at commit
+643fed4 (run record r22); the commits that add its views and records
+keep the same scripts and settings. On that layout:
+
+- ``signoff run signoff/hacc_eco1.toml -j 8`` gave SIGNOFF PASS (31
+  passed): setup at SS +10.9 ps, hold +5.7 ps at FF, no slew or
+  capacitance over its limit, routing, DRC and LVS clean, ports, pins,
+  pin order, outline, clock trees and placement unchanged from release
+  1.0.1, 2,569 cells added, 1,401 removed, none moved, 6,482 nets
+  rerouted.
+- Every own script passed: the clock report (scan_clk skew at SS in
+  shift 75.5 ps, clk_core insertion at SS 337.0 ps), scan flush of 16
+  chains, four-state reset, SLVT share 4.41%, utilization 61.39%,
+  latency 15 cycles awake and 16 from idle, close delay 40 cycles, idle
+  power ratio 2.51%.
+- Run r21, the same ECO without the clock stage, missed the scan_clk
+  skew by 0.3 ps (80.3 ps): the ECO's wires beside the clock trees'
+  wiring added coupling. The clock stage rerouted 107 nets with 234
+  keep-outs and took 28.3 fF off the 32 clock nets of the 33 latest
+  sinks.
+- In clone A of run r22, a fresh clone taken to 3dd13f2 by ``git pull``
+  after building the ECO, ``signoff run signoff/hacc_eco1.toml -j 8``
+  gave SIGNOFF PASS (31 passed, the record check included) with the
+  same figures, and its own scripts passed on the same layout.
+- At 643fed4 ``make signoff`` ends with a failure after both sign-off
+  runs, on the views fingerprint of release 1.0.1 (section 12); release
+  1.1.1 mends that.
+
+.. figure:: images/eco1_area.png
+   :width: 600px
+
+   New cells of the ECO highlighted on the r21 layout (drawn by ``make
+   eco1-picture``, reduced to 600 pixels): the copied cones sit beside
+   the register unit in the south-west, between the table and bank
+   macros; the scattered cells are the buffers beside the drivers of
+   database nets that the cones read. The clock stage of run r22 moved
+   only wires, so its cells and their places are those of the picture.
+
+11.3 Release 1.0.1
+------------------
+
+Release 1.0.1 is commit 9a62381: the RTL, constraints and targets of
+release 1.0, the flow made repeatable, and the views in ``views/``
+written from the layout of run r18. Later commits keep its RTL,
+testbench, constraints, flow scripts and settings (release 1.1.1 adds
+only the fixed order of the views' SDC lines), so ``make`` still builds
+its layout with run r18's fingerprints (``make release-fingerprints``),
+and add release 1.1 beside it. What changed from 1.0:
+
+- The layout is rebuilt exactly from the commit. Run r17 found why a
+  clean checkout of 1.0 gave another layout: the clock tree stage took
+  the order of its crossing delay stages from Tcl object handles, which
+  spell memory addresses, and called OpenROAD's ``optimize_mirroring``,
+  whose order follows the nets' addresses. Both are gone from the
+  stage, OpenROAD sessions run without address randomization, and every
+  stage writes a fingerprint (section 12).
+- The global route and its repair are a stage of their own (``make
+  grt``), so the detailed route can start again from them; the GDS is
+  written without dates.
+- The layout and views are those of run r18, not r16. Without the
+  tree stage's mirroring, setup after routing read 12 ps worse than in
+  r15 and the ECO took two rounds; the final figures are in section
+  11.5.
+
+``signoff run signoff/hacc.toml -j 8 --release`` on the r18 layout at
+9a62381 gave SIGNOFF PASS (30 passed, the record check 17 of 17) in
+both clones of run r18. Those clones are of 2895b7d, whose flow, RTL,
+constraints and settings the release commit keeps; they reached it by
+``git pull``. A third fresh clone, of 9a62381 itself, then ran ``make
+signoff`` from an empty build folder: the same fingerprint at all 20
+stages, every own script passing, and SIGNOFF PASS (29 passed,
+``rebuilt`` included) (run r18, section 6). Run r22 rebuilt it again in
+a fresh clone of 20c4883: 19 of 20 stages as in r18, the views stage
+not (section 12), every own script passing, and SIGNOFF PASS (28
+passed) with r18's figures.
+
+11.4 Release 1.0 and the RTL freeze
+-----------------------------------
+
+Release 1.0 (commit 34e2d10, run r16) stays in the history. Its layout
+can't be rebuilt from its commit (run r17), so its views should not be
+used.
+
+The RTL is frozen at commit ac6cdef. The outline is fixed with it: die
+217.08 x 144.72 um, core 212.76 x 140.40 um (3:2, 53% of the frozen
+RTL's synthesized cells and macros). One change followed the freeze,
+for a reason from a report: commit 13c51ac registers the wake unit's
+busy flags, because the clock-tree trials of run r07 showed the wake
+register's input missing setup by 215 ps.
+
+11.5 Targets by release
+-----------------------
+
+Each target of the specification against its measurement, for release
+1.0.1 (run r18, commit 2895b7d, whose flow the release commit keeps)
+and for release 1.1 (run r22, commit 643fed4; ``signoff run
+signoff/hacc_eco1.toml`` and ``make eco1-own``). Release 1.1.1 has
+release 1.1's layout; run r23 measured it again (README).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 32 32
+
+   * - Target
+     - Specification
+     - Release 1.0.1 (r18)
+     - Release 1.1 (r22)
+   * - Setup at SS, func
+     - met at 941 ps
+     - WNS +13.8 ps
+     - +10.9 ps
+   * - Hold at SS, TT, FF, both modes
+     - met
+     - worst +6.8 ps (FF, shift)
+     - worst +5.7 ps (FF, shift)
+   * - Skew within a domain
+     - 80 ps
+     - clk_core 54.4 ps, clk_div2 30.3 ps, clk_div4 3.3 ps, clk_reg
+       2.7 ps at SS; scan_clk 79.1 ps in shift (``make clock_report``)
+     - clk_core 55.1 ps, clk_div2 30.2 ps, clk_div4 3.4 ps, clk_reg
+       2.7 ps at SS; scan_clk 75.5 ps in shift
+   * - Skew across crossing endpoints
+     - 80 ps
+     - 55.0 ps at SS, 42.3 ps at FF, 46.2 ps at TT
+     - 54.0 ps at SS, 42.4 ps at FF, 45.8 ps at TT
+   * - Insertion delay
+     - 350 ps clk_core, 420 ps divided
+     - 336.4 ps and 360.8 ps at SS
+     - 337.0 ps and 357.5 ps at SS
+   * - Sustained throughput
+     - at least 3.0 hits per cycle
+     - 3.48 hits per cycle (model 3.49), bench
+     - 3.48 hits per cycle
+   * - Hit latency, uncontended
+     - at most 18 cycles
+     - 15 awake, 16 from idle, RTL and final netlist (``make
+       own-targets``)
+     - 15 awake, 16 from idle, RTL and final netlist
+   * - Slot close delay
+     - 40 cycles
+     - 40 cycles, RTL and final netlist
+     - 40 cycles, RTL and final netlist
+   * - Idle power
+     - at most 15% of full load
+     - 2.5% (0.609 mW idle against 24.17 mW, standard cells at TT)
+     - 2.5% (0.611 mW idle against 24.31 mW, standard cells at TT)
+   * - SLVT share
+     - at most 35% of cells
+     - 4.4%
+     - 4.41%
+   * - Static IR drop
+     - at most 3% per rail
+     - 2.24% on VDD
+     - 2.24% on VDD
+   * - Die area
+     - at most 31,416 um2
+     - 31,416 um2 (217.08 x 144.72 um)
+     - 31,416 um2, unchanged
+   * - Placed cells
+     - about 50,000 (estimate)
+     - 84,255 in the final database, 80,336 placed with taps; 72,584
+       synthesized
+     - 85,423 in the final database (2,569 added, 1,401 removed)
+   * - Utilization
+     - 53% at the start
+     - 61.0% final
+     - 61.4% final
+   * - Routing
+     - M1 to M7, no violation
+     - 0 overflow, 0 router violations, 598 mm
+     - 0 router violations, 640 mm; 6,482 nets rerouted
+   * - Bench coverage
+     - 90% of lines and branches
+     - 99.6% of lines, 98.3% of branches
+     - 99.8% of lines, 98.5% of branches (patched RTL)
+   * - Mutants
+     - 85% and 70% caught
+     - 29 of 30 and 20 of 20
+     - 29 of 30 and 20 of 20
+
+12 Repeatability
+================
+
+The same commit builds the same layout and views. Each stage writes a
+fingerprint of its result into its log and into
+``build/flow/fingerprints.txt``: the SHA-256 of its database written as
+DEF, with the stage's other files (netlists, guides, SPEF without its
+date line, the GDS, which ``flow/stream.py`` writes without dates, and
+the views). Two builds are compared stage by stage with ``diff
+BUILD_A/flow/fingerprints.txt BUILD_B/flow/fingerprints.txt``. The
+``.odb`` files themselves are no fingerprint: two writes of the same
+design can differ in a few bytes of net records that no result shows
+(run r17, section 5). The ECO of release 1.1 writes its stages'
+fingerprints into ``build/eco1/flow/fingerprints.txt`` the same way.
+
+What this rests on, from the search of run r17 and the views of run
+r23:
+
+- The flow's own scripts take no order from Tcl object handles, which
+  spell memory addresses (the clock tree stage did, and was mended).
+- The clock tree stage does not call OpenROAD's ``optimize_mirroring``,
+  whose order follows the nets' addresses. The placement stage still
+  calls it; its result repeated in every build so far, and its
+  fingerprint is the check.
+- Every OpenROAD session of the flow runs with ``setarch -R`` (no
+  address randomization).
+- The detailed router's result does not depend on its thread count (7
+  and 8 threads gave the same DEF), nor did placement's (4 and 8).
+- The views stage puts the SDC commands that ``write_sdc`` takes from
+  sets keyed by object address into the order of the objects they name
+  (``flow/views.tcl``, ``sort_unordered``), keeping the lines of one
+  object in the order written.
+
+Where each build stood:
+
+- Run r18: three fresh clones of release 1.0.1 wrote the same
+  fingerprint at all 20 stages (``runs/r18_fingerprints.txt``).
+- Run r21: the ECO's first 24 stages, to the SLVT swaps, wrote the
+  same fingerprints in two build folders.
+- Run r22: a fresh clone of 20c4883 wrote r18's fingerprint at the 19
+  layout stages and not at the views (``2bccd077`` against r18's
+  ``be087169``; a second build folder gave ``2bccd077`` again), and
+  r21's at all 26 ECO stages; taken to 643fed4 by ``git pull``, it
+  wrote the main build's fingerprint at all 30 ECO stages, the clock
+  stage and the GDS included (``runs/r22_eco1_fingerprints.txt``). The
+  two ECO builds wrote the same LEF, Liberty, pin order, netlist and
+  SPEF, and mode SDCs that differ only in the order of two pairs of
+  lines, the cell derates of the two macro libraries, which
+  ``write_sdc`` orders differently from session to session.
+- Run r23: with the fixed order, the views were built three times each
+  from the release and the ECO database of the main build, in separate
+  sessions and folders: the three release builds gave ``be087169``,
+  run r18's, and the three ECO builds ``00644ccc``, run r22's main
+  build's. The fresh clone of release 1.1.1 then wrote the same at
+  every stage of both records, the views included (run record r23).
+
+To find the order-dependent places, run r23 read the mode SDCs of the
+run r22 builds and the SDC writer of a public OpenSTA source (the
+installed build's source is not on this machine). In the SDCs, only the
+two pairs of macro derates differed. The writer sorts
+clocks by definition, port delays, exceptions, case analysis, constants,
+disabled timing and data checks by name, and loads, drives and driving
+cells in netlist port order. It takes from sets without an order the
+cell, instance and net derates, net loads, clock latencies, propagated
+clocks and clock uncertainties on pins, and uncertainties between
+clocks; of these, the mode SDCs of hacc hold only the cell derates of
+the two macro libraries, and ``sort_unordered`` orders all of them. Of
+the other views, the LEF, Liberty, pin order, netlist and SPEF (without
+its date line) were byte-equal in every build compared (runs r18, r22
+and r23); the pin order is sorted by the script itself.
+
+Repeatability was shown on one machine with its installed tool builds.
+Another machine or another build of OpenROAD may give another layout
+from the same commit; the fingerprints then show at which stage.

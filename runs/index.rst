@@ -37,6 +37,7 @@ r19    release 1.1 ECO trial         ad8cb6f    -161.2   -2,898    +24.3  -     
 r20    release 1.1 ECO, route 1      8a817e2    -141.5   -1,586    +22.3  -         0    -
 r21    release 1.1 ECO and sign-off  bd4a014    +9.4     0         +4.0   -         0    10,891
 r22    fresh clone; ECO clock stage  643fed4    +10.9    0         +5.7   -         0    10,891
+r23    fresh clone, make signoff     db091a8    +10.9    0         +5.7   -         0    10,891
 =====  ============================  =========  =======  ========  =====  ========  ===  ==========
 
 Records of the runs that decided something:
@@ -94,3 +95,8 @@ Records of the runs that decided something:
   clock stage, which took scan_clk skew from 80.3 to 75.5 ps: SIGNOFF
   PASS of ``hacc-eco1`` with every own script passing, and a clone with
   the same fingerprint at all 30 ECO stages.
+- ``r23_release_1_1_1.rst``: release 1.1.1: where the views' order can
+  vary, the views' SDC lines in a fixed order with three builds each of
+  the release and ECO views alike, and one ``make signoff`` of db091a8
+  in a fresh clone, exit 0 in 4 h 18 min with SIGNOFF PASS of ``hacc``
+  and ``hacc-eco1`` and every stage's fingerprint as recorded.
