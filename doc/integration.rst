@@ -522,16 +522,17 @@ the layout of run r18 (release 1.0.1) and on that of run r22 (release
 11 Releases
 ===========
 
-Each release is built from its commit by ``make signoff``, from a clean
-checkout with an empty build folder. The run records give each step's
-cause and figures.
+Each release from 1.0.1 on builds its layout from its commit by ``make
+signoff``, from a clean checkout with an empty build folder; at 643fed4
+that run ends with the views fingerprint failure of section 11.2. The
+run records give each step's cause and figures.
 
 ===========  =========  =============  ==========================================
 Release      Commit     Layout run     Sign-off
 ===========  =========  =============  ==========================================
 1.1.1        db091a8    r22, rebuilt   run r23, fresh clone: SIGNOFF PASS of
-(current)               by r23         ``hacc`` and ``hacc-eco1``, ``make
-                                       signoff`` exit 0
+(current)               by r23         ``hacc`` (28 passed) and ``hacc-eco1``
+                                       (30 passed), ``make signoff`` exit 0
 1.1          643fed4    r22            run r22: SIGNOFF PASS of ``hacc-eco1``,
                                        31 passed
 1.0.1        9a62381    r18            run r18: SIGNOFF PASS of ``hacc``,
@@ -549,7 +550,7 @@ db091a8: its RTL, testbench, constraints, limits and layout are release
 those in ``views/`` and ``views/eco1/``. What changed:
 
 - The views stage writes the mode SDCs in a fixed order (section 12).
-  In release 1.0.1 and 1.1 ``make release-fingerprints``, and with it
+  At release 1.1's commits ``make release-fingerprints``, and with it
   ``make signoff``, failed on the order of two pairs of macro derates
   that varied from one OpenROAD session to the next (run r22).
 - ``make release-fingerprints`` holds the release 1.0.1 build to run
