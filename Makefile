@@ -5,19 +5,19 @@
 SHELL := /bin/bash
 
 include flow/flow.mk
-include eco/eco1.mk
 
 SIGNOFF ?= signoff
 CONFIG  ?= signoff/hacc.toml
 
-.PHONY: bench model early sign-function sign-function-eco1 ci signoff
+.PHONY: bench model early sign-function ci signoff release-fingerprints
 
 # ------------------------------------------------------------------
 #  Simulation and model
 # ------------------------------------------------------------------
 
-bench:
-	tests/bench.sh
+# The testbench of the patched copy, in the copy's own build folder
+bench: $(SRC_DIR)/design.json
+	$(SRC_DIR)/tests/bench.sh
 
 model:
 	python3 model/test_model.py
@@ -27,12 +27,8 @@ model:
 #  Sign-off
 # ------------------------------------------------------------------
 
-sign-function:
+sign-function: $(SRC_DIR)/design.json
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
-
-# Release 1.1 on the patched copy of the RTL and bench
-sign-function-eco1: eco1-src
-	$(SIGNOFF) run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants
 
 # On the placed database with its scan chains stitched, so that the
 # exceptions on the chain ends match their paths
@@ -43,16 +39,15 @@ early: $(BUILD_DIR)/scan.odb
 #  Continuous integration
 # ------------------------------------------------------------------
 
-ci: sign-function sign-function-eco1 place scan check early
+ci: sign-function place scan check early
 
 # ------------------------------------------------------------------
 #  Whole sign-off
 # ------------------------------------------------------------------
 
 # From a clean checkout to GDS, then the project's own scripts and the
-# sign-off command, first for release 1.0.1 and then for the release 1.1
-# ECO on its final database. Every step runs, and any failure fails the
-# target. The command records each run's figures in runs/signoff.csv.
+# sign-off command. Every step runs, and any failure fails the target.
+# The command records each run's figures in runs/signoff.csv.
 signoff: final
 	@status=0 ; \
 	for target in scan-sim xprop clock_report own-targets views ; do \
@@ -60,5 +55,11 @@ signoff: final
 	done ; \
 	$(SIGNOFF) run $(CONFIG) -j 8 --record || status=1 ; \
 	$(MAKE) --no-print-directory release-fingerprints || status=1 ; \
-	$(MAKE) --no-print-directory eco1-signoff || status=1 ; \
 	exit $$status
+
+# The stages of the build against those of the release's run record
+RELEASE_RECORD ?= runs/r24_fingerprints.txt
+release-fingerprints: $(BUILD_DIR)/6_final.gds
+	@grep -v '^#' $(RELEASE_RECORD) | diff - $(FINGERPRINTS) \
+	    && echo "release fingerprints: all $$(grep -vc '^#' $(RELEASE_RECORD)) stages equal $(RELEASE_RECORD)" \
+	    || { echo "release fingerprints: differ from $(RELEASE_RECORD)" ; exit 1 ; }

@@ -8,9 +8,16 @@
 #  Mode
 # ------------------------------------------------------------------
 
-# Shift: every register on scan_clk, dividers bypassed, chains enabled
-set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
+# Shift: every register on scan_clk through the four clock muxes, the
+# dividers bypassed. The mux selects are held rather than scan_mode and
+# scan_en: with a clock gate's test enable held at 1, OpenSTA and
+# OpenROAD pass no clock edge through the gate and leave its registers
+# untimed, without a warning. scan_mode and scan_en stay free, and are
+# timed against the tester's budget below.
+foreach mux {u_core_mux u_div2_mux u_div4_mux u_reg_mux} {
+    set_case_analysis 1 [get_pins u_clocks.$mux.u_ao/A2]
+    set_case_analysis 0 [get_pins u_clocks.$mux.u_ao/B2]
+}
 
 # ------------------------------------------------------------------
 #  scan_clk
@@ -53,7 +60,7 @@ set scan_reference [at_mean_arrival scan_clk]
 
 # Tester budget of 2000 ps on each side of the 5000 ps period, which
 # leaves 850 ps inside the block after the 150 ps uncertainty
-set scan_inputs [get_ports {scan_in[*] scan_en}]
+set scan_inputs [get_ports {scan_in[*] scan_en scan_mode}]
 set_input_delay  {*}$scan_reference -max 2000 $scan_inputs
 set_input_delay  {*}$scan_reference -min 0    $scan_inputs
 set_output_delay {*}$scan_reference -max 2000 [get_ports {scan_out[*]}]

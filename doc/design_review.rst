@@ -139,13 +139,21 @@ These cases were found by reading the plan against the requirements.
      - ``test=slots`` (link running two ahead), run r18
    * - S3
      - A core reset in mid-scan lost the links' marker positions, so a
-       slot never closed and the ring stalled.
+       slot never closed and the ring stalled. A core reset after one
+       link's start marker of the next scan and before the others'
+       left that link unsynchronized for the whole scan, counted at
+       the base, so the other links were held at the base's second
+       marker for ever.
      - high
      - After a core reset each link discards words until a start
-       marker, which sets its position and the ring's base (spec 6.2).
+       marker, which sets its position and the ring's base. A link
+       that shows a marker beyond the base has missed the scan's start
+       marker: it is lost, counts as ended, and takes part again from
+       the next scan (spec 6.2).
      - ``test=reset_core`` (the old scan's hits and markers go on after
        the reset and are counted as discarded until the start
-       markers), run r18
+       markers), ``test=reset_turn`` (a core reset at the turn of two
+       scans), run r24
    * - S4
      - With the zero-loss sums taken after drift subtraction, a
        unit-gain tracker settled at half the true drift.

@@ -163,7 +163,7 @@ in ps, with the driver and load that the constraints set at each pin.
      - \-
      - 300 / 0
      - 3 fF
-   * - ``scan_in``, ``scan_en``
+   * - ``scan_in``, ``scan_en``, ``scan_mode``
      - shift
      - scan_clk
      - 2000 / 0
@@ -184,6 +184,15 @@ carry a budget in function only so that they stay timed while the
 chains are idle. In shift the tester holds the functional inputs, and
 their paths are bounded to 3,000 ps. The reset pins have no budget
 (section 4).
+
+The shift constraints (``hacc_shift.sdc``) put the block in scan shift
+by holding the select pins of the four clock muxes (A2 at 1 and B2 at
+0 of each ``u_clocks.u_*_mux.u_ao``) rather than ``scan_mode`` and
+``scan_en``. Both pins stay free and are timed against the budget
+above, on the scan flip-flops' SE pins and on the clock gates' test
+enables. Read them as written. A clock gate whose test enable is held
+at 1 by case analysis passes no clock edge in OpenSTA or OpenROAD, and
+its registers then drop out of the shift timing without a warning.
 
 2.3 Clock insertion
 -------------------
@@ -265,8 +274,10 @@ bounded to 941 ps, with no hold check. After ``rst_core_n`` rises the core stays
 for 8 clk_core cycles and then clears every bank word in 128 clk_div2
 cycles. ``hit_ready``, ``m_axis_tvalid`` and ``STATUS.ready`` stay low
 from the first reset cycle until the clear pass has ended. A register
-request that meets a core reset waits and is served after the clear
-pass, while ``rst_reg_n`` alone ends a transfer without an acknowledge.
+request that the core sees while it is in reset waits and is served
+after the clear pass. One raised after the reset has ended is served at
+once, while ``STATUS.ready`` still reads 0. ``rst_reg_n`` alone ends a
+transfer without an acknowledge.
 
 5 Link words
 ============
@@ -299,6 +310,9 @@ The aggregator keeps to these rules on each link:
 Words sent before a link's first start marker are discarded and
 counted in ``DROP_WORD``. The start marker of the next scan is held
 until all four links have ended and every slot of the scan has closed.
+A link whose start marker was taken before a core reset, while other
+links had not yet sent theirs, sits out the rest of that scan and takes
+part again from the next (specification, section 6.2).
 
 6 Scan
 ======

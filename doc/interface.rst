@@ -124,15 +124,27 @@ Drift update between hits                   Each lane takes the drift value when
 Marker that needs a slot still in readout   The link is held. Other links go on.
 A link two markers ahead of the slowest     The link is held at that marker. Other links go
                                             on, so the slowest link can reach its marker.
-Core reset during a hit transfer            hit_ready is 0 from the first reset cycle, so no
-                                            word is transferred. Words already taken are
-                                            lost with the reset, with their counts.
-Core reset during a readout                 m_axis_tvalid drops in the first reset cycle. The
-                                            slot is not resumed. After the clear pass every
-                                            bank word is zero and every slot is FREE.
-Core reset during a register transfer       The request is held until the reset and the clear
-                                            pass end, then served. No acknowledge is given
-                                            early, and read data are from after the reset.
+Core reset during a hit transfer            hit_ready is 0 from the first reset cycle, the
+                                            one after the third clk_core edge from the fall
+                                            of rst_core_n, so no word is transferred at an
+                                            edge that resets the link registers. Words taken
+                                            before are lost with the reset, with their
+                                            counts.
+Core reset during a readout                 m_axis_tvalid drops in the first reset cycle, so
+                                            no beat is transferred at an edge that resets
+                                            the readout. The slot is not resumed. After the
+                                            clear pass every bank word is zero and every
+                                            slot is FREE.
+Core reset during a register transfer       A request that the core sees while it is in
+                                            reset is held until the clear pass ends, then
+                                            served. One raised after the reset is served at
+                                            once. An access that the core performed before
+                                            the reset is acknowledged with its data from
+                                            before it, also while the reset runs.
+Core reset during a table write or fill     The request is held and performed after the
+                                            clear pass from the staging word written before
+                                            the reset, since neither the tables nor
+                                            TBL_LO and TBL_HI are reset.
 Register reset during a register transfer   The transfer ends without an acknowledge, or
                                             with one whose data are zero if it was
                                             already passing the clk_reg synchronizer

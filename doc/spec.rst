@@ -191,7 +191,10 @@ has entered its bank queue when the marker leaves.
 
 hit_ready is the registered credit of the lane: it is 1 when the FIFO
 has room for every word that the link register and lane pipeline may
-still hold (seven words) and one more.
+still hold (seven words) and one more. A word enters the lane from the
+link register only while its FIFO has that room, so under back-pressure
+it waits there, and a hit meets register values, the drift value and
+its count when it enters the lane.
 
 5.2 Bank queues and pending entries
 -----------------------------------
@@ -208,9 +211,9 @@ free for it whatever its word (the entry committed at that edge counts
 as free), and a second entry of the first one's word needs no entry of
 its own. Takes also stop while any pending increment has reached 16,
 so a merge never overflows its 5-bit increment. With two pending
-entries a single link that alternates between two words of one bank is
-therefore taken at about half rate, while the workload of section 12.1
-is not limited by the rule. The queue gives back-pressure when the
+entries a bank whose entries alternate between two words is therefore
+taken at about half rate. Once slots close often this limits the
+workload of section 12.1 (see there). The queue gives back-pressure when the
 pending entries cannot take its head; hits are never discarded in the
 bank path.
 
@@ -256,28 +259,50 @@ with tag equal to ``slot``. Otherwise the hit is dropped for slot.
 ------------------------------------
 
 Each link has a position ``pos``, the tag of the last marker it has
-taken, and a state: unsynchronized, synchronized or ended. After a core
-reset every link is unsynchronized and the ring has no base. The
+taken, and a state: unsynchronized, synchronized, lost or ended. After
+a core reset every link is unsynchronized and the ring has no base. The
 marker rules are applied where the link register hands the word to the
 lane. A link that is held keeps the word in its register, so its
-hit_ready falls. Other links are not held by it.
+hit_ready falls. Other links are not held by it. A tag is beyond the
+base when its 8-bit difference from the base is positive.
 
-==============================  ==========================================
-Word on link i                  Action
-==============================  ==========================================
-any word, unsynchronized        discarded (``DROP_WORD``), except a start
-start marker ``p``, no base     base := p, pos := p, link synchronized
-start marker ``p``, base set    taken if ``p`` = base, else discarded
-marker ``m``, synchronized      taken if ``m`` = pos+1, else discarded
-start marker, synchronized      discarded
-hit, synchronized               passed to the lane
-start marker, ended             held until all four links have ended,
-                                every end marker has left its crossbar
-                                FIFO and every slot of the scan has
-                                closed; the base is then cleared and the
-                                marker starts a new scan
-other word, ended               discarded
-==============================  ==========================================
+The table gives the rules. Words that it does not name are discarded
+and counted in ``DROP_WORD``.
+
+==================================  ==========================================
+Word on link i                      Action
+==================================  ==========================================
+start marker ``p``, no base         base := p, pos := p, link synchronized
+start marker ``p``, unsynchronized  taken if ``p`` = base
+marker beyond the base, not a       discarded, and the link becomes lost
+start, unsynchronized
+marker ``m``, not a start,          taken if ``m`` = pos+1
+synchronized
+hit, synchronized                   passed to the lane
+start marker, ended, or beyond the  held until all four links have ended,
+base, lost                          every end marker has left its crossbar
+                                    FIFO and every slot of the scan has
+                                    closed; the base is then cleared, the
+                                    marker starts a new scan, and every
+                                    other link becomes unsynchronized
+==================================  ==========================================
+
+The base is cleared once every link has ended, every end marker has
+left its FIFO and every slot of the scan has closed.
+
+A lost link has passed the start marker of the scan in progress
+without taking it, which happens when a core reset falls after some
+links have sent the next scan's start marker and before the others
+have. The block sees this as a marker beyond the base on an
+unsynchronized link, or, when the link sent the rest of that scan
+while no base was set, as an end marker beyond the new base that the
+link discarded since the last scan start. Such a link becomes lost
+instead of unsynchronized when the scan starts. A lost link counts as
+ended in the hold rule, the close rule of section 6.3 and ``STATUS``,
+so the other links go on without it, and it takes part again from the
+next scan. A link whose words lag the others' by a whole scan after a
+core reset takes part again only once the aggregator has brought it
+level.
 
 When several links offer start markers in one cycle with no base, the
 lowest-numbered link sets the base. At most one marker is taken in any
@@ -290,7 +315,7 @@ to carry that slot, and opens the FREE ones. A marker with ``end`` set
 needs and opens no slot, since its link sends no more hits. A marker is held while any of those entries
 carries another slot, or while ``m > lowest + 1``, where ``lowest`` is
 the lowest position among the synchronized links (an unsynchronized
-link counts at the base, an ended one not at all). Tags wrap at 256, so positions are compared
+link counts at the base, a lost or ended one not at all). Tags wrap at 256, so positions are compared
 by their 8-bit difference, which stays within a few slots. So no link runs two markers ahead of the
 slowest one, and the slowest link is never held by this rule. A marker
 with ``end`` set is taken by the same rules and then ends the link. A
@@ -301,8 +326,8 @@ link that has ended counts as having delivered every marker.
 
 A close event for slot ``s`` happens in the cycle in which the last of
 the four links has delivered its marker for ``s+1`` at the crossbar
-FIFO head (section 5.1), or has ended. Slots close in tag order. When
-all four links have ended, every remaining open slot has its close
+FIFO head (section 5.1), or has ended or is lost (section 6.2). Slots
+close in tag order. When all four links have ended, every remaining open slot has its close
 event, one a cycle in tag order. The slot enters CLOSING at its close
 event and CLOSED exactly ``CLOSE_DELAY`` = 40 clk_core cycles later.
 
@@ -352,10 +377,10 @@ the tracker computes, in 1/16 channel::
 
 and clears the frame sums. The sums are cleared at every frame end,
 also when ``N`` is below ``DRIFT_MIN``. A close event ends the frame at
-the end of the clk_div4 period in which it falls. A frame that ends
-while the division of the previous one is still running is added to
-the next frame. The division is sequential on clk_div4 and
-ends before the next frame can end. Because the window test and the
+the end of the clk_div4 period in which it falls. A frame end that
+falls while the division of the previous frame runs takes effect when
+that division has ended, and the frame takes the hits up to then.
+Frame ends within one division make one frame. Because the window test and the
 sums use the channel before the drift is subtracted, ``D`` settles at
 the true displacement of the peak from ``ZL_REF`` and not at half of it.
 ``D`` resets to zero.
@@ -376,9 +401,12 @@ on clk_reg. ``reg_rdata`` is loaded on clk_reg from the read-data
 register, which is stable while the acknowledge flag is set, and holds
 its value until the next read.
 
-A request that meets a core reset waits until the reset and the clear
-pass have ended, and is then performed. A request never gets an
-acknowledge while the core is in reset.
+A request that the core sees while it is in reset (``rst_core_n`` low
+and the 8 cycles after) waits until the clear pass has ended, and is
+then performed. One raised after the reset has ended is served at
+once, and ``STATUS.ready`` then reads 0. An access that the core
+performed before the reset is acknowledged with its data from before
+it, also while the reset runs.
 
 A register reset (``rst_reg_n`` alone) ends a transfer in progress
 without an acknowledge, and the controller must start it again. The
@@ -418,8 +446,9 @@ Address    Name                 Access  Fields
                                         [11:8] links ended
 0x0003     ``DRIFT_SET``        RW      [15:0] drift in 1/16 channel, signed
 0x0004     ``DRIFT``            RO      [15:0] tracker drift ``D``, signed
-0x0005     ``ZL_WINDOW``        RW      [9:0] ``ZL_LO``, [25:16] ``ZL_HI``
-0x0006     ``ZL_REF``           RW      [13:0] reference, 1/16 channel
+0x0005     ``ZL_WINDOW``        RW      [9:0] ``ZL_LO``, [25:16] ``ZL_HI``,
+                                        unsigned
+0x0006     ``ZL_REF``           RW      [13:0] reference, unsigned, 1/16 channel
 0x0007     ``DRIFT_MIN``        RW      [15:0] least zero-loss hits a frame
 0x0008     ``T_MIN``            RW      [19:0] signed
 0x0009     ``T_LO``             RW      [19:0] signed
@@ -441,8 +470,12 @@ Address    Name                 Access  Fields
 0x0102     ``TBL_CMD``          WO      [7:0] word, [9:8] lane, [13:12] operation
 =========  ===================  ======  ===========================================
 
-Settings reset to zero on a core reset, except ``T_MAX`` which resets to
-0x7FFFF. Writes take effect in one clk_core cycle, so a hit sees a
+Bits outside the fields read as zero, and signed fields are not
+sign-extended. Settings reset to zero on a core reset, except ``T_MAX``
+which resets to 0x7FFFF. ``TBL_LO`` and ``TBL_HI`` are not reset: they
+keep the staging word over a core or register reset, so that a table
+access held over a core reset writes the word loaded before it, and
+are unknown after power-up until written. Writes take effect in one clk_core cycle, so a hit sees a
 register's old or new value whole. RO/C is read-only with clear on
 write, and RC is read and clear (section 8.4).
 
@@ -674,8 +707,11 @@ The cycle model of the crossbar, queues, pending entries and banks
 with a hit offered on every link in every cycle and 40% of the hits in
 the zero-loss peak. The peak covers eight channels on a four-channel
 boundary (two banks) or four channels inside one bank word. The other
-hits spread evenly over the 1,024 channels, and readout runs
-continuously where stated. The table below is generated by
+hits spread evenly over the 1,024 channels. Without readout every hit
+falls in one slot. In the readout columns each link sends a marker
+after every 260 hits, so slots close and are read out while the hits
+go on. The links then drift a slot apart, and the figure is taken once
+that drift has settled (20,000 cycles). The table below is generated by
 ``python3 model/sweep.py``.
 
 .. Generated by model/sweep.py from the cycle model in model/hacc_cycle.py.
@@ -683,24 +719,34 @@ continuously where stated. The table below is generated by
 ===============  ========  =================  ========  =================  ==============  ==================
 PENDING_ENTRIES  Boundary  Boundary, readout  One word  One word, readout  Latency, awake  Latency, from idle
 ===============  ========  =================  ========  =================  ==============  ==================
-2                3.57      3.49               3.52      3.41               13 to 14        15 to 16
-3                3.61      3.59               3.59      3.57               13 to 14        15 to 16
-4                3.61      3.61               3.59      3.60               13 to 14        15 to 16
-5                3.61      3.61               3.59      3.59               13 to 14        15 to 16
-6                3.61      3.61               3.59      3.59               13 to 14        15 to 16
-7                3.61      3.61               3.59      3.59               13 to 14        15 to 16
-8                3.61      3.61               3.59      3.59               13 to 14        15 to 16
+2                3.57      2.66               3.52      2.08               13 to 14        15 to 16
+3                3.61      3.02               3.59      2.52               13 to 14        15 to 16
+4                3.61      3.14               3.59      2.73               13 to 14        15 to 16
+5                3.61      3.18               3.59      2.78               13 to 14        15 to 16
+6                3.61      3.16               3.59      2.79               13 to 14        15 to 16
+7                3.61      3.16               3.59      2.79               13 to 14        15 to 16
+8                3.61      3.16               3.59      2.79               13 to 14        15 to 16
 ===============  ========  =================  ========  =================  ==============  ==================
 
-Two pending entries sustain more than 3.0 hits per cycle in every
-case. At two entries the take rule of section 5.2 and a running readout
-cost up to 0.18 hits per cycle, and from three entries the peak banks'
-four-entry queues set the limit.
-PENDING_ENTRIES is therefore 2, the setting nearest the placed-cell
-plan (section 14.3). The testbench's workload at this setting measures
-3.47 hits per cycle with the peak on a boundary and readout draining,
-and the latency run measures 13 to 15 cycles from an awake block and 16
-from idle.
+With the hits in one slot, two pending entries sustain more than 3.0
+hits per cycle. With slots closing they do not. A link that lags a slot
+sends its peak hits to the previous slot's word of the same bank, so
+they no longer merge with the other links' hits, the peak bank
+alternates between two words, and at two pending entries the take rule
+of section 5.2 halves its rate. From three entries the crossbar, which
+writes one entry a cycle into the peak bank's queue, sets the limit,
+and no setting reaches 3.0 with the peak in one word. The target of at
+least 3.0 hits per cycle is therefore missed with slots closing: 2.66
+with the peak on a boundary and 2.08 in one word at two pending
+entries. The figure that the requirements give for two pending
+entries, 2 hits per cycle, is met.
+
+PENDING_ENTRIES is 2, the setting nearest the placed-cell plan
+(section 14.3). The testbench's workload runs both readout cases in
+one scan at this setting, with the same slots and drift, and measures
+2.65 to 2.68 hits per cycle with the peak on a boundary and 2.03 to
+2.08 in one word, over four seeds; the latency run measures 13 to 15
+cycles from an awake block and 16 from idle.
 
 13 Test mode
 ============

@@ -39,22 +39,6 @@ if {[[$block findNet clk_core] getWire] ne "NULL"} {
 }
 
 # ------------------------------------------------------------------
-#  Shift mode
-# ------------------------------------------------------------------
-
-# With scan_mode and scan_en held at 1, the test enables of the clock
-# gates are 1 as well, and OpenSTA passes no rising edge through such a
-# gate. The mux selects are held in their place, so that the gates stay
-# open for the timer and every sink of scan_clk is reached.
-if {$mode eq "shift"} {
-    unset_case_analysis [get_ports {scan_mode scan_en}]
-    foreach mux {u_core_mux u_div2_mux u_div4_mux u_reg_mux} {
-        set_case_analysis 1 [get_pins u_clocks.$mux.u_ao/A2]
-        set_case_analysis 0 [get_pins u_clocks.$mux.u_ao/B2]
-    }
-}
-
-# ------------------------------------------------------------------
 #  Targets
 # ------------------------------------------------------------------
 

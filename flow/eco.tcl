@@ -82,13 +82,10 @@ puts "port buffers: $port_buffers"
 #  Register port inputs in shift mode
 # ------------------------------------------------------------------
 
-# In shift the tester holds reg_addr and reg_wdata, and sign-off times
-# them against the mean scan_clk arrival into the access registers,
-# which sit late in the gated tree. Run r15 missed hold there by up to
-# 13.2 ps at FF on 48 endpoints, and the flow's own shift sessions do
-# not find those paths (run r15, section 5). Each access register's D
-# pin gets fixed delay stages in the first round. Their func paths are
-# bounded at 8,941 ps, so setup loses nothing that matters.
+# Fixed delay stages at each access register's D pin, ahead of the
+# first round's hold repair, for shift hold on the register port's
+# inputs. ECO_PORT_HOLD_STAGES is 0 in the release flow, whose shift
+# sessions time those registers and size their stages.
 set port_hold_stages 0
 if {$round == 1} {
     foreach inst [$block getInsts] {

@@ -94,20 +94,38 @@ endef
 #  Synthesis
 # ------------------------------------------------------------------
 
-RTL_FILES = $(shell find rtl -type f 2>/dev/null | sort)
+# Release 1.2 is built from a copy of the release RTL, testbench and
+# test scripts with the patches of release 1.1 (eco/) and 1.2 (patch/)
+# applied in that order. patch/design.json names the copy's files from
+# the project's root; the copy gets it with paths from its own root.
+SRC_DIR     := build/src
+SRC_PATCHES ?= eco/rtl.patch eco/tb.patch patch/rtl.patch patch/tb.patch
+SRC_SOURCES  = $(shell find rtl tb tests -type f 2>/dev/null | sort) patch/design.json $(SRC_PATCHES)
 
-# A netlist that is there before the first key was written is taken as
-# current, so the first run does not repeat a finished synthesis.
-$(KEYS)/synth.key: FORCE
-	@mkdir -p $(@D)
-	@{ sha256sum flow/synth.tcl design.json $(RTL_FILES) ; echo 'PENDING_ENTRIES=$(PENDING_ENTRIES)' ; } > $@.new
-	@if cmp -s $@.new $@ ; then rm $@.new ; \
-	 elif [ ! -e $@ ] && [ -e $(SYNTH_NETLIST) ] ; then mv $@.new $@ ; touch -r $(SYNTH_NETLIST) $@ ; \
-	 else mv $@.new $@ ; echo "$(@F): inputs changed" ; fi
+$(KEYS)/src.key: FORCE
+	$(call write_key,$(SRC_SOURCES),)
+
+$(SRC_DIR)/design.json: $(KEYS)/src.key
+	rm -rf $(SRC_DIR)
+	mkdir -p $(SRC_DIR)
+	cp -r rtl tb tests $(SRC_DIR)/
+	@for file in $(SRC_PATCHES) ; do \
+	    patch -s -p1 -d $(SRC_DIR) < $$file || { echo "$$file does not apply" ; exit 1 ; } ; \
+	done
+	sed 's|build/src/||' patch/design.json > $@
+
+.PHONY: src
+src: $(SRC_DIR)/design.json
+
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("patch/design.json"))["files"]))')
+
+$(KEYS)/synth.key: $(SRC_DIR)/design.json FORCE
+	$(call write_key,flow/synth.tcl $(SRC_DIR)/design.json $(RTL_FILES),PENDING_ENTRIES=$(PENDING_ENTRIES))
 
 $(SYNTH_NETLIST): $(KEYS)/synth.key
-	@mkdir -p $(LOGS)
-	$(YOSYS) -c flow/synth.tcl -l $(LOGS)/synth.log
+	@mkdir -p $(LOGS) $(@D)
+	cd $(SRC_DIR) && SYNTH_DIR=$(CURDIR)/$(@D) $(YOSYS) -c $(CURDIR)/flow/synth.tcl \
+	    -l $(CURDIR)/$(LOGS)/synth.log > /dev/null
 	flow/fingerprint.sh $(FINGERPRINTS) synth $(SYNTH_NETLIST)
 
 # ------------------------------------------------------------------
@@ -305,9 +323,9 @@ $(BUILD_DIR)/route.odb: $(KEYS)/route.key
 #   ECO_SETUP_PASSES  setup repair passes on the routed design
 #   ECO_ROUTE_TRIES   detailed routes at most, each after a DRT-1231 stop
 #   ECO_ROUNDS        repair and route rounds at most, until SS is met extracted
-#   ECO_PORT_HOLD_STAGES  delay stages at each access register's D pin, for
-#                     shift hold on the register port's inputs (about 12 ps
-#                     each at FF against sign-off's -13.2 ps in run r15)
+#   ECO_PORT_HOLD_STAGES  fixed delay stages at each access register's D pin
+#                     ahead of the first round; none, since the shift hold
+#                     sessions time those registers and size their stages
 ECO_CORNERS       ?= ss
 ECO_HOLD_SESSIONS ?= ff:func ss:shift ff:shift
 ECO_SLEW_MARGIN   ?= 10
@@ -315,7 +333,7 @@ ECO_SETUP_MARGIN  ?= 15
 ECO_HOLD_MARGIN   ?= 10
 ECO_ROUTE_TRIES   ?= 3
 ECO_ROUNDS        ?= 3
-ECO_PORT_HOLD_STAGES ?= 3
+ECO_PORT_HOLD_STAGES ?= 0
 ECO_SETUP_PASSES ?= 20
 
 export ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_PASSES ECO_PORT_HOLD_STAGES
@@ -546,11 +564,11 @@ utilization:
 	OWN_ODB=$(OWN_ODB) UTIL_MIN_PCT=$(UTIL_MIN_PCT) UTIL_MAX_PCT=$(UTIL_MAX_PCT) \
 	    $(RUN_CHECK) flow/utilization.tcl
 
-latency-rtl:
-	LATENCY_MAX=$(LATENCY_MAX) CLOSE_DELAY=$(CLOSE_DELAY) tests/latency.sh
+latency-rtl: $(SRC_DIR)/design.json
+	LATENCY_MAX=$(LATENCY_MAX) CLOSE_DELAY=$(CLOSE_DELAY) $(SRC_DIR)/tests/latency.sh
 
-latency-netlist:
-	LATENCY_MAX=$(LATENCY_MAX) CLOSE_DELAY=$(CLOSE_DELAY) tests/latency.sh $(LATENCY_NETLIST)
+latency-netlist: $(SRC_DIR)/design.json
+	LATENCY_MAX=$(LATENCY_MAX) CLOSE_DELAY=$(CLOSE_DELAY) $(SRC_DIR)/tests/latency.sh $(CURDIR)/$(LATENCY_NETLIST)
 
 # Every run goes ahead, and any failure fails the whole at the end
 latency:

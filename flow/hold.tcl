@@ -41,14 +41,6 @@ if {$routed} {
 set ::clock_tree_built 1
 read_sdc $::env(HOLD_SDC)
 
-# OpenSTA passes no clock edge through a clock gate whose SE is held at
-# 1, so in shift mode every register behind a gate was untimed here,
-# while sign-off times them: reg_wdata to access_wdata read hold met in
-# the flow and -4 to -18 ps at sign-off (run r12). scan_en is left free,
-# which times the scan and functional inputs together.
-if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-}
 if {!$routed} {
     estimate_parasitics -placement
 }

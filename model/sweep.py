@@ -22,11 +22,31 @@ CASES = (
     ("One word, readout", PEAK_WORD,     True),
 )
 
+# The links start on one slot and drift apart over tens of slots, so
+# the readout cases are counted only after the drift has settled.
+SETTLE  = 20000
+CYCLES  = 30000
+WARMUP  = 3000
+WINDOW  = 15000
+
 
 def run(job):
-    pending_entries, channels, readout, take_age = job
-    model = hacc_cycle.CycleModel(pending_entries, list(channels), readout, take_age=take_age)
+    pending_entries, channels, readout, take_age, seed = job
+    model = hacc_cycle.CycleModel(pending_entries, list(channels), readout, seed=seed, take_age=take_age)
+    if readout:
+        return model.slot_throughput(SETTLE, CYCLES)
     return model.throughput()
+
+
+def bench(job):
+    """Both readout cases in one scan as the testbench's workload run
+    counts them: boundary peak after the drift settles, then one word."""
+    pending_entries, take_age, seed = job
+    model = hacc_cycle.CycleModel(pending_entries, list(PEAK_BOUNDARY), True, seed=seed, take_age=take_age)
+    boundary = model.slot_throughput(SETTLE, WINDOW)
+    model.channels = list(PEAK_WORD)
+    word = model.slot_throughput(WARMUP, WINDOW)
+    return boundary, word
 
 
 def table(rows):
@@ -42,19 +62,43 @@ def table(rows):
 def main():
     parser = argparse.ArgumentParser(description="PENDING_ENTRIES sweep of the cycle model")
     parser.add_argument("--take-age", type=int, default=hacc_cycle.TAKE_AGE,
-                        help="clk_core edges from queue write to bank take (default 2)")
-    take_age = parser.parse_args().take_age
+                        help="clk_core edges from queue write to bank take (default %d)" % hacc_cycle.TAKE_AGE)
+    parser.add_argument("--seeds", type=int, default=2,
+                        help="seeds averaged in each readout case (default 2)")
+    parser.add_argument("--bench", type=int, nargs="*", metavar="PENDING",
+                        help="print the testbench workload figures per seed at these settings instead")
+    parser.add_argument("--jobs", type=int, default=min(8, os.cpu_count() or 1))
+    options = parser.parse_args()
+    take_age = options.take_age
+    seeds = range(1, options.seeds + 1)
+
+    if options.bench is not None:
+        settings = options.bench or [2, 8]
+        jobs = [(pending, take_age, seed) for pending in settings for seed in seeds]
+        with Pool(options.jobs) as pool:
+            results = pool.map(bench, jobs)
+        print("PENDING_ENTRIES  seed  boundary  word")
+        for (pending, _, seed), (boundary, word) in zip(jobs, results):
+            print("%-15d  %-4d  %-8.3f  %.3f" % (pending, seed, boundary, word))
+        return
 
     settings = range(2, 9)
-    jobs = [(pending, channels, readout, take_age) for pending in settings for _, channels, readout in CASES]
-    with Pool(2) as pool:
-        results = pool.map(run, jobs)
+    jobs = []
+    for pending in settings:
+        for _, channels, readout in CASES:
+            for seed in (seeds if readout else (1,)):
+                jobs.append((pending, channels, readout, take_age, seed))
+    with Pool(options.jobs) as pool:
+        results = iter(pool.map(run, jobs))
 
     rows = [["PENDING_ENTRIES"] + [name for name, _, _ in CASES] + ["Latency, awake", "Latency, from idle"]]
-    for index, pending in enumerate(settings):
+    for pending in settings:
         awake = hacc_cycle.latency(pending, take_age=take_age)
         idle = hacc_cycle.latency(pending, from_idle=True, take_age=take_age)
-        rates = results[index * len(CASES):(index + 1) * len(CASES)]
+        rates = []
+        for _, _, readout in CASES:
+            count = len(seeds) if readout else 1
+            rates.append(sum(next(results) for _ in range(count)) / count)
         rows.append([str(pending)] + ["%.2f" % rate for rate in rates]
                     + ["%d to %d" % awake, "%d to %d" % idle])
 

@@ -9,6 +9,7 @@ import unittest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import hacc_cycle
 import hacc_model as hm
 
 
@@ -278,6 +279,16 @@ class Drift(unittest.TestCase):
         tracker.add_hit(500, 500)
         tracker.end_frame(500, 16 * 500 - 3, 0, 2)
         self.assertEqual(tracker.drift, 0)
+
+
+class Throughput(unittest.TestCase):
+
+    def test_slots_close_during_readout(self):
+        model = hacc_cycle.CycleModel(2, list(range(512, 520)), readout=True)
+        rate = model.slot_throughput(0, 6000)
+        self.assertGreaterEqual(model.slots_closed, 15)
+        self.assertGreater(model.readout_share, 0.5)
+        self.assertTrue(1.0 < rate < 4.0, rate)
 
 
 if __name__ == "__main__":

@@ -3,7 +3,7 @@
 # ==================================================================
 
 include = "signoff/hacc.limits.toml"
-design  = "design.json"
+design  = "patch/design.json"
 patience = 4.0
 
 [vars]
@@ -83,6 +83,22 @@ modes     = ["func"]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 3
 input_ns  = [0.0, 0.3]
+
+# The scan controls are static in shift but timed, against the tester's
+# budget, so that every clock gate's test enable is timed
+[[timing.port]]
+name      = "scan_en"
+modes     = ["shift"]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 3
+input_ns  = [0.0, 2.0]
+
+[[timing.port]]
+name      = "scan_mode"
+modes     = ["shift"]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 3
+input_ns  = [0.0, 2.0]
 
 [[timing.port]]
 name    = "scan_*"
@@ -185,6 +201,35 @@ reason = "the register reset pin is sampled by one synchronizer on each of its t
 what   = "unread_input"
 names  = ["hit_data[0]", "hit_data[1]", "hit_data[2]", "hit_data[3]", "hit_data[4]", "hit_data[5]", "hit_data[6]", "hit_data[7]", "hit_data[8]", "hit_data[9]", "hit_data[36]", "hit_data[37]", "hit_data[38]", "hit_data[39]", "hit_data[40]", "hit_data[41]", "hit_data[42]", "hit_data[43]", "hit_data[44]", "hit_data[64]", "hit_data[65]", "hit_data[66]", "hit_data[67]", "hit_data[68]", "hit_data[69]", "hit_data[70]", "hit_data[71]", "hit_data[72]", "hit_data[73]", "hit_data[100]", "hit_data[101]", "hit_data[102]", "hit_data[103]", "hit_data[104]", "hit_data[105]", "hit_data[106]", "hit_data[107]", "hit_data[108]", "hit_data[128]", "hit_data[129]", "hit_data[130]", "hit_data[131]", "hit_data[132]", "hit_data[133]", "hit_data[134]", "hit_data[135]", "hit_data[136]", "hit_data[137]", "hit_data[164]", "hit_data[165]", "hit_data[166]", "hit_data[167]", "hit_data[168]", "hit_data[169]", "hit_data[170]", "hit_data[171]", "hit_data[172]", "hit_data[192]", "hit_data[193]", "hit_data[194]", "hit_data[195]", "hit_data[196]", "hit_data[197]", "hit_data[198]", "hit_data[199]", "hit_data[200]", "hit_data[201]", "hit_data[228]", "hit_data[229]", "hit_data[230]", "hit_data[231]", "hit_data[232]", "hit_data[233]", "hit_data[234]", "hit_data[235]", "hit_data[236]"]
 reason = "the row and reserved fields of the hit word are not used by the histograms"
+
+# ------------------------------------------------------------------
+#  Faults
+# ------------------------------------------------------------------
+
+# Each planted bug must fail the bench
+[[fault]]
+patch = "patch/faults/alias_clear_zero.patch"
+fails = "bench"
+
+[[fault]]
+patch = "patch/faults/lost_link.patch"
+fails = "bench"
+
+[[fault]]
+patch = "patch/faults/staging_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "patch/faults/ready_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "patch/faults/tvalid_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "patch/faults/idle_access.patch"
+fails = "bench"
 
 # ------------------------------------------------------------------
 #  Hand-off views
