@@ -119,8 +119,10 @@ src: $(SRC_DIR)/design.json
 
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("patch/design.json"))["files"]))')
 
+# The key leaves out the copy's design description, whose bench runs
+# change without a change of synthesis.
 $(KEYS)/synth.key: $(SRC_DIR)/design.json FORCE
-	$(call write_key,flow/synth.tcl $(SRC_DIR)/design.json $(RTL_FILES),PENDING_ENTRIES=$(PENDING_ENTRIES))
+	$(call write_key,flow/synth.tcl $(RTL_FILES),PENDING_ENTRIES=$(PENDING_ENTRIES))
 
 $(SYNTH_NETLIST): $(KEYS)/synth.key
 	@mkdir -p $(LOGS) $(@D)
