@@ -294,10 +294,10 @@ A lost link has passed the start marker of the scan in progress
 without taking it, which happens when a core reset falls after some
 links have sent the next scan's start marker and before the others
 have. The block sees this as a marker beyond the base on an
-unsynchronized link, or, when the link sent the rest of that scan
-while no base was set, as an end marker beyond the new base that the
-link discarded since the last scan start. Such a link becomes lost
-instead of unsynchronized when the scan starts. A lost link counts as
+unsynchronized link. Where the link sent the rest of that scan while no
+base was set, the block sees it when the scan starts: if the last end
+marker that the link discarded since the last scan start is beyond the
+new base, the link becomes lost instead of unsynchronized. A lost link counts as
 ended in the hold rule, the close rule of section 6.3 and ``STATUS``,
 so the other links go on without it, and it takes part again from the
 next scan. A link whose words lag the others' by a whole scan after a

@@ -73,7 +73,9 @@
       "+test=reset_port +seed=9",
       "+test=reset_both +seed=1 +next_seed=2",
       "+test=alias +seed=10",
-      "+test=reset_turn +seed=11",
+      "+test=reset_turn +seed=11 +resume=late",
+      "+test=reset_turn +seed=15 +resume=early",
+      "+test=lost_ends +seed=16",
       "+test=reset_table +seed=12",
       "+test=reset_edge +seed=13",
       "+test=idle_status +seed=14"
