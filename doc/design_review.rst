@@ -152,10 +152,10 @@ These cases were found by reading the plan against the requirements.
        the next scan (spec 6.2).
      - ``test=reset_core`` (the old scan's hits and markers go on after
        the reset and are counted as discarded until the start
-       markers), ``test=reset_turn`` (a core reset at the turn of two
-       scans, the first link going on before and after the others set
-       the base), ``test=lost_ends`` (the last end marker decides), run
-       r24
+       markers), ``test=reset_turn_late`` and ``test=reset_turn_early`` (a core
+       reset at the turn of two scans, the first link going on after
+       and before the others set the base), ``test=lost_ends`` (the
+       last end marker decides), run r24
    * - S4
      - With the zero-loss sums taken after drift subtraction, a
        unit-gain tracker settled at half the true drift.

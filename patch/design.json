@@ -66,19 +66,13 @@
       "+test=slots +seed=1",
       "+test=banks +seed=2",
       "+test=ring +seed=4",
-      "+test=tables +seed=5",
+      "+test=tables,reset_table +seed=5 +seed_reset_table=12",
       "+test=drift +seed=6",
-      "+test=idle +seed=7",
-      "+test=reset_core +seed=8",
+      "+test=idle,idle_status +seed=7 +seed_idle_status=14",
+      "+test=reset_core,reset_turn_late,reset_turn_early,reset_edge +seed=8 +seed_reset_turn_late=11 +seed_reset_turn_early=15 +seed_reset_edge=13",
       "+test=reset_port +seed=9",
       "+test=reset_both +seed=1 +next_seed=2",
-      "+test=alias +seed=10",
-      "+test=reset_turn +seed=11 +resume=late",
-      "+test=reset_turn +seed=15 +resume=early",
-      "+test=lost_ends +seed=16",
-      "+test=reset_table +seed=12",
-      "+test=reset_edge +seed=13",
-      "+test=idle_status +seed=14"
+      "+test=alias,lost_ends +seed=10 +seed_lost_ends=16"
     ]
   },
   "spec": "doc/spec.rst",

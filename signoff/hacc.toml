@@ -196,6 +196,22 @@ from   = ["rst_reg_n"]
 to     = ["u_resets.u_port_sync.stage1", "u_resets.u_reg_sync.stage1"]
 reason = "the register reset pin is sampled by one synchronizer on each of its two clocks"
 
+# In shift every register runs on scan_clk, so the functional inputs
+# and the resets reach registers of that clock. The tester holds them
+# steady through shift, as the shift constraints assume, and the
+# synchronizer stages are chain stages there.
+[[crossing]]
+scheme = "static"
+modes  = ["shift"]
+from   = ["hit_valid", "hit_data", "m_axis_tready", "reg_req", "reg_we", "reg_addr", "reg_wdata"]
+reason = "held steady by the tester through shift; their paths are bounded to 3,000 ps by the shift constraints"
+
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_core_n", "rst_reg_n"]
+reason = "held inactive by the tester through shift, where the synchronizer stages shift through their scan muxes; the paths are bounded to 941 ps by the shift constraints"
+
 # Row and reserved bits of every link word are not used by the histograms
 [[allow]]
 what   = "unread_input"
