@@ -18,8 +18,8 @@ It is implemented flat on ASAP7 for 941 ps (1.0625 GHz) at SS (0.63 V,
 100 C), with 4 table and 16 bank SRAM macros inside. The outline is
 217.08 x 144.72 um (specification, section 14.1).
 
-The layout figures below are those of run r18, the layout of release
-1.0.1, which two fresh clones built alike.
+The layout figures below are those of run r24, the layout of release
+1.2.
 
 1.1 Views
 ---------
@@ -61,7 +61,8 @@ the order of the objects they name, so that the files repeat (section
 
 The pins lie on the outline as listed below, in order from the south
 end of the west and east sides and from the west end of the south
-side. Positions are pin centres from run r18. The north edge has no
+side. Positions are pin centres from run r24, the same as in every
+release since 1.0.1. The north edge has no
 pin. ``hacc_pins.txt`` gives the side, order, layer and location of
 every pin.
 
@@ -198,30 +199,30 @@ its registers then drop out of the shift timing without a warning.
 -------------------
 
 The budgets assume the insertion delays below, from the clock pin to
-the block's registers. The earliest and latest arrivals come from the
-clock report of run r18 (late arrivals with the 5% derate), and the
-mean is the sign-off's of run r18, taken midway between early and late
-arrival at each register. The ranges include the SRAM clock pins, the
-means only registers. Both include the BUFx2_ASAP7_75t_R driver that
-the constraints set at the clock pin, which the timing models leave
-out.
+the block's registers and SRAM clock pins. The earliest and latest
+arrivals come from the clock report of run r24 (late arrivals with the
+5% derate). Each port budget counts from the register whose arrival is
+nearest the mean of its clock, which the mode constraints of the views
+name with ``-reference_pin``. Both include the BUFx2_ASAP7_75t_R driver
+that the constraints set at the clock pin, which the timing models
+leave out.
 
-========  =====  ===================  ===================  ===================
-Clock     Mode   SS: range (mean) ps  TT: range (mean) ps  FF: range (mean) ps
-========  =====  ===================  ===================  ===================
-clk_core  func   282 to 336 (283)     215 to 263 (218)     175 to 226 (183)
-clk_div2  func   331 to 361 (317)     255 to 281 (246)     215 to 239 (208)
-clk_div4  func   282 to 285 (261)     210 to 214 (196)     172 to 176 (161)
-clk_reg   func   302 to 305 (283)     227 to 230 (213)     185 to 188 (175)
-scan_clk  shift  295 to 374 (311)     220 to 290 (238)     179 to 246 (200)
-========  =====  ===================  ===================  ===================
+========  =====  ===============  ===============  ===============
+Clock     Mode   SS: range ps     TT: range ps     FF: range ps
+========  =====  ===============  ===============  ===============
+clk_core  func   276 to 341       213 to 269       164 to 232
+clk_div2  func   317 to 356       246 to 275       209 to 233
+clk_div4  func   288 to 292       215 to 218       176 to 179
+clk_reg   func   286 to 287       215 to 216       175 to 177
+scan_clk  shift  300 to 369       225 to 286       177 to 245
+========  =====  ===============  ===============  ===============
 
 clk_div2 and clk_div4 have no pin. They are made inside from clk_core
 and share its rising edge. The timing models carry these delays in their arcs, so a
 chip tree that is balanced with the models needs no further offset.
 The sign-off holds every register on a port path to within 5% of the
-period of the mean (47 ps on clk_core). In run r18 the widest was 28 ps
-on clk_core and 38 ps on scan_clk in shift, both at SS.
+period of the mean (47 ps on clk_core), and its clocks check passed on
+the layout of run r24.
 
 3 Clocks
 ========
@@ -323,21 +324,21 @@ the dividers are bypassed, and each chain shifts from ``scan_in[n]`` to
 must be 0. The scan flip-flop has only an inverted output, so every
 stage inverts and a chain of odd length delivers its data inverted.
 The chains below are those of the scan chain report in the build of
-run r18.
+run r24.
 
 ========================================  ===========================  ======  =========
 Chains                                    Clock in function            Length  Output
 ========================================  ===========================  ======  =========
-0                                         clk_core, gated              703     inverted
-1, 2, 3, 7, 8, 10, 12, 14                 clk_core, gated              704     true
-4                                         clk_core, free-running       52      true
-5                                         clk_reg                      37      inverted
+0, 1, 3, 7, 10, 12                        clk_core, gated              708     true
+2, 9, 14                                  clk_core, gated              709     inverted
+5                                         clk_core, free-running       52      true
+4                                         clk_reg                      37      inverted
 6                                         clk_div4                     213     inverted
-9, 11, 13, 15                             clk_div2                     586     true
+8, 11, 13, 15                             clk_div2                     586     true
 ========================================  ===========================  ======  =========
 
-The 16 chains hold 8,981 flip-flops, so a load takes 704 scan_clk
-cycles (3.52 us at 200 MHz). Shift is timed at 5 ns with the tester's
+The 16 chains hold 9,021 flip-flops, so a load takes 709 scan_clk
+cycles (3.55 us at 200 MHz). Shift is timed at 5 ns with the tester's
 2,000 ps budgets of section 2.2. Capture, with ``scan_en`` at 0 and
 ``scan_mode`` at 1, is not a timed mode of the sign-off.
 
@@ -360,25 +361,25 @@ M9       vertical    1.6          21.6        mesh and supply pins
 =======  ==========  ===========  ==========  ==================================
 
 Above M7 the block uses M8 and M9 for its grid only. Signals route on
-M2 to M7. In the abstract of run r18 each net has ten M9 straps, 1.6 um
+M2 to M7. In the abstract of run r24 each net has ten M9 straps, 1.6 um
 wide, from y = 2.151 to 142.569 um, with their west edges at x = 5.36 +
 21.6k um for ``VSS`` and x = 8.96 + 21.6k um for ``VDD`` (k = 0 to 9).
 
 The specification allows a static drop of 3% on each rail inside the
 block, counted from its M9 straps with ideal supplies there. The drop
 in the chip's grid and bumps up to those straps is not part of this
-share. The sign-off of run r18 measured the following at the bench
-workload's 91.0 mW at TT.
+share. The sign-off of run r24 measured the following at the bench
+workload's 104.1 mW at TT.
 
 ======  ========  ==========  ====================================
 Rail    Drop      Limit       Worst place
 ======  ========  ==========  ====================================
-VDD     2.24%     3%          bank 15, north-east (210.7, 125.9)
-VSS     2.15%     3%          bank 15, north-east (210.7, 125.5)
+VDD     2.57%     3%          bank 15, north-east (210.7, 125.9)
+VSS     2.46%     3%          bank 15, north-east (210.7, 125.5)
 ======  ========  ==========  ====================================
 
-The power and both drops are estimates, because 75.7 mW of that power
-is the SRAM macros', taken from their typical-only views and the
+The power and both drops are estimates, because most of that power is
+the SRAM macros', taken from their typical-only views and the
 specification's macro figures.
 
 8 Keep-outs
@@ -388,7 +389,7 @@ The abstract obstructs every layer from M1 to M9 over the whole width
 of the block, from its south edge to y = 142.691 um, so the chip routes
 nothing across the block and reaches it only at its pins and M9 straps.
 The 2.03 um strip above that along the north edge holds no pin and is
-left open in the abstract of run r18. No cell of the block lies within
+left open in the abstract of run r24. No cell of the block lies within
 2.16 um of its outline (the core margin). The signal pins reach
 0.096 um into the outline, so the chip must leave room to reach them
 from outside on M4 along the west and east spans and on M5 along the
@@ -399,8 +400,56 @@ SYMMETRY, so a placer will not flip it by itself. The pins and straps
 follow the layers' preferred directions, so the block must never be
 turned by 90 degrees.
 
-9 Release 1.1
-=============
+9 Changes for the chip team
+===========================
+
+9.1 Release 1.2
+---------------
+
+Release 1.2 is a new layout of release 1.1's function with four
+repairs of its behaviour at a core reset and of the register map, and
+with shift constraints that time every register. The ports, pins, pin
+order, outline, port budgets and power grid are those of release 1.1.
+The changes seen at the ports are these:
+
+- A core reset that falls after some links have sent the next scan's
+  start marker and before the others have no longer holds the other
+  links for ever. The link that has passed its start marker sits out
+  the rest of that scan and takes part again from the next one
+  (specification, section 6.2). ``STATUS`` counts such a link among
+  the links ended.
+- A table write or fill whose request meets a core reset writes the
+  staging word loaded before the reset. ``TBL_LO`` and ``TBL_HI`` are
+  no longer reset, and are unknown after power-up until written.
+- ``hit_ready`` and ``m_axis_tvalid`` fall at the edge that raises the
+  core reset, one clk_core cycle earlier than before, so no word or
+  beat is transferred at an edge that resets the logic behind them.
+- ``STATUS.idle`` reads 1 when the data path is idle; in release 1.1 it
+  read 0 in every read.
+
+The shift constraints (``hacc_shift.sdc``) now hold the clock mux
+selects and time ``scan_en`` and ``scan_mode`` (section 2.2). The
+release 1.1 file held both pins at 1, which in OpenSTA leaves every
+register behind a clock gate untimed in shift, so a chip-level run
+must take the new file. Timing figures that changed for the chip team
+(SS unless named):
+
+===============================  ==================  ==================
+Figure                           Release 1.1 (r22)   Release 1.2 (r24)
+===============================  ==================  ==================
+clk_core insertion               337.0 ps            340.6 ps
+clk_div2 insertion               357.5 ps            356.2 ps
+scan_clk skew in shift           75.5 ps             68.9 ps (limit 80)
+Internal setup, worst            +10.9 ps            +17.2 ps
+Hold, worst (FF)                 +5.7 ps             +9.6 ps
+===============================  ==================  ==================
+
+The chip's own timing should be taken from the release 1.2 Liberty
+views in ``views/``, whose clock-to-output and setup values follow the
+new clock arrivals.
+
+9.2 Release 1.1
+---------------
 
 Release 1.1 adds read-and-clear aliases of the five counts at 0x0018 to
 0x001C (specification, section 8.4). A read there returns what a read
@@ -410,9 +459,9 @@ a read and the old write-clear. The old addresses behave as in release
 1.0.1. Nothing else changes for the chip team: the ports, pins, pin
 order, outline, port budgets, scan chains and the power grid are those
 of release 1.0.1, and its LEF and pin order equal release 1.0.1's byte
-for byte. Its Liberty views (SS, TT, FF) are in ``views/eco1/``; the
-netlist, SPEF, SDC and GDS are written by ``make eco1-views`` into
-``build/eco1/flow/views``. The sign-off of release 1.1 gives SIGNOFF
+for byte. Its Liberty views (SS, TT, FF) are in ``views/eco1/``. The
+netlist, SPEF, SDC and GDS are written by ``make eco1-views`` at commit
+db091a8 into ``build/eco1/flow/views``. The sign-off of release 1.1 gives SIGNOFF
 PASS on the layout of run r22, and every own target of the
 specification is met on it. Timing figures that changed for the chip
 team (run r22, SS unless named):
@@ -456,66 +505,64 @@ swapped to their SLVT twins in place).
 10 Known weaknesses
 ===================
 
-The block is signed off: the whole sign-off run gave SIGNOFF PASS on
-the layout of run r18 (release 1.0.1) and on that of run r22 (release
-1.1), and run r23 repeated both from a fresh clone of release 1.1.1
-(section 11). The limits below are known.
+Release 1.2 is not signed off: the sign-off of run r24 leaves two
+items open, the throughput goal and the buffer on ``scan_mode``
+(section 11.1). The limits below are known.
 
-- Hold in shift on the register port's inputs (reg_addr and reg_wdata
-  into the core's access registers) is met through three fixed delay
-  stages at each access register, sized from the sign-off figures of
-  run r15, because the flow's own shift timing does not find those
-  paths. The chip must hold these inputs steady during shift, as the
-  shift constraints assume.
+- The sustained throughput is 2.06 hits per cycle against the
+  specification's target of at least 3.0, with the workload of the
+  specification's section 12.1 and slots closing every 260 hits a
+  link while the readout runs (peak in one bank word; 2.68 with the
+  peak on a four-channel boundary; run r24). Links drift a slot apart,
+  so the peak bank alternates between two words, which two pending
+  entries take at half rate. No setting of PENDING_ENTRIES reaches 3.0
+  in the one-word case (2.79 at eight in the cycle model). The
+  requirements' figure for two pending entries, 2 hits per cycle, is
+  met.
+- ``scan_mode`` meets the four clock muxes and the root gate's test
+  enable with no buffer between, which the sign-off's ``electrical``
+  check fails now that the shift constraints leave the pin free (run
+  r24). The flow buffers only input ports whose net feeds flip-flops,
+  and placement's ``buffer_ports`` skips inputs under case analysis, as
+  ``scan_mode`` is in func. The chip's driver sees the nine gate inputs
+  and their wire directly.
+- Shift hold on the register port's inputs (``reg_addr`` and
+  ``reg_wdata`` into the core's access registers) is closed by the
+  flow's own shift-mode hold repair, which times every register
+  through the clock gates because the shift constraints hold the clock
+  mux selects rather than ``scan_mode`` and ``scan_en`` (section 2.2).
+  Releases 1.0.1 to 1.1.1 held both pins at 1 in shift. OpenSTA and
+  OpenROAD then pass no clock edge through a clock gate, so the flow's
+  shift sessions timed 87 of the synthesized netlist's 11,863 hold
+  endpoints, and three fixed delay stages at each access register,
+  sized from one sign-off run, closed those paths. The chip must hold
+  these inputs steady during shift, as the shift constraints assume.
+- After a core reset, a link whose words lag the others' by a whole
+  scan takes part again only once the aggregator has brought it level,
+  and a link that sends two end markers with no start marker between
+  them (against the specification's section 2) is judged by the last
+  one (specification, section 6.2).
 - The SRAM macros have typical-only timing views, carried at SS and FF
   with a 10% derate, so every path through them is an estimate. Neither
   SRAM model has a layout, so the GDS holds the 20 macros as empty cells
-  and the sign-off's DRC and LVS take them as black boxes (run r18).
-- The sign-off's DRC of run r18 ran the kit's deck on 66 of the die's
-  330 windows. The kit has no LVS deck, so LVS traced the metal to the
-  cells' pins and extracted no device.
-- With two pending entries a link that alternates between two words of
-  one bank is taken at about half rate (specification, section 5.2). The
-  mixed workload sustains 3.48 hits per cycle (run r18).
-- The placed design holds 80,336 cells including 4,874 taps, against
-  the plan's estimate of about 50,000 (runs r16 and r18, whose placements
-  are the same).
-- One mutant of the sign-off's set survives (29 of 30 caught). It
-  changes only data of a queue entry that becomes invalid in the same
-  update, so no output shows it (run r18).
-- Release 1.1 (run r22): the ECO's new wiring adds coupling to clock
-  wiring; the ECO takes it off again only at the clock nets of the
-  latest scan_clk sinks, so other clock arrivals differ from release
-  1.0.1's by a few ps either way (see the table in section 9).
-  Release 1.1's Liberty views carry these arrivals.
-- Release 1.1 slows release paths that a new load or a longer route of
-  a held net touches; 15 held cells on such paths or nets take their
-  SLVT twins, and the worst slew at SS is 318.2 ps against 320 ps (run
-  r22).
-- Release 1.1's clock stage takes off the coupling that the ECO added
-  only at the clock nets of the scan_clk sinks arriving more than 76 ps
-  after the earliest at SS in shift; the ECO's coupling on other clock
-  nets stays (run r21 counted 110.6 fF on all clock nets). It takes off
-  more than the ECO added on those nets (28.3 fF against 14.3 fF
-  added), since a rerouted net leaves its release neighbours too, so
-  those sinks now arrive earlier than in release 1.0.1; hold is judged
-  by the sign-off on the result (run r22).
-- The final database of release 1.0.1 holds 84,255 cells, and that of
-  release 1.1 85,423 (2,569 added, 1,401 removed), against the plan's
-  estimate of about 50,000 (runs r18 and r22).
-- The flow's shift-mode timing sessions do not find the paths from the
-  register port's inputs into the core's access registers, which
-  sign-off times (run r15, section 5 of its record). Their hold is
-  closed by the fixed delay stages above, sized from the sign-off
-  figures (r16, and the same stages in r18).
-- In release 1.0.1, scan_clk skew in shift meets its 80 ps limit at SS
-  by 0.9 ps, and clk_core insertion meets its 350 ps limit by 13.6 ps
-  (r18). Release 1.1 has 4.5 ps and 13.0 ps (r22).
-- Setup at SS is read after routing worse than on the global route
-  for the paths that were repaired there: 30 to 46 ps in r15 and r16,
-  58 ps in r18 (+15.3 ps after the global route's repair, -43.1 ps
-  routed and extracted). The release's ECO closes that gap, in two
-  rounds in r18.
+  and the sign-off's DRC and LVS take them as black boxes (run r24).
+- The sign-off's DRC ran the kit's deck on 66 of the die's 330
+  windows. The kit has no LVS deck, so LVS traced the metal to the
+  cells' pins and extracted no device (run r24).
+- The final database holds 89,028 cells including taps, against the
+  plan's estimate of about 50,000 (run r24).
+- Two mutants of the sign-off's set survive (29 of 30 and 19 of 20
+  caught, run r24), both in release 1.2's logic. One holds
+  ``data_busy`` at 0 in ``STATUS.idle``: no test reads STATUS while a
+  lane or link register holds a word with no hit offered and the back
+  end idle, as with an ended link's start marker held until the scan
+  ends. The other inverts the zero test of an end marker discarded in
+  the very cycle that a scan starts: no test aligns the discard with
+  that cycle. Both need such tests.
+- Setup at SS reads worse after routing than on the global route for
+  the paths that were repaired there (+15.1 ps after the global
+  route's repair, -42.3 ps routed and extracted in run r24). The flow's
+  ECO rounds close that gap.
 - The placement stage still calls OpenROAD's ``optimize_mirroring``,
   whose order among nets of equal length follows their addresses (run
   r17, section 4). Its result repeated in every build so far, and the
@@ -523,29 +570,30 @@ the layout of run r18 (release 1.0.1) and on that of run r22 (release
   build whose ``place`` fingerprint differs would point there first.
 - The views stage puts in a fixed order only the SDC commands that
   ``write_sdc`` takes from sets without an order in the OpenSTA source
-  that was read (section 12). A later OpenROAD that writes another such set
-  would show as a views fingerprint that does not repeat.
+  that was read (section 12). A later OpenROAD that writes another such
+  set would show as a views fingerprint that does not repeat.
 - Repeatability was shown on one machine with its installed builds of
   OpenROAD, Yosys and KLayout. The fingerprints tell at which stage
-  another machine or tool build departs from runs r18, r22 and r23.
-- ``eco/eco1_clock_route.tcl`` repeats about 20 lines of extraction and
-  route checks from ``eco/eco1_droute.tcl``. Sharing them would mean
-  editing ``eco/eco1_droute.tcl``, which is in the route stage's key, so
-  the ECO's route stages would be built again; the copy stays.
+  another machine or tool build departs from run r24.
+- Two make runs in one build folder at once can race on the stage keys
+  (run r23). Run one at a time in a folder.
 
 11 Releases
 ===========
 
 Each release from 1.0.1 on builds its layout from its commit by ``make
 signoff``, from a clean checkout with an empty build folder; at 643fed4
-that run ends with the views fingerprint failure of section 11.2. The
+that run ends with the views fingerprint failure of section 11.3. The
 run records give each step's cause and figures.
 
 ===========  =========  =============  ==========================================
 Release      Commit     Layout run     Sign-off
 ===========  =========  =============  ==========================================
+1.2          3b7f6a3    r24            run r24: SIGNOFF OPEN, the throughput
+(current)                              goal and the ``scan_mode`` port buffer
+                                       listed; not signed off
 1.1.1        db091a8    r22, rebuilt   run r23, fresh clone: SIGNOFF PASS of
-(current)               by r23         ``hacc`` (28 passed) and ``hacc-eco1``
+                        by r23         ``hacc`` (28 passed) and ``hacc-eco1``
                                        (30 passed), ``make signoff`` exit 0
 1.1          643fed4    r22            run r22: SIGNOFF PASS of ``hacc-eco1``,
                                        31 passed
@@ -555,7 +603,36 @@ Release      Commit     Layout run     Sign-off
                                        from its commit (run r17)
 ===========  =========  =============  ==========================================
 
-11.1 Release 1.1.1
+11.1 Release 1.2
+----------------
+
+Release 1.2, at commit 3b7f6a3, is a new layout of release 1.1's
+function with the repairs of section 9.1, built by ``make signoff``
+from release 1.0.1's RTL and testbench with the patches of release 1.1
+(``eco/rtl.patch``, ``eco/tb.patch``) and release 1.2 (``patch/``)
+applied to a copy. What changed:
+
+- RTL: a link that has passed the start marker of the scan in progress
+  becomes lost and counts as ended; the table staging word has no
+  reset; ``hit_ready`` and ``m_axis_tvalid`` fall at the edge that
+  raises the core reset; ``STATUS.idle`` leaves out the register access
+  (run r24, section 1 of its record).
+- Testbench: six runs for these repairs, each failing on release 1.1's
+  RTL, and a workload run that measures both peak cases of the
+  specification's section 12.1 with slots closing while the readout
+  runs. Six planted faults in ``patch/faults/`` must each fail the
+  bench.
+- Constraints and flow: the shift constraints hold the clock mux
+  selects, so the flow's shift hold sessions and a chip-level timer
+  reach every register (section 2.2); the access registers' fixed
+  delay stages are gone; synthesis reads the patched copy.
+- Sign-off: ``signoff run signoff/hacc.toml --record`` on the layout
+  of run r24 gives SIGNOFF OPEN (28 passed; open: electrical, goals; not applicable: frozen, antenna, levels, record). The release is not
+  signed off.
+- The release 1.1 ECO scripts are no longer built; they run at commit
+  db091a8 (section 11.2).
+
+11.2 Release 1.1.1
 ------------------
 
 Release 1.1.1 is a maintenance release of release 1.1, at commit
@@ -578,7 +655,7 @@ those in ``views/`` and ``views/eco1/``. What changed:
   folder and an empty ``HOME``, built and signed off both releases and
   exited 0 (run r23).
 
-11.2 Release 1.1
+11.3 Release 1.1
 ----------------
 
 Release 1.1 adds read-and-clear aliases of the five counts at 0x0018 to
@@ -649,7 +726,7 @@ keep the same scripts and settings. On that layout:
    database nets that the cones read. The clock stage of run r22 moved
    only wires, so its cells and their places are those of the picture.
 
-11.3 Release 1.0.1
+11.4 Release 1.0.1
 ------------------
 
 Release 1.0.1 is commit 9a62381: the RTL, constraints and targets of
@@ -673,7 +750,7 @@ and add release 1.1 beside it. What changed from 1.0:
 - The layout and views are those of run r18, not r16. Without the
   tree stage's mirroring, setup after routing read 12 ps worse than in
   r15 and the ECO took two rounds; the final figures are in section
-  11.5.
+  11.6.
 
 ``signoff run signoff/hacc.toml -j 8 --release`` on the r18 layout at
 9a62381 gave SIGNOFF PASS (30 passed, the record check 17 of 17) in
@@ -687,7 +764,7 @@ a fresh clone of 20c4883: 19 of 20 stages as in r18, the views stage
 not (section 12), every own script passing, and SIGNOFF PASS (28
 passed) with r18's figures.
 
-11.4 Release 1.0 and the RTL freeze
+11.5 Release 1.0 and the RTL freeze
 -----------------------------------
 
 Release 1.0 (commit 34e2d10, run r16) stays in the history. Its layout
@@ -701,14 +778,15 @@ for a reason from a report: commit 13c51ac registers the wake unit's
 busy flags, because the clock-tree trials of run r07 showed the wake
 register's input missing setup by 215 ps.
 
-11.5 Targets by release
+11.6 Targets by release
 -----------------------
 
 Each target of the specification against its measurement, for release
 1.0.1 (run r18, commit 2895b7d, whose flow the release commit keeps)
 and for release 1.1 (run r22, commit 643fed4; ``signoff run
 signoff/hacc_eco1.toml`` and ``make eco1-own``). Release 1.1.1 has
-release 1.1's layout; run r23 measured it again (README).
+release 1.1's layout; run r23 measured it again. Release 1.2's figures
+are in the README (run r24).
 
 .. list-table::
    :header-rows: 1
@@ -742,8 +820,10 @@ release 1.1's layout; run r23 measured it again (README).
      - 337.0 ps and 357.5 ps at SS
    * - Sustained throughput
      - at least 3.0 hits per cycle
-     - 3.48 hits per cycle (model 3.49), bench
-     - 3.48 hits per cycle
+     - 3.48 hits per cycle (model 3.49) with a slot closing every 900
+       hits a link; 2.06 with slots closing every 260 and the readout
+       running, as run r24 measured on release 1.1's RTL
+     - the same as release 1.0.1
    * - Hit latency, uncontended
      - at most 18 cycles
      - 15 awake, 16 from idle, RTL and final netlist (``make
@@ -826,6 +906,10 @@ r23:
 
 Where each build stood:
 
+- Run r24: a fresh clone of release 1.2's flow, RTL and constraints
+  wrote the main build's fingerprint at all 19 layout stages and, once
+  pulled to the testbench's last commit, at the views
+  (``runs/r24_fingerprints.txt``).
 - Run r18: three fresh clones of release 1.0.1 wrote the same
   fingerprint at all 20 stages (``runs/r18_fingerprints.txt``).
 - Run r21: the ECO's first 24 stages, to the SLVT swaps, wrote the

@@ -38,6 +38,7 @@ r20    release 1.1 ECO, route 1      8a817e2    -141.5   -1,586    +22.3  -     
 r21    release 1.1 ECO and sign-off  bd4a014    +9.4     0         +4.0   -         0    10,891
 r22    fresh clone; ECO clock stage  643fed4    +10.9    0         +5.7   -         0    10,891
 r23    fresh clone, make signoff     db091a8    +10.9    0         +5.7   -         0    10,891
+r24    release 1.2, new layout       3b7f6a3    +17.2    0         +9.6   0         0    10,779
 =====  ============================  =========  =======  ========  =====  ========  ===  ==========
 
 Records of the runs that decided something:
@@ -100,3 +101,10 @@ Records of the runs that decided something:
   the release and ECO views alike, and one ``make signoff`` of db091a8
   in a fresh clone, exit 0 in 4 h 18 min with SIGNOFF PASS of ``hacc``
   and ``hacc-eco1`` and every stage's fingerprint as recorded.
+- ``r24_release_1_2.rst``: release 1.2: the core reset, staging word,
+  port handshake and STATUS.idle repairs as patches on release 1.1's
+  copy, shift constraints that time every register, the throughput
+  measured with slots closing (2.06 hits per cycle, missed), and a new
+  layout that a fresh clone built with the same fingerprint at every
+  stage; SIGNOFF OPEN with the throughput goal and the scan_mode port
+  buffer listed.
