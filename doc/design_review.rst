@@ -139,23 +139,22 @@ These cases were found by reading the plan against the requirements.
      - ``test=slots`` (link running two ahead), run r18
    * - S3
      - A core reset in mid-scan lost the links' marker positions, so a
-       slot never closed and the ring stalled. A core reset after one
-       link's start marker of the next scan and before the others'
-       left that link unsynchronized for the whole scan, counted at
-       the base, so the other links were held at the base's second
-       marker for ever.
+       slot never closed and the ring stalled. After the reset the tags
+       cannot tell which scan a link's words belong to, since they wrap
+       and a scan may run any number of markers.
      - high
-     - After a core reset each link discards words until a start
-       marker, which sets its position and the ring's base. A link
-       that shows a marker beyond the base has missed the scan's start
-       marker: it is lost, counts as ended, and takes part again from
-       the next scan (spec 6.2).
-     - ``test=reset_core`` (the old scan's hits and markers go on after
-       the reset and are counted as discarded until the start
-       markers), ``test=reset_turn_late`` and ``test=reset_turn_early`` (a core
-       reset at the turn of two scans, the first link going on after
-       and before the others set the base), ``test=lost_ends`` (the
-       last end marker decides), run r24
+     - Each link counts the start markers that it transfers, and a core
+       reset alone keeps the counts. After a core reset the block counts
+       from the next scan of the link furthest behind. A link that had
+       already sent that scan's start marker is lost: it counts as
+       ended and sits out until its next start marker (spec 6.2).
+     - ``test=reset_core`` (the old scan's words go on after the reset
+       and are discarded until the start markers),
+       ``test=reset_turn_late`` and ``test=reset_turn_early`` (a core
+       reset at the turn of two scans), ``test=reset_next_scan`` (the
+       next scan's start tag anywhere from the old scan's),
+       ``test=long_scan`` (a scan of 200 markers and a start marker
+       held over the reset), run r25
    * - S4
      - With the zero-loss sums taken after drift subtraction, a
        unit-gain tracker settled at half the true drift.

@@ -266,7 +266,8 @@ The minimum low times are those of the specification (section 10).
 Pin             Sampled on                    Minimum low            Resets
 ==============  ============================  =====================  ================================
 ``rst_core_n``  clk_core                      2 clk_core (1.88 ns)   core, divided clocks, settings,
-                                                                     ring, links, drift
+                                                                     ring, links apart from their
+                                                                     scan counts, drift
 ``rst_reg_n``   clk_core and clk_reg          2 clk_reg (40 ns)      register port and its handshake
 ==============  ============================  =====================  ================================
 
@@ -278,7 +279,8 @@ from the first reset cycle until the clear pass has ended. A register
 request that the core sees while it is in reset waits and is served
 after the clear pass. One raised after the reset has ended is served at
 once, while ``STATUS.ready`` still reads 0. ``rst_reg_n`` alone ends a
-transfer without an acknowledge.
+transfer without an acknowledge. Both pins low at once, as at
+power-up, also clear the links' scan counts (section 5).
 
 5 Link words
 ============
@@ -311,9 +313,17 @@ The aggregator keeps to these rules on each link:
 Words sent before a link's first start marker are discarded and
 counted in ``DROP_WORD``. The start marker of the next scan is held
 until all four links have ended and every slot of the scan has closed.
-A link whose start marker was taken before a core reset, while other
-links had not yet sent theirs, sits out the rest of that scan and takes
-part again from the next (specification, section 6.2).
+
+The block counts the start markers that each link transfers, and a
+core reset alone keeps these counts, so it knows which scan each link
+is in whatever the tags (specification, section 6.2). After a core
+reset the aggregator goes on with the interrupted scan. The block
+counts from the next scan of the link furthest behind. A link that had
+already sent that scan's start marker before the reset, even one that
+the block was still holding, sits out until its next start marker.
+After both resets at once, as at power-up, the block takes each link's
+first start marker as the start of one scan, so the aggregator must
+then start all four links with the same scan.
 
 6 Scan
 ======
@@ -526,22 +536,6 @@ items open, the throughput goal and the buffer on ``scan_mode``
   and placement's ``buffer_ports`` skips inputs under case analysis, as
   ``scan_mode`` is in func. The chip's driver sees the nine gate inputs
   and their wire directly.
-- Shift hold on the register port's inputs (``reg_addr`` and
-  ``reg_wdata`` into the core's access registers) is closed by the
-  flow's own shift-mode hold repair, which times every register
-  through the clock gates because the shift constraints hold the clock
-  mux selects rather than ``scan_mode`` and ``scan_en`` (section 2.2).
-  Releases 1.0.1 to 1.1.1 held both pins at 1 in shift. OpenSTA and
-  OpenROAD then pass no clock edge through a clock gate, so the flow's
-  shift sessions timed 87 of the synthesized netlist's 11,863 hold
-  endpoints, and three fixed delay stages at each access register,
-  sized from one sign-off run, closed those paths. The chip must hold
-  these inputs steady during shift, as the shift constraints assume.
-- After a core reset, a link whose words lag the others' by a whole
-  scan takes part again only once the aggregator has brought it level,
-  and a link that sends two end markers with no start marker between
-  them (against the specification's section 2) is judged by the last
-  one (specification, section 6.2).
 - The SRAM macros have typical-only timing views, carried at SS and FF
   with a 10% derate, so every path through them is an estimate. Neither
   SRAM model has a layout, so the GDS holds the 20 macros as empty cells

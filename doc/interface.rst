@@ -49,7 +49,9 @@ drop ``hit_valid`` at any edge, and may change ``hit_data`` while no
 word is transferred. The block may drop ``hit_ready`` at any edge and
 for any number of cycles, on each link on its own. It does so while
 the link's FIFO lacks credit, while the link's word is held by the
-marker rules, during a table access of its lane, one cycle before the
+marker rules, while the link has sent the start markers of two scans
+beyond the block's scan (which only a core reset leaves), during a
+table access of its lane, one cycle before the
 root gate stops, while the block is stopped, and from the first cycle
 of a core reset until the clear pass has ended. ``hit_ready`` never
 depends combinationally on ``hit_valid``.
@@ -130,6 +132,10 @@ Core reset during a hit transfer            hit_ready is 0 from the first reset 
                                             edge that resets the link registers. Words taken
                                             before are lost with the reset, with their
                                             counts.
+Core reset in mid-scan                      The links' scan counts are kept. The block counts
+                                            from the next scan of the link furthest behind,
+                                            and a link that had already sent that scan's
+                                            start marker sits out until its next one.
 Core reset during a readout                 m_axis_tvalid drops in the first reset cycle, so
                                             no beat is transferred at an edge that resets
                                             the readout. The slot is not resumed. After the

@@ -259,50 +259,70 @@ with tag equal to ``slot``. Otherwise the hit is dropped for slot.
 ------------------------------------
 
 Each link has a position ``pos``, the tag of the last marker it has
-taken, and a state: unsynchronized, synchronized, lost or ended. After
-a core reset every link is unsynchronized and the ring has no base. The
+taken, and a state: unsynchronized, synchronized, lost or ended. The
 marker rules are applied where the link register hands the word to the
 lane. A link that is held keeps the word in its register, so its
 hit_ready falls. Other links are not held by it. A tag is beyond the
 base when its 8-bit difference from the base is positive.
 
-The table gives the rules. Words that it does not name are discarded
-and counted in ``DROP_WORD``.
+Tags say where a word lies within a scan, but not which scan it belongs
+to, since tags wrap and a scan may run any number of markers. Scans are
+therefore numbered. Each link counts in a 4-bit scan count the start
+markers that it has transferred at its port, less those that the rules
+below discard, so every word in a link register belongs to a known
+scan of that link: the one whose start marker was the last counted
+before it. The block keeps the number of the scan in progress, or of
+the next scan while none is in progress. A start marker opens the next
+scan when its number is that scan's. The scan counts and the block's
+number are compared by their 4-bit difference, which stays within
+four.
 
 ==================================  ==========================================
 Word on link i                      Action
 ==================================  ==========================================
-start marker ``p``, no base         base := p, pos := p, link synchronized
+start marker ``p`` of the next      base := p, pos := p, link synchronized;
+scan, no scan in progress           every other link that has passed this
+                                    start marker becomes lost, the rest
+                                    unsynchronized
 start marker ``p``, unsynchronized  taken if ``p`` = base
-marker beyond the base, not a       discarded, and the link becomes lost
-start, unsynchronized
 marker ``m``, not a start,          taken if ``m`` = pos+1
 synchronized
 hit, synchronized                   passed to the lane
-start marker, ended, or beyond the  held until all four links have ended,
-base, lost                          every end marker has left its crossbar
-                                    FIFO and every slot of the scan has
-                                    closed; the base is then cleared, the
-                                    marker starts a new scan, and every
-                                    other link becomes unsynchronized
+start marker, ended or lost, or of  held until all four links have ended or
+a later scan                        are lost, every end marker has left its
+                                    crossbar FIFO and every slot of the scan
+                                    has closed; the scan then ends, and the
+                                    marker opens the next scan if it is that
+                                    scan's
 ==================================  ==========================================
 
-The base is cleared once every link has ended, every end marker has
-left its FIFO and every slot of the scan has closed.
+The scan ends, and the base is cleared, once every link has ended or is
+lost, every end marker has left its FIFO and every slot of the scan has
+closed.
 
-A lost link has passed the start marker of the scan in progress
-without taking it, which happens when a core reset falls after some
-links have sent the next scan's start marker and before the others
-have. The block sees this as a marker beyond the base on an
-unsynchronized link. Where the link sent the rest of that scan while no
-base was set, the block sees it when the scan starts: if the last end
-marker that the link discarded since the last scan start is beyond the
-new base, the link becomes lost instead of unsynchronized. A lost link counts as
-ended in the hold rule, the close rule of section 6.3 and ``STATUS``,
-so the other links go on without it, and it takes part again from the
-next scan. A link whose words lag the others' by a whole scan after a
-core reset takes part again only once the aggregator has brought it
-level.
+A lost link has passed the start marker of the scan in progress without
+the block taking it. Its words are discarded until its next start
+marker, which belongs to a later scan and is held until that scan is
+the next. A lost link counts as ended in the hold rule, the close rule
+of section 6.3 and ``STATUS``, so the other links go on without it.
+
+A core reset clears the ring, the base, the positions and the link
+states, but not the scan counts. After it, the next scan is the one
+after the scan that the link furthest behind has begun last: the scan
+whose start marker that link sends next. Every link whose count shows
+that it has transferred that start marker, or a later one, before the
+reset is lost, and the others are unsynchronized. So every link takes
+part from the first scan whose start marker it sends after the reset,
+except a link that has already sent that scan's start marker (the reset
+discarded it from the link register) or one further ahead: such a link
+sits out until the scan of its next start marker. Words of the
+interrupted scan and of any scan sat out are discarded and counted in
+``DROP_WORD``. A link whose count is two scans beyond the block's
+number takes no word until the block's number advances, so the four
+counts stay within four of each other whatever the order of words and
+resets. When both resets are seen low at once, as at power-up, the
+scan counts are cleared too, and the block takes each link's first
+start marker as the start of one scan.
 
 When several links offer start markers in one cycle with no base, the
 lowest-numbered link sets the base. At most one marker is taken in any
@@ -633,14 +653,16 @@ synchronously.
 Reset           Minimum low   Effect alone
 ==============  ============  ===========================================
 ``rst_core_n``  2 clk_core    clk_core, clk_div2 and clk_div4 domains,
-                              settings, ring, links, drift; then the
-                              clear pass
+                              settings, ring, links apart from their
+                              scan counts, drift; then the clear pass
 ``rst_reg_n``   2 clk_reg     clk_reg domain and the port handshake on
                               the free-running clk_core
 ==============  ============  ===========================================
 
-The minimum low time is two periods of the sampling clock, so that at
-least one sampling edge sees the reset whatever its phase. The core
+While both pins are seen low at once, as at power-up, the links' scan
+counts are cleared as well (section 6.2). The minimum low time is two
+periods of the sampling clock, so that at least one sampling edge sees
+the reset whatever its phase. The core
 reset is held inside the block for 8 clk_core cycles after the
 synchronized pin is released. The divider is held clear while the pin
 is seen low and runs during those 8 cycles, so every clk_div4 register

@@ -27,7 +27,13 @@ foreach {clock latency} $::env(PLACE_CLOCK_LATENCY) {
 # ------------------------------------------------------------------
 
 # Port buffers first, so that the placer sees them next to their pins.
+# buffer_ports passes over an input held by case analysis, so scan_mode,
+# which the functional SDC holds, is freed for it. Its loads are the
+# clock mux selects and the root gate's test enable, which the shift
+# constraints time from the pin.
+unset_case_analysis [get_ports scan_mode]
 buffer_ports -inputs -outputs
+set_case_analysis 0 [get_ports scan_mode]
 
 # Routability-driven, because each bank channel carries over 400 macro
 # pins. Not timing-driven: at 100,000 cells each of its buffering passes

@@ -247,6 +247,14 @@ fails = "bench"
 patch = "patch/faults/idle_access.patch"
 fails = "bench"
 
+[[fault]]
+patch = "patch/faults/scan_count_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "patch/faults/discard_count.patch"
+fails = "bench"
+
 # ------------------------------------------------------------------
 #  Hand-off views
 # ------------------------------------------------------------------
