@@ -519,16 +519,17 @@ Release 1.2 is not signed off: the sign-off of run r24 leaves two
 items open, the throughput goal and the buffer on ``scan_mode``
 (section 11.1). The limits below are known.
 
-- The sustained throughput is 2.06 hits per cycle against the
-  specification's target of at least 3.0, with the workload of the
-  specification's section 12.1 and slots closing every 260 hits a
-  link while the readout runs (peak in one bank word; 2.68 with the
-  peak on a four-channel boundary; run r24). Links drift a slot apart,
-  so the peak bank alternates between two words, which two pending
-  entries take at half rate. No setting of PENDING_ENTRIES reaches 3.0
-  in the one-word case (2.79 at eight in the cycle model). The
-  requirements' figure for two pending entries, 2 hits per cycle, is
-  met.
+- The sustained throughput misses the specification's target of at
+  least 3.0 hits per cycle with the workload of its section 12.1 and
+  slots closing every 260 hits a link while the readout runs. At two
+  pending entries the block sustains at least 2.0 hits per cycle with
+  the peak in one bank word and at least 2.6 with the peak on a
+  four-channel boundary (testbench, seeds 1 to 16: 2.018 to 2.097 and
+  2.630 to 2.688, run r25). Links drift a slot apart, so the peak bank
+  alternates between two words, which two pending entries take at half
+  rate. No setting of PENDING_ENTRIES reaches 3.0 in the one-word case
+  (2.796 to 2.840 at eight). The requirements' figure for two pending
+  entries, 2 hits per cycle, is met.
 - ``scan_mode`` meets the four clock muxes and the root gate's test
   enable with no buffer between, which the sign-off's ``electrical``
   check fails now that the shift constraints leave the pin free (run

@@ -277,6 +277,10 @@ scan when its number is that scan's. The scan counts and the block's
 number are compared by their 4-bit difference, which stays within
 four.
 
+The table gives the rules. Words that it does not name are discarded
+and counted in ``DROP_WORD``, and a start marker so discarded starts no
+scan.
+
 ==================================  ==========================================
 Word on link i                      Action
 ==================================  ==========================================
@@ -284,12 +288,14 @@ start marker ``p`` of the next      base := p, pos := p, link synchronized;
 scan, no scan in progress           every other link that has passed this
                                     start marker becomes lost, the rest
                                     unsynchronized
+start marker of a later scan, no    held until its scan is the next
+scan in progress
 start marker ``p``, unsynchronized  taken if ``p`` = base
 marker ``m``, not a start,          taken if ``m`` = pos+1
 synchronized
 hit, synchronized                   passed to the lane
-start marker, ended or lost, or of  held until all four links have ended or
-a later scan                        are lost, every end marker has left its
+start marker, ended or lost         held until all four links have ended or
+                                    are lost, every end marker has left its
                                     crossbar FIFO and every slot of the scan
                                     has closed; the scan then ends, and the
                                     marker opens the next scan if it is that
@@ -758,17 +764,25 @@ alternates between two words, and at two pending entries the take rule
 of section 5.2 halves its rate. From three entries the crossbar, which
 writes one entry a cycle into the peak bank's queue, sets the limit,
 and no setting reaches 3.0 with the peak in one word. The target of at
-least 3.0 hits per cycle is therefore missed with slots closing: 2.66
-with the peak on a boundary and 2.08 in one word at two pending
-entries. The figure that the requirements give for two pending
-entries, 2 hits per cycle, is met.
+least 3.0 hits per cycle is therefore missed with slots closing. At two
+pending entries the block sustains at least 2.0 hits per cycle with
+the peak in one word and at least 2.6 with the peak on a boundary, so
+the figure that the requirements give for two pending entries, 2 hits
+per cycle, is met.
 
 PENDING_ENTRIES is 2, the setting nearest the placed-cell plan
 (section 14.3). The testbench's workload runs both readout cases in
-one scan at this setting, with the same slots and drift, and measures
-2.65 to 2.68 hits per cycle with the peak on a boundary and 2.03 to
-2.08 in one word, over four seeds; the latency run measures 13 to 15
+one scan, with the same slots and drift, and its figures over seeds 1
+to 16 are given below (run r25). The latency run measures 13 to 15
 cycles from an awake block and 16 from idle.
+
+===============  ==========================  ==========================
+PENDING_ENTRIES  Peak on a boundary          Peak in one word
+===============  ==========================  ==========================
+2                2.630 to 2.688, at least    2.018 to 2.097, at least
+                 2.6                         2.0
+8                3.186 to 3.229              2.796 to 2.840, below 3.0
+===============  ==========================  ==========================
 
 13 Test mode
 ============

@@ -99,7 +99,7 @@ endef
 # applied in that order. patch/design.json names the copy's files from
 # the project's root; the copy gets it with paths from its own root.
 SRC_DIR     := build/src
-SRC_PATCHES ?= eco/rtl.patch eco/tb.patch patch/rtl.patch patch/tb.patch patch/rtl_1_3.patch
+SRC_PATCHES ?= eco/rtl.patch eco/tb.patch patch/rtl.patch patch/tb.patch patch/rtl_1_3.patch patch/tb_1_3.patch
 SRC_SOURCES  = $(shell find rtl tb tests -type f 2>/dev/null | sort) patch/design.json $(SRC_PATCHES)
 
 $(KEYS)/src.key: FORCE
