@@ -94,8 +94,8 @@ endef
 #  Synthesis
 # ------------------------------------------------------------------
 
-# Release 1.2 is built from a copy of the release RTL, testbench and
-# test scripts with the patches of release 1.1 (eco/) and 1.2 (patch/)
+# The build starts from a copy of the release RTL, testbench and test
+# scripts with the patches of release 1.1 (eco/), 1.2 and 1.3 (patch/)
 # applied in that order. patch/design.json names the copy's files from
 # the project's root; the copy gets it with paths from its own root.
 SRC_DIR     := build/src
