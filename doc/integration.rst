@@ -396,10 +396,10 @@ specification's macro figures.
 ===========
 
 The abstract obstructs every layer from M1 to M9 over the whole width
-of the block, from its south edge to y = 142.691 um, so the chip routes
+of the block, from its south edge to y = 142.583 um, so the chip routes
 nothing across the block and reaches it only at its pins and M9 straps.
-The 2.03 um strip above that along the north edge holds no pin and is
-left open in the abstract of run r24. No cell of the block lies within
+The 2.137 um strip above that along the north edge holds no pin and is
+left open in the abstract of run r25. No cell of the block lies within
 2.16 um of its outline (the core margin). The signal pins reach
 0.096 um into the outline, so the chip must leave room to reach them
 from outside on M4 along the west and east spans and on M5 along the
