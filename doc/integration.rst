@@ -18,8 +18,8 @@ It is implemented flat on ASAP7 for 941 ps (1.0625 GHz) at SS (0.63 V,
 100 C), with 4 table and 16 bank SRAM macros inside. The outline is
 217.08 x 144.72 um (specification, section 14.1).
 
-The layout figures below are those of run r24, the layout of release
-1.2.
+The layout figures below are those of run r25, the layout of release
+1.3.
 
 1.1 Views
 ---------
@@ -200,7 +200,7 @@ its registers then drop out of the shift timing without a warning.
 
 The budgets assume the insertion delays below, from the clock pin to
 the block's registers and SRAM clock pins. The earliest and latest
-arrivals come from the clock report of run r24 (late arrivals with the
+arrivals come from the clock report of run r25 (late arrivals with the
 5% derate). Each port budget counts from the register whose arrival is
 nearest the mean of its clock, which the mode constraints of the views
 name with ``-reference_pin``. Both include the BUFx2_ASAP7_75t_R driver
@@ -210,11 +210,11 @@ leave out.
 ========  =====  ===============  ===============  ===============
 Clock     Mode   SS: range ps     TT: range ps     FF: range ps
 ========  =====  ===============  ===============  ===============
-clk_core  func   276 to 341       213 to 269       164 to 232
-clk_div2  func   317 to 356       246 to 275       209 to 233
-clk_div4  func   288 to 292       215 to 218       176 to 179
-clk_reg   func   286 to 287       215 to 216       175 to 177
-scan_clk  shift  300 to 369       225 to 286       177 to 245
+clk_core  func   287 to 350       221 to 265       175 to 220
+clk_div2  func   329 to 363       252 to 281       212 to 238
+clk_div4  func   291 to 296       218 to 223       179 to 183
+clk_reg   func   302 to 303       227 to 228       185 to 186
+scan_clk  shift  304 to 374       227 to 289       185 to 244
 ========  =====  ===============  ===============  ===============
 
 clk_div2 and clk_div4 have no pin. They are made inside from clk_core
@@ -222,7 +222,7 @@ and share its rising edge. The timing models carry these delays in their arcs, s
 chip tree that is balanced with the models needs no further offset.
 The sign-off holds every register on a port path to within 5% of the
 period of the mean (47 ps on clk_core), and its clocks check passed on
-the layout of run r24.
+the layout of run r25.
 
 3 Clocks
 ========
@@ -334,21 +334,21 @@ the dividers are bypassed, and each chain shifts from ``scan_in[n]`` to
 must be 0. The scan flip-flop has only an inverted output, so every
 stage inverts and a chain of odd length delivers its data inverted.
 The chains below are those of the scan chain report in the build of
-run r24.
+run r25.
 
 ========================================  ===========================  ======  =========
 Chains                                    Clock in function            Length  Output
 ========================================  ===========================  ======  =========
-0, 1, 3, 7, 10, 12                        clk_core, gated              708     true
-2, 9, 14                                  clk_core, gated              709     inverted
-5                                         clk_core, free-running       52      true
-4                                         clk_reg                      37      inverted
-6                                         clk_div4                     213     inverted
-8, 11, 13, 15                             clk_div2                     586     true
+0, 1, 2, 3, 6, 8, 10, 12                  clk_core, gated              706     true
+14                                        clk_core, gated              707     inverted
+4                                         clk_core, free-running       52      true
+5                                         clk_reg                      37      inverted
+7                                         clk_div4                     213     inverted
+9, 11, 13, 15                             clk_div2                     586     true
 ========================================  ===========================  ======  =========
 
-The 16 chains hold 9,021 flip-flops, so a load takes 709 scan_clk
-cycles (3.55 us at 200 MHz). Shift is timed at 5 ns with the tester's
+The 16 chains hold 9,001 flip-flops, so a load takes 707 scan_clk
+cycles (3.54 us at 200 MHz). Shift is timed at 5 ns with the tester's
 2,000 ps budgets of section 2.2. Capture, with ``scan_en`` at 0 and
 ``scan_mode`` at 1, is not a timed mode of the sign-off.
 
@@ -371,7 +371,7 @@ M9       vertical    1.6          21.6        mesh and supply pins
 =======  ==========  ===========  ==========  ==================================
 
 Above M7 the block uses M8 and M9 for its grid only. Signals route on
-M2 to M7. In the abstract of run r24 each net has ten M9 straps, 1.6 um
+M2 to M7. In the abstract of run r25 each net has ten M9 straps, 1.6 um
 wide, from y = 2.151 to 142.569 um, with their west edges at x = 5.36 +
 21.6k um for ``VSS`` and x = 8.96 + 21.6k um for ``VDD`` (k = 0 to 9).
 
@@ -413,7 +413,49 @@ turned by 90 degrees.
 9 Changes for the chip team
 ===========================
 
-9.1 Release 1.2
+9.1 Release 1.3
+---------------
+
+Release 1.3 is a new layout of release 1.2's function with a new rule
+for the links after a core reset and a port buffer on ``scan_mode``.
+The ports, pins, pin order, outline, port budgets, power grid and
+constraints are those of release 1.2. The changes seen at the ports
+are these:
+
+- After a core reset alone, each link takes part from the next scan
+  whose start marker it sends, whatever the tags of the interrupted
+  scan and the next one, and however long the scan. A link that had
+  already sent that scan's start marker, also one that the block was
+  still holding, sits out until its next start marker (section 5).
+- Both reset pins low at once, as at power-up, clear the links' scan
+  counts, so after such a reset the aggregator must start all four
+  links with the same scan.
+- ``hit_ready`` of a link also stays low while the link has sent the
+  start markers of two scans beyond the block's, which only a core
+  reset can leave.
+- ``scan_mode`` drives one buffer beside its pin, as every other
+  input does.
+
+Timing figures that changed for the chip team (SS unless named):
+
+===============================  ==================  ==================
+Figure                           Release 1.2 (r24)   Release 1.3 (r25)
+===============================  ==================  ==================
+clk_core insertion               340.6 ps            350.4 ps (limit
+                                                     350, missed)
+clk_div2 insertion               356.2 ps            362.6 ps
+scan_clk skew in shift           68.9 ps             70.8 ps (limit 80)
+Internal setup, worst            +17.2 ps            +2.5 ps
+Hold, worst (FF)                 +9.6 ps             -9.5 ps (one path)
+===============================  ==================  ==================
+
+The I/O budgets assume at most 350 ps of clk_core insertion, so a
+chip-level run must take its clock arrivals from the release 1.3
+Liberty views in ``views/``.
+One scan path inside the block misses hold at FF and TT (section 10),
+so scan shift at the fast corner is not assured in this release.
+
+9.2 Release 1.2
 ---------------
 
 Release 1.2 is a new layout of release 1.1's function with four
@@ -458,7 +500,7 @@ The chip's own timing should be taken from the release 1.2 Liberty
 views in ``views/``, whose clock-to-output and setup values follow the
 new clock arrivals.
 
-9.2 Release 1.1
+9.3 Release 1.1
 ---------------
 
 Release 1.1 adds read-and-clear aliases of the five counts at 0x0018 to
@@ -515,9 +557,10 @@ swapped to their SLVT twins in place).
 10 Known weaknesses
 ===================
 
-Release 1.2 is not signed off: the sign-off of run r24 leaves two
-items open, the throughput goal and the buffer on ``scan_mode``
-(section 11.1). The limits below are known.
+Release 1.3 is not signed off: the sign-off of run r25 fails hold on
+one path and leaves the throughput goal open, and clk_core's insertion
+delay misses its target by 0.4 ps (section 11.1). The limits below are
+known.
 
 - The sustained throughput misses the specification's target of at
   least 3.0 hits per cycle with the workload of its section 12.1 and
@@ -530,33 +573,49 @@ items open, the throughput goal and the buffer on ``scan_mode``
   rate. No setting of PENDING_ENTRIES reaches 3.0 in the one-word case
   (2.796 to 2.840 at eight). The requirements' figure for two pending
   entries, 2 hits per cycle, is met.
-- ``scan_mode`` meets the four clock muxes and the root gate's test
-  enable with no buffer between, which the sign-off's ``electrical``
-  check fails now that the shift constraints leave the pin free (run
-  r24). The flow buffers only input ports whose net feeds flip-flops,
-  and placement's ``buffer_ports`` skips inputs under case analysis, as
-  ``scan_mode`` is in func. The chip's driver sees the nine gate inputs
-  and their wire directly.
+- The scan path from ``u_link2.head_data[9]`` to the SI pin of
+  ``u_regs.g_walk[27].segment[16]`` misses hold by 9.5 ps at FF and
+  4.2 ps at TT, in func and in shift (run r25). In scan shift at the
+  fast corner that stage can take the next bit a cycle early. The
+  flow's ECO round repaired FF hold on the routed wires, where this
+  path had +34.0 ps, and its own route then changed the path. The flow
+  checks only SS on its extraction before it ends the ECO, so no
+  second round ran.
+- clk_core reaches its latest sink, ``u_readout.g_beat[1].stored[34]``,
+  350.4 ps after the pin at SS, against at most 350 ps, which the I/O
+  budgets assume (``make clock_report``, run r25). The tree stage left
+  that sink at 355.9 ps on estimated wires and does not hold the
+  insertion to its limit. The port budgets were met with these
+  arrivals in the sign-off's timing.
 - The SRAM macros have typical-only timing views, carried at SS and FF
   with a 10% derate, so every path through them is an estimate. Neither
   SRAM model has a layout, so the GDS holds the 20 macros as empty cells
-  and the sign-off's DRC and LVS take them as black boxes (run r24).
+  and the sign-off's DRC and LVS take them as black boxes (run r25).
 - The sign-off's DRC ran the kit's deck on 66 of the die's 330
   windows. The kit has no LVS deck, so LVS traced the metal to the
-  cells' pins and extracted no device (run r24).
-- The final database holds 89,028 cells including taps, against the
-  plan's estimate of about 50,000 (run r24).
-- Two mutants of the sign-off's set survive (29 of 30 and 19 of 20
-  caught, run r24), both in release 1.2's logic. One holds
-  ``data_busy`` at 0 in ``STATUS.idle``: no test reads STATUS while a
-  lane or link register holds a word with no hit offered and the back
-  end idle, as with an ended link's start marker held until the scan
-  ends. The other inverts the zero test of an end marker discarded in
-  the very cycle that a scan starts: no test aligns the discard with
-  that cycle. Both need such tests.
+  cells' pins and extracted no device (run r25).
+- The final database holds 88,560 cells including taps, against the
+  plan's estimate of about 50,000 (run r25).
+- One mutant of the sign-off's set survives (29 of 30 and 20 of 20
+  caught, run r25). It holds ``data_busy`` at 1 in ``STATUS.idle``'s
+  logic: no test reads STATUS while a lane or link register holds a
+  word with no hit offered and the back end idle, as with an ended
+  link's start marker held until the scan ends. It needs such a test.
+- No test checks the ``hit_ready`` hold of a link whose scan count is
+  two beyond the block's number, and whether any run reaches it was
+  not measured. With two empty scans in a row on one link, that hold
+  keeps the link's ``hit_ready`` low for one cycle at the take of the
+  first, since it compares with the block's number before the take.
+- The scan counts are cleared only when both synchronized resets are
+  high in the same clk_core cycle, so two pins whose low times overlap
+  by less than that may leave them; no test covers it. The testbench's
+  model takes a start marker that the rules will discard off the count
+  at the port, the RTL when it leaves the link register; they differ
+  only when a core reset catches such a marker in the register, which
+  no test does.
 - Setup at SS reads worse after routing than on the global route for
-  the paths that were repaired there (+15.1 ps after the global
-  route's repair, -42.3 ps routed and extracted in run r24). The flow's
+  the paths that were repaired there (+14.2 ps after the global
+  route's repair, -24.4 ps routed and extracted in run r25). The flow's
   ECO rounds close that gap.
 - The placement stage still calls OpenROAD's ``optimize_mirroring``,
   whose order among nets of equal length follows their addresses (run
@@ -569,7 +628,7 @@ items open, the throughput goal and the buffer on ``scan_mode``
   set would show as a views fingerprint that does not repeat.
 - Repeatability was shown on one machine with its installed builds of
   OpenROAD, Yosys and KLayout. The fingerprints tell at which stage
-  another machine or tool build departs from run r24.
+  another machine or tool build departs from run r25.
 - Two make runs in one build folder at once can race on the stage keys
   (run r23). Run one at a time in a folder.
 
@@ -578,14 +637,18 @@ items open, the throughput goal and the buffer on ``scan_mode``
 
 Each release from 1.0.1 on builds its layout from its commit by ``make
 signoff``, from a clean checkout with an empty build folder; at 643fed4
-that run ends with the views fingerprint failure of section 11.3. The
+that run ends with the views fingerprint failure of section 11.4. The
 run records give each step's cause and figures.
 
 ===========  =========  =============  ==========================================
 Release      Commit     Layout run     Sign-off
 ===========  =========  =============  ==========================================
+1.3          efb4dcd    r25            run r25: SIGNOFF FAIL, hold on one
+(current)                              scan path; the throughput goal
+                                       listed; clk_core insertion 350.4
+                                       ps; not signed off
 1.2          3b7f6a3    r24            run r24: SIGNOFF OPEN, the throughput
-(current)                              goal and the ``scan_mode`` port buffer
+                                       goal and the ``scan_mode`` port buffer
                                        listed; not signed off
 1.1.1        db091a8    r22, rebuilt   run r23, fresh clone: SIGNOFF PASS of
                         by r23         ``hacc`` (28 passed) and ``hacc-eco1``
@@ -598,11 +661,39 @@ Release      Commit     Layout run     Sign-off
                                        from its commit (run r17)
 ===========  =========  =============  ==========================================
 
-11.1 Release 1.2
+11.1 Release 1.3
+----------------
+
+Release 1.3, at commit efb4dcd, is a new layout of release 1.2's
+function with the changes of section 9.1, built by ``make signoff``
+from release 1.0.1's RTL and testbench with the patches of releases
+1.1 (``eco/``), 1.2 (``patch/rtl.patch``, ``patch/tb.patch``) and 1.3
+(``patch/rtl_1_3.patch``, ``patch/tb_1_3.patch``) applied to a copy.
+What changed:
+
+- RTL: each link counts the start markers that it transfers, less
+  those the link rules discard, and a core reset alone keeps the
+  counts. The slot control numbers its scans and makes lost, after a
+  core reset, every link that had already sent the next scan's start
+  marker. The tag rule of release 1.2 is gone (run r25, section 1 of
+  its record).
+- Testbench: the reference model counts scans the same way, and the
+  reset run gains ``reset_next_scan`` and ``long_scan``, both failing
+  on release 1.2's RTL. Eight planted faults in ``patch/faults/`` must
+  each fail the bench.
+- Flow: placement buffers ``scan_mode``, which case analysis had kept
+  from ``buffer_ports``.
+- Sign-off: ``signoff run signoff/hacc.toml`` on the layout of run r25
+  gives SIGNOFF FAIL: hold fails on one scan path at FF and TT, the
+  throughput goal stays open, and ``electrical`` passes. The release
+  is not signed off, and ``make clock_report`` finds clk_core's
+  insertion 0.4 ps over its limit (section 10).
+
+11.2 Release 1.2
 ----------------
 
 Release 1.2, at commit 3b7f6a3, is a new layout of release 1.1's
-function with the repairs of section 9.1, built by ``make signoff``
+function with the repairs of section 9.2, built by ``make signoff``
 from release 1.0.1's RTL and testbench with the patches of release 1.1
 (``eco/rtl.patch``, ``eco/tb.patch``) and release 1.2 (``patch/``)
 applied to a copy. What changed:
@@ -625,9 +716,9 @@ applied to a copy. What changed:
   of run r24 gives SIGNOFF OPEN (28 passed; open: electrical, goals; not applicable: frozen, antenna, levels, record). The release is not
   signed off.
 - The release 1.1 ECO scripts are no longer built; they run at commit
-  db091a8 (section 11.2).
+  db091a8 (section 11.3).
 
-11.2 Release 1.1.1
+11.3 Release 1.1.1
 ------------------
 
 Release 1.1.1 is a maintenance release of release 1.1, at commit
@@ -650,7 +741,7 @@ those in ``views/`` and ``views/eco1/``. What changed:
   folder and an empty ``HOME``, built and signed off both releases and
   exited 0 (run r23).
 
-11.3 Release 1.1
+11.4 Release 1.1
 ----------------
 
 Release 1.1 adds read-and-clear aliases of the five counts at 0x0018 to
@@ -721,7 +812,7 @@ keep the same scripts and settings. On that layout:
    database nets that the cones read. The clock stage of run r22 moved
    only wires, so its cells and their places are those of the picture.
 
-11.4 Release 1.0.1
+11.5 Release 1.0.1
 ------------------
 
 Release 1.0.1 is commit 9a62381: the RTL, constraints and targets of
@@ -759,7 +850,7 @@ a fresh clone of 20c4883: 19 of 20 stages as in r18, the views stage
 not (section 12), every own script passing, and SIGNOFF PASS (28
 passed) with r18's figures.
 
-11.5 Release 1.0 and the RTL freeze
+11.6 Release 1.0 and the RTL freeze
 -----------------------------------
 
 Release 1.0 (commit 34e2d10, run r16) stays in the history. Its layout
@@ -773,98 +864,121 @@ for a reason from a report: commit 13c51ac registers the wake unit's
 busy flags, because the clock-tree trials of run r07 showed the wake
 register's input missing setup by 215 ps.
 
-11.6 Targets by release
+11.7 Targets by release
 -----------------------
 
 Each target of the specification against its measurement, for release
 1.0.1 (run r18, commit 2895b7d, whose flow the release commit keeps)
 and for release 1.1 (run r22, commit 643fed4; ``signoff run
 signoff/hacc_eco1.toml`` and ``make eco1-own``). Release 1.1.1 has
-release 1.1's layout; run r23 measured it again. Release 1.2's figures
-are in the README (run r24).
+release 1.1's layout; run r23 measured it again. Release 1.2's column
+is run r24's (``signoff run signoff/hacc.toml``, ``make clock_report``
+and ``make own-targets``). Release 1.3's figures are in the README (run
+r25).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 16 32 32
+   :widths: 16 12 24 24 24
 
    * - Target
      - Specification
      - Release 1.0.1 (r18)
      - Release 1.1 (r22)
+     - Release 1.2 (r24)
    * - Setup at SS, func
      - met at 941 ps
      - WNS +13.8 ps
      - +10.9 ps
+     - +17.2 ps
    * - Hold at SS, TT, FF, both modes
      - met
      - worst +6.8 ps (FF, shift)
      - worst +5.7 ps (FF, shift)
+     - worst +9.6 ps (FF, func), +9.9 ps (FF, shift)
    * - Skew within a domain
      - 80 ps
      - clk_core 54.4 ps, clk_div2 30.3 ps, clk_div4 3.3 ps, clk_reg
        2.7 ps at SS; scan_clk 79.1 ps in shift (``make clock_report``)
      - clk_core 55.1 ps, clk_div2 30.2 ps, clk_div4 3.4 ps, clk_reg
        2.7 ps at SS; scan_clk 75.5 ps in shift
+     - clk_core 64.2 ps, clk_div2 38.9 ps, clk_div4 4.0 ps, clk_reg
+       1.5 ps at SS; scan_clk 68.9 ps in shift
    * - Skew across crossing endpoints
      - 80 ps
      - 55.0 ps at SS, 42.3 ps at FF, 46.2 ps at TT
      - 54.0 ps at SS, 42.4 ps at FF, 45.8 ps at TT
+     - 56.3 ps at SS, 39.0 ps at FF, 44.7 ps at TT
    * - Insertion delay
      - 350 ps clk_core, 420 ps divided
      - 336.4 ps and 360.8 ps at SS
      - 337.0 ps and 357.5 ps at SS
+     - 340.6 ps and 356.2 ps at SS
    * - Sustained throughput
      - at least 3.0 hits per cycle
      - 3.48 hits per cycle (model 3.49) with a slot closing every 900
        hits a link; 2.06 with slots closing every 260 and the readout
        running, as run r24 measured on release 1.1's RTL
      - the same as release 1.0.1
+     - missed: 2.062 with the peak in one word and 2.683 on a boundary
+       (seed 1), slots closing every 260 hits a link with the readout
+       running
    * - Hit latency, uncontended
      - at most 18 cycles
      - 15 awake, 16 from idle, RTL and final netlist (``make
        own-targets``)
      - 15 awake, 16 from idle, RTL and final netlist
+     - 15 awake, 16 from idle, RTL and final netlist
    * - Slot close delay
      - 40 cycles
+     - 40 cycles, RTL and final netlist
      - 40 cycles, RTL and final netlist
      - 40 cycles, RTL and final netlist
    * - Idle power
      - at most 15% of full load
      - 2.5% (0.609 mW idle against 24.17 mW, standard cells at TT)
      - 2.5% (0.611 mW idle against 24.31 mW, standard cells at TT)
+     - 2.43% (standard cells at TT)
    * - SLVT share
      - at most 35% of cells
      - 4.4%
      - 4.41%
+     - 4.05%
    * - Static IR drop
      - at most 3% per rail
      - 2.24% on VDD
      - 2.24% on VDD
+     - 2.57% on VDD, 2.46% on VSS
    * - Die area
      - at most 31,416 um2
      - 31,416 um2 (217.08 x 144.72 um)
+     - 31,416 um2, unchanged
      - 31,416 um2, unchanged
    * - Placed cells
      - about 50,000 (estimate)
      - 84,255 in the final database, 80,336 placed with taps; 72,584
        synthesized
      - 85,423 in the final database (2,569 added, 1,401 removed)
+     - 89,028 in the final database
    * - Utilization
      - 53% at the start
      - 61.0% final
      - 61.4% final
+     - 61.01% final
    * - Routing
      - M1 to M7, no violation
      - 0 overflow, 0 router violations, 598 mm
      - 0 router violations, 640 mm; 6,482 nets rerouted
+     - 0 router violations, 589 mm
    * - Bench coverage
      - 90% of lines and branches
      - 99.6% of lines, 98.3% of branches
+     - 99.8% of lines, 98.5% of branches (patched RTL)
      - 99.8% of lines, 98.5% of branches (patched RTL)
    * - Mutants
      - 85% and 70% caught
      - 29 of 30 and 20 of 20
      - 29 of 30 and 20 of 20
+     - 29 of 30 and 19 of 20
 
 12 Repeatability
 ================
@@ -901,6 +1015,10 @@ r23:
 
 Where each build stood:
 
+- Run r25: a fresh clone of release 1.3's flow, RTL, patches and
+  constraints wrote the main build's fingerprint at all 19 layout
+  stages (``runs/r25_fingerprints.txt``); it was stopped before its
+  views stage.
 - Run r24: a fresh clone of release 1.2's flow, RTL and constraints
   wrote the main build's fingerprint at all 19 layout stages and, once
   pulled to the testbench's last commit, at the views

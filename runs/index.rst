@@ -108,3 +108,8 @@ Records of the runs that decided something:
   layout that a fresh clone built with the same fingerprint at every
   stage; SIGNOFF OPEN with the throughput goal and the scan_mode port
   buffer listed.
+- ``r25_release_1_3.rst``: release 1.3: scan counts in place of
+  release 1.2's tag rule for links after a core reset, with two tests
+  that fail on release 1.2, and a port buffer on ``scan_mode``; a new
+  layout whose sign-off leaves the throughput goal open and whose
+  clk_core insertion misses its limit by 0.4 ps.

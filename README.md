@@ -13,9 +13,9 @@ the five event counts can also be read and cleared in one access. The
 block is implemented flat on ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C, 5%
 OCV) with 4 table macros and 16 bank macros.
 
-![Routed block, run r24](doc/images/layout.png)
+![Routed block, run r25](doc/images/layout.png)
 
-Routed and filled block of run r24 (picture drawn by `flow/image.tcl`
+Routed and filled block of run r25 (picture drawn by `flow/image.tcl`
 through `make build/flow/6_final.png`, reduced to 600 pixels):
 correction tables in facing pairs at the west corners, bank macros in
 facing pairs along the north and south edges, link pins on the west
@@ -24,30 +24,47 @@ floorplan and pin order.
 
 ## Status
 
-Release **1.2** is current, at commit 3b7f6a3, run r24. It repairs
-four faults of the core reset and the register map in release 1.1's
-RTL and the shift-mode timing of the flow and hand-off constraints, in
-a new layout built by the release flow. The RTL and testbench are
-release 1.0.1's with the patches of release 1.1 (`eco/rtl.patch`,
-`eco/tb.patch`) and of release 1.2 (`patch/`) applied to a copy.
+Release **1.3** is current, at commit efb4dcd, run r25. It replaces
+release 1.2's rule for the links that a core reset leaves behind the
+scan in progress: each link counts the start markers it transfers, a
+core reset alone keeps the counts, and the block numbers its scans by
+them (specification, section 6.2). Placement now buffers `scan_mode`
+as it does every other input. The RTL and testbench are release
+1.0.1's with the patches of release 1.1 (`eco/rtl.patch`,
+`eco/tb.patch`), release 1.2 (`patch/rtl.patch`, `patch/tb.patch`) and
+release 1.3 (`patch/rtl_1_3.patch`, `patch/tb_1_3.patch`) applied to a
+copy, and the layout is a new run of the release flow.
 
-Release 1.2 is **not signed off**. `signoff run signoff/hacc.toml` on
-the layout of run r24 gives SIGNOFF OPEN: 28 passed; open: electrical, goals; not applicable: frozen, antenna, levels, record. Two items are open
-(`signoff/pending`):
+Release 1.3 is **not signed off**. `signoff run signoff/hacc.toml` on
+the layout of run r25 gives SIGNOFF FAIL: `slack` fails on one hold
+path and `goals` stays open for the throughput; `electrical` now
+passes. The throughput goal is open
+(`signoff/pending`), hold fails on one path, and one of the project's
+own targets is missed:
 
 - Throughput: the workload with slots closing while the readout runs
-  sustains 2.06 hits per cycle against at least 3.0 (specification,
-  section 12.1). The requirements' figure for two pending entries, 2
-  hits per cycle, is met. Meeting 3.0 needs a change of the crossbar
-  and the banks' take rule.
-- Port buffer: `scan_mode`, which the shift constraints now time,
-  meets the clock muxes and the root gate with no buffer between
-  (sign-off check `electrical`). The flow buffers only inputs that
-  feed flip-flops; mending it needs a buffer in the layout.
+  sustains at least 2.0 hits per cycle with the peak in one bank word
+  and at least 2.6 with the peak on a boundary, against at least 3.0
+  (specification, section 12.1). The requirements' figure for two
+  pending entries, 2 hits per cycle, is met. Meeting 3.0 needs a
+  change of the crossbar and the banks' take rule.
+- Hold: the scan path from `u_link2.head_data[9]` to
+  `u_regs.g_walk[27].segment[16]` (SI) misses hold by 9.5 ps at FF and
+  4.2 ps at TT, in both modes. The flow's ECO round repaired hold at
+  FF on the routed wires (+34.0 ps on this path), but its own route
+  then changed the path, and the flow checks only SS after that route
+  before it stops (-9.5 ps on the ECO's extraction). Mending it needs
+  the ECO loop to check FF hold as well, and a new layout run.
+- Insertion delay: clk_core reaches its latest sink
+  (`u_readout.g_beat[1].stored[34]`) 350.4 ps after the pin at SS,
+  against at most 350 ps (`make clock_report`), so `make signoff` ends
+  with a failure. The tree was built with this sink already at 355.9
+  ps on estimated wires; mending it needs a change of the clock tree.
 
 | Release | Built from | Layout | Signed off |
 |---|---|---|---|
-| 1.2 (current) | 3b7f6a3 | run r24 | no: run r24, SIGNOFF OPEN (throughput goal, scan_mode port buffer) |
+| 1.3 (current) | efb4dcd | run r25 | no: run r25, SIGNOFF FAIL (hold on one path; throughput goal); clk_core insertion 350.4 ps |
+| 1.2 | 3b7f6a3 | run r24 | no: run r24, SIGNOFF OPEN (throughput goal, scan_mode port buffer) |
 | 1.1.1 | db091a8 | run r22, rebuilt by r23 | run r23: `hacc` and `hacc-eco1`, `make signoff` exit 0 |
 | 1.1 | 643fed4 | run r22 | run r22: `hacc-eco1`, 31 passed |
 | 1.0.1 | 9a62381 | run r18 | run r18: `hacc --release`, 30 passed |
@@ -63,30 +80,30 @@ the known weaknesses are in the integration datasheet, sections 10 to
 
 ## Targets
 
-Each target of the specification against release 1.2, measured on the
-layout of run r24 (`signoff run signoff/hacc.toml`, `make
+Each target of the specification against release 1.3, measured on the
+layout of run r25 (`signoff run signoff/hacc.toml`, `make
 clock_report` and `make own-targets`). The figures of earlier releases
-are in the integration datasheet, section 11.6.
+are in the integration datasheet, section 11.7.
 
-| Target | Specification | Release 1.2 | Run |
+| Target | Specification | Release 1.3 | Run |
 |---|---|---|---|
-| Setup at SS, func | met at 941 ps | WNS +17.2 ps | r24 |
-| Hold at SS, TT, FF, both modes | met | worst +9.6 ps (FF, func); +9.9 ps in shift (FF) | r24 |
-| Skew within a domain | 80 ps | clk_core 64.2, clk_div2 38.9, clk_div4 4.0, clk_reg 1.5 ps at SS; scan_clk 68.9 ps in shift | r24 |
-| Skew across crossing endpoints | 80 ps | 56.3 ps at SS, 39.0 ps at FF, 44.7 ps at TT | r24 |
-| Insertion delay | 350 ps clk_core, 420 ps divided | 340.6 ps and 356.2 ps at SS | r24 |
-| Sustained throughput | at least 3.0 hits per cycle | **missed**: 2.06 (peak in one word), 2.68 (peak on a boundary), slots closing every 260 hits a link with the readout running; the requirements' 2 hits per cycle at two pending entries is met | r24 |
-| Hit latency, uncontended | at most 18 cycles | 15 awake, 16 from idle, RTL and final netlist | r24 |
-| Slot close delay | 40 cycles | 40 cycles, RTL and final netlist | r24 |
-| Idle power | at most 15% of full load | 2.43% (standard cells at TT) | r24 |
-| SLVT share | at most 35% of cells | 4.05% | r24 |
-| Static IR drop | at most 3% per rail | 2.57% on VDD, 2.46% on VSS | r24 |
-| Die area | at most 31,416 um2 | 31,416 um2 (217.08 x 144.72 um) | r24 |
-| Placed cells | about 50,000 (estimate) | 89,028 in the final database, fillers left out (4,874 taps and 20 macros included) | r24 |
-| Utilization | 53% at the start | 61.01% final | r24 |
-| Routing | M1 to M7, no violation | 0 router violations, 589 mm; sign-off routing and DRC passed | r24 |
-| Bench coverage | 90% of lines and branches | 99.8% of lines, 98.5% of branches | r24 |
-| Mutants | 85% and 70% caught | 29 of 30 and 19 of 20 | r24 |
+| Setup at SS, func | met at 941 ps | WNS +2.5 ps (`u_link3.scan_count[3]`) | r25 |
+| Hold at SS, TT, FF, both modes | met | **missed** on one scan path: -9.5 ps at FF, -4.2 ps at TT, both modes; +6.7 ps at SS | r25 |
+| Skew within a domain | 80 ps | clk_core 63.4, clk_div2 33.5, clk_div4 4.7, clk_reg 1.2 ps at SS; scan_clk 70.8 ps in shift | r25 |
+| Skew across crossing endpoints | 80 ps | 59.8 ps at SS, 41.4 ps at FF, 46.5 ps at TT | r25 |
+| Insertion delay | 350 ps clk_core, 420 ps divided | **missed**: 350.4 ps clk_core; 362.6 ps divided, at SS | r25 |
+| Sustained throughput | at least 3.0 hits per cycle | **missed**: at least 2.0 (peak in one word) and 2.6 (peak on a boundary) with slots closing every 260 hits a link and the readout running (seeds 1 to 16: 2.018 to 2.097 and 2.630 to 2.688); the requirements' 2 hits per cycle at two pending entries is met | r25 |
+| Hit latency, uncontended | at most 18 cycles | 15 awake, 16 from idle, RTL and final netlist | r25 |
+| Slot close delay | 40 cycles | 40 cycles, RTL and final netlist | r25 |
+| Idle power | at most 15% of full load | 2.48% (0.587 mW idle against 23.635 mW, standard cells at TT) | r25 |
+| SLVT share | at most 35% of cells | 4.20% | r25 |
+| Static IR drop | at most 3% per rail | 2.57% on VDD, 2.46% on VSS | r25 |
+| Die area | at most 31,416 um2 | 31,416 um2 (217.08 x 144.72 um) | r25 |
+| Placed cells | about 50,000 (estimate) | 88,560 in the final database, fillers left out (4,874 taps and 20 macros included) | r25 |
+| Utilization | 53% at the start | 60.89% final | r25 |
+| Routing | M1 to M7, no violation | 0 router violations; sign-off routing and DRC passed | r25 |
+| Bench coverage | 90% of lines and branches | passed (`coverage`, 3 of 3) | r25 |
+| Mutants | 85% and 70% caught | 29 of 30 and 20 of 20 | r25 |
 
 ## Build and test
 
@@ -107,13 +124,17 @@ The whole hand-off, from a clean checkout:
 
     make signoff
 
-It builds release 1.2 to GDS, runs the scan flush, four-state reset,
+It builds release 1.3 to GDS, runs the scan flush, four-state reset,
 clock report and own targets, writes the views, runs `signoff run
 signoff/hacc.toml --record` and `make release-fingerprints`. Any
 failure fails the target. SIGNOFF OPEN, where every failure stands in
 `signoff/pending`, exits 0, so the target can pass while the release is
-not signed off: read the verdict line. For release 1.2 its steps were run one by one
-(run record r24).
+not signed off: read the verdict line. For release 1.3 the target
+fails on the clock report's insertion miss, and the sign-off fails on
+the hold path above. In a fresh clone (empty build folder and `HOME`)
+`make signoff` of release 1.3 built all 19 layout stages with the main
+build's fingerprints and was stopped at the end of the session before
+its sign-off run (run record r25).
 
 | Target | What it does |
 |---|---|
@@ -124,7 +145,7 @@ not signed off: read the verdict line. For release 1.2 its steps were run one by
 | `make views`, `make copy-views` | hand-off views; the LEF, Liberty and pin order copied into `views/` |
 | `make scan-sim`, `make xprop`, `make measure` | chain flush on the scan-inserted netlist; four-state reset check; latency, close delay and idle power on the final database |
 | `make clock_report`, `make own-targets` | skew, insertion and clock slew per corner and mode; SLVT share, utilization, latency, close delay, idle power |
-| `make fingerprints`, `make release-fingerprints` | the build's stage fingerprints; held to `runs/r24_fingerprints.txt` |
+| `make fingerprints`, `make release-fingerprints` | the build's stage fingerprints; held to `runs/r25_fingerprints.txt` |
 | `make sign-function` | the function checks of `signoff/hacc.toml` |
 
 Build results go to `build/`, which may be a link to a cache folder.
@@ -143,11 +164,11 @@ signs off the layout.
 |---|---|
 | `doc/` | specification, interface, integration datasheet (releases, repeatability, weaknesses), design review table |
 | `rtl/`, `tb/`, `model/` | release 1.0.1's SystemVerilog, one module per file, and testbenches with macro and cell models; reference and cycle model |
-| `patch/` | release 1.2: RTL and testbench patches, design description of the copy, planted faults |
+| `patch/` | releases 1.2 and 1.3: RTL and testbench patches, design description of the copy, planted faults |
 | `eco/` | release 1.1: RTL and testbench patches (applied by every build), ECO scripts that run at db091a8 |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and `flow.mk` |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
 | `runs/` | run table, run records and fingerprint records |
-| `views/` | LEF, Liberty and pin order of release 1.2 written by `make views`; `views/eco1/` those of release 1.1 |
+| `views/` | LEF, Liberty and pin order of release 1.3 written by `make views`; `views/eco1/` those of release 1.1 |
 | `tests/` | run scripts of the project's own simulations |
