@@ -117,8 +117,9 @@ flow through placement (which stops on an SDC name that matches
 nothing, an untimed endpoint or port, an illegal macro or an
 unconnected supply), the floorplan and scan check
 (`flow/check_floorplan.tcl`), scan stitching and the early sign-off run
-on the placed, stitched database. It took 41 minutes at commit 9083a9f,
-on a machine shared with the sign-off run of run r24.
+on the placed, stitched database. It took 45 minutes (`.ci/run` on a
+fresh clone of efb4dcd, exit 0), on a machine shared with the sign-off
+run of run r25.
 
 The whole hand-off, from a clean checkout:
 
