@@ -626,6 +626,12 @@ known.
   ``write_sdc`` takes from sets without an order in the OpenSTA source
   that was read (section 12). A later OpenROAD that writes another such
   set would show as a views fingerprint that does not repeat.
+- The SS Liberty view does not repeat between sessions: in run r25
+  the fresh clone wrote ``reg_req``'s arcs to clk_reg and clk_core in
+  the opposite order from the main build, so its views fingerprint
+  differed and the sign-off's ``rebuilt`` check failed on
+  ``hacc_ss.lib``. The TT and FF views, the LEF and the pin order
+  repeated.
 - Repeatability was shown on one machine with its installed builds of
   OpenROAD, Yosys and KLayout. The fingerprints tell at which stage
   another machine or tool build departs from run r25.
@@ -1017,8 +1023,9 @@ Where each build stood:
 
 - Run r25: a fresh clone of release 1.3's flow, RTL, patches and
   constraints wrote the main build's fingerprint at all 19 layout
-  stages (``runs/r25_fingerprints.txt``); it was stopped before its
-  views stage.
+  stages (``runs/r25_fingerprints.txt``) and not at the views, whose
+  SS Liberty wrote two arcs of ``reg_req`` in the other order
+  (section 10).
 - Run r24: a fresh clone of release 1.2's flow, RTL and constraints
   wrote the main build's fingerprint at all 19 layout stages and, once
   pulled to the testbench's last commit, at the views

@@ -223,8 +223,14 @@ rules' verdict), hold +6.7 ps at SS, shift setup +854 ps. IR drop 2.57%
 on VDD and 2.46% on VSS (limit 3%). Coverage passed (3 of 3 items). Mutants 29 of 30 and 20
 of 20 caught; the survivor holds ``data_busy`` at 1 in
 ``STATUS.idle``'s logic (``hacc_wake.sv``), as in release 1.2. The ``faults`` check (eight planted
-faults) and the ``record`` check had not ended when this record was
-written, and their results are not given here.
+faults) had not ended when this record was written. It cannot pass in
+this run: release 1.2's planted fault ``ready_reset`` no longer
+applied to the patched copy (``Hunk #1 FAILED at 87``), since release
+1.3 adds the scan hold to the same line of ``hacc_link_in.sv``. The
+patch was written again on the patched copy with the same change
+(commit 745690f) and not run through the sign-off; a bench run with it
+was started and had not ended when the session stopped. The
+``record`` check had not ended either.
 
 The project's own scripts on the same layout (``make scan-sim xprop
 clock_report own-targets``): scan flush of the 16 chains (9,001
@@ -266,9 +272,22 @@ after one round with the same figures:
     ECO round 1: setup WNS 2.5 ps, hold WNS 6.7 ps at SS, extracted
 
 Its scan flush, four-state check and clock report then gave the main
-build's results, the clock report with the same insertion miss. It was
-stopped at the end of the session before its views and sign-off run,
-so ``make signoff`` did not run to its end from a clean checkout.
+build's results, the clock report with the same insertion miss. Its
+views did not repeat the main build's: fingerprint ``4a1301da``
+against ``293d6f4c``, and its sign-off's ``rebuilt`` check failed on
+``hacc_ss.lib`` alone (TT and FF, LEF and pin order equal):
+
+::
+
+    fail views/hacc_ss.lib: 26 entries differ from build/flow/views/hacc_ss.lib: hacc/reg_req/timing/related_pin (clk_reg against clk_core), hacc/reg_req/timing/timing_type (hold_rising against setup_rising), ...
+
+The entries named are ``reg_req``'s arcs to its two clocks, which the
+two builds wrote in opposite order; whether any value differs beyond
+that order was not read. It is a views stage whose SS Liberty does not
+repeat between sessions, and ``make release-fingerprints`` would fail
+on it. The clone was stopped at the end of the session during its
+sign-off run, so ``make signoff`` did not run to its end from a clean
+checkout.
 
 7 Not done or not checked
 =========================

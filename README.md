@@ -134,8 +134,9 @@ not signed off: read the verdict line. For release 1.3 the target
 fails on the clock report's insertion miss, and the sign-off fails on
 the hold path above. In a fresh clone (empty build folder and `HOME`)
 `make signoff` of release 1.3 built all 19 layout stages with the main
-build's fingerprints and was stopped at the end of the session before
-its sign-off run (run record r25).
+build's fingerprints, but its SS Liberty view wrote two arcs of
+`reg_req` in the other order, so its `rebuilt` check failed; it was
+stopped during its sign-off run (run record r25).
 
 | Target | What it does |
 |---|---|
