@@ -69,7 +69,7 @@
       "+test=tables,reset_table +seed=5 +seed_reset_table=12",
       "+test=drift +seed=6",
       "+test=idle,idle_status +seed=7 +seed_idle_status=14",
-      "+test=reset_core,reset_turn_late,reset_turn_early,reset_edge,reset_next_scan,long_scan +seed=8 +seed_reset_turn_late=11 +seed_reset_turn_early=15 +seed_reset_edge=13 +seed_reset_next_scan=17 +seed_long_scan=19",
+      "+test=reset_core,reset_turn_late,reset_turn_early,reset_edge,reset_next_scan,long_scan,scan_ahead +seed=8 +seed_reset_turn_late=11 +seed_reset_turn_early=15 +seed_reset_edge=13 +seed_reset_next_scan=17 +seed_long_scan=19 +seed_scan_ahead=21",
       "+test=reset_port +seed=9",
       "+test=reset_both +seed=1 +next_seed=2",
       "+test=alias,lost_ends +seed=10 +seed_lost_ends=16"
