@@ -13,6 +13,7 @@ fail() {
   exit 1
 }
 
+met=0
 for round in $(seq "$ECO_ROUNDS"); do
 
   # Slew, setup and hold at SS
@@ -57,13 +58,29 @@ for round in $(seq "$ECO_ROUNDS"); do
   done
   [ "$routed" = 1 ] || fail "route in round $round stopped $ECO_ROUTE_TRIES times"
 
-  # Another round only while SS misses setup or hold once extracted
+  # Slack on the round's own extraction: setup and hold at SS in func
+  # from the route's session, then hold in every hold session's corner
+  # and mode. Another round while any of them misses.
   read -r setup hold < <(awk '$1 == "eco" && $2 == "ss" { setup = $3; hold = $6 } END { print setup, hold }' \
                            "$build/reports/eco.txt")
   [ -n "$setup" ] || fail "no extracted slack line in round $round"
-  echo "ECO round $round: setup WNS $setup ps, hold WNS $hold ps at SS, extracted"
-  if awk -v setup="$setup" -v hold="$hold" 'BEGIN { exit !(setup >= 0 && hold >= 0) }'; then
-    break
-  fi
+  echo "ECO round $round: setup WNS $setup ps, hold WNS $hold ps at SS in func, extracted"
+  met=1
+  awk -v setup="$setup" -v hold="$hold" 'BEGIN { exit !(setup >= 0 && hold >= 0) }' || met=0
+  for session in $ECO_HOLD_SESSIONS; do
+    corner=${session%:*}
+    mode=${session#*:}
+    if [ "$mode" = shift ]; then sdc=$SHIFT_SDC; else sdc=$SDC; fi
+    CORNERS=$corner CHECK_MODE=$mode CHECK_SDC=$sdc \
+      $RUN_OPENROAD -log "$logs/eco_check_${round}_${corner}_$mode.log" flow/eco_check.tcl > /dev/null \
+      || fail "check $corner $mode in round $round"
+    check_hold=$(awk -v stage="eco_${corner}_$mode" -v corner="$corner" \
+                   '$1 == stage && $2 == corner { hold = $6 } END { print hold }' "$build/reports/eco.txt")
+    [ -n "$check_hold" ] || fail "no slack line of $corner $mode in round $round"
+    echo "ECO round $round: hold WNS $check_hold ps at $corner in $mode, extracted"
+    awk -v hold="$check_hold" 'BEGIN { exit !(hold >= 0) }' || met=0
+  done
+  [ "$met" = 1 ] && break
 done
+[ "$met" = 1 ] || echo "ECO: slack still missed after $ECO_ROUNDS rounds, see $build/reports/eco.txt"
 exit 0

@@ -79,6 +79,44 @@ foreach bterm [$block getBTerms] {
 puts "port buffers: $port_buffers"
 
 # ------------------------------------------------------------------
+#  clk_core insertion
+# ------------------------------------------------------------------
+
+# The tree stage delays clk_core at its crossing registers by stages of
+# ECO_LATENCY_FROM and caps a stage by the arrival at its input, so a
+# stage can take its registers past the insertion limit. Each such
+# stage that drives a clk_core register arriving later than
+# CORE_LATENCY_MAX - ECO_LATENCY_MARGIN at SS becomes the stronger
+# ECO_LATENCY_BUFFER, which keeps its place in the tree.
+set latency_limit [expr {$::env(CORE_LATENCY_MAX) - $::env(ECO_LATENCY_MARGIN)}]
+set late_drivers [dict create]
+foreach pin [get_pins -hierarchical * -filter "is_register_clock==1"] {
+    set core 0
+    foreach clock [get_property $pin clocks] {
+        if {[get_name $clock] eq "clk_core"} {
+            set core 1
+        }
+    }
+    if {!$core || [get_property $pin arrival_max_rise] <= $latency_limit} {
+        continue
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} {
+        continue
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[get_property $cell ref_name] eq $::env(ECO_LATENCY_FROM)} {
+        dict set late_drivers [get_full_name $cell] 1
+    }
+}
+set latency_stages 0
+foreach name [lsort [dict keys $late_drivers]] {
+    replace_cell [get_cells $name] $::env(ECO_LATENCY_BUFFER)
+    incr latency_stages
+}
+puts "clk_core stages made stronger: $latency_stages"
+
+# ------------------------------------------------------------------
 #  Register port inputs in shift mode
 # ------------------------------------------------------------------
 
@@ -198,6 +236,7 @@ save_checkpoint eco_ss
 
 set report [open $report_file a]
 puts $report [format "%-28s %10d" "port buffers" $port_buffers]
+puts $report [format "%-28s %10d" "clk_core stages resized" $latency_stages]
 puts $report [format "%-28s %10d" "hold delay stages" $hold_stages]
 puts $report [format "%-28s %10d" "register port hold stages" $port_hold_stages]
 puts $report [format "%-28s %10d" "changed cells" [llength $changed]]

@@ -95,11 +95,11 @@ endef
 # ------------------------------------------------------------------
 
 # The build starts from a copy of the release RTL, testbench and test
-# scripts with the patches of release 1.1 (eco/), 1.2 and 1.3 (patch/)
+# scripts with the patches of release 1.1 (eco/), 1.2, 1.3 and 1.3.1 (patch/)
 # applied in that order. patch/design.json names the copy's files from
 # the project's root; the copy gets it with paths from its own root.
 SRC_DIR     := build/src
-SRC_PATCHES ?= eco/rtl.patch eco/tb.patch patch/rtl.patch patch/tb.patch patch/rtl_1_3.patch patch/tb_1_3.patch
+SRC_PATCHES ?= eco/rtl.patch eco/tb.patch patch/rtl.patch patch/tb.patch patch/rtl_1_3.patch patch/tb_1_3.patch patch/tb_1_3_1.patch
 SRC_SOURCES  = $(shell find rtl tb tests -type f 2>/dev/null | sort) patch/design.json $(SRC_PATCHES)
 
 $(KEYS)/src.key: FORCE
@@ -324,7 +324,12 @@ $(BUILD_DIR)/route.odb: $(KEYS)/route.key
 #   ECO_HOLD_MARGIN   ps of hold kept, likewise
 #   ECO_SETUP_PASSES  setup repair passes on the routed design
 #   ECO_ROUTE_TRIES   detailed routes at most, each after a DRT-1231 stop
-#   ECO_ROUNDS        repair and route rounds at most, until SS is met extracted
+#   ECO_ROUNDS        repair and route rounds at most, until setup and hold
+#                     at SS and hold in every hold session are met extracted
+#   ECO_LATENCY_MARGIN  ps below CORE_LATENCY_MAX above which a clk_core
+#                     register's crossing delay stage is made stronger
+#   ECO_LATENCY_FROM  the tree stage's crossing delay cell
+#   ECO_LATENCY_BUFFER  the cell it becomes
 #   ECO_PORT_HOLD_STAGES  fixed delay stages at each access register's D pin
 #                     ahead of the first round; none, since the shift hold
 #                     sessions time those registers and size their stages
@@ -337,18 +342,22 @@ ECO_ROUTE_TRIES   ?= 3
 ECO_ROUNDS        ?= 3
 ECO_PORT_HOLD_STAGES ?= 0
 ECO_SETUP_PASSES ?= 20
+ECO_LATENCY_MARGIN ?= 10
+ECO_LATENCY_FROM   ?= BUFx2_ASAP7_75t_L
+ECO_LATENCY_BUFFER ?= BUFx4f_ASAP7_75t_L
 
 export ECO_SLEW_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_PASSES ECO_PORT_HOLD_STAGES
+export ECO_LATENCY_MARGIN ECO_LATENCY_FROM ECO_LATENCY_BUFFER
 
 .PHONY: eco
 
 eco: $(BUILD_DIR)/eco.odb
 
 ECO_FILES = $(BUILD_DIR)/route.odb $(SDC) $(SHIFT_SDC) flow/common.tcl flow/stage_reports.tcl flow/eco.tcl \
-            flow/hold.tcl flow/eco_route.tcl flow/eco.sh
+            flow/hold.tcl flow/eco_route.tcl flow/eco_check.tcl flow/eco.sh
 
 $(KEYS)/eco.key: $(BUILD_DIR)/route.odb FORCE
-	$(call write_key,$(ECO_FILES),$(ECO_CORNERS) [$(ECO_HOLD_SESSIONS)] $(ECO_ROUTE_TRIES) $(ECO_ROUNDS) $(ECO_PORT_HOLD_STAGES) $(ECO_SLEW_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SETUP_PASSES) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(HOLD_PASSES) $(ROUTE_ADJUST_M2) $(ROUTE_ADJUST_M3) $(ROUTE_THREADS) $(ROUTE_END_ITER))
+	$(call write_key,$(ECO_FILES),$(ECO_CORNERS) [$(ECO_HOLD_SESSIONS)] $(ECO_ROUTE_TRIES) $(ECO_ROUNDS) $(ECO_PORT_HOLD_STAGES) $(ECO_SLEW_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SETUP_PASSES) $(CORE_LATENCY_MAX) $(ECO_LATENCY_MARGIN) $(ECO_LATENCY_FROM) $(ECO_LATENCY_BUFFER) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(HOLD_PASSES) $(ROUTE_ADJUST_M2) $(ROUTE_ADJUST_M3) $(ROUTE_THREADS) $(ROUTE_END_ITER))
 
 $(BUILD_DIR)/eco.odb: export CORNERS = $(ECO_CORNERS)
 $(BUILD_DIR)/eco.odb: $(KEYS)/eco.key

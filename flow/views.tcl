@@ -96,6 +96,75 @@ proc sort_unordered {path} {
     close $copy
 }
 
+# write_timing_model gives each pin its timing groups in an order that
+# changes from one session to the next: reg_req's checks against
+# clk_reg and clk_core came in either order. Each run of timing groups
+# in one pin is put in the order of its related pin, its timing type
+# and its text, so the model holds the same groups in an order that
+# repeats.
+proc timing_group_key {lines} {
+    set related ""
+    set type ""
+    foreach line $lines {
+        if {$related eq ""} {
+            regexp {^\s*related_pin\s*:\s*"?([^";]*)"?\s*;} $line -> related
+        }
+        if {$type eq ""} {
+            regexp {^\s*timing_type\s*:\s*([^;\s]*)\s*;} $line -> type
+        }
+    }
+    return [list $related $type [join $lines \n]]
+}
+
+proc sort_timing_groups {path} {
+    set source [open $path]
+    set lines [split [read $source] \n]
+    close $source
+    set out {}
+    set count [llength $lines]
+    set index 0
+    set groups 0
+    while {$index < $count} {
+        set line [lindex $lines $index]
+        if {![regexp {^(\s*)timing\(\)\s*\{\s*$} $line -> indent]} {
+            lappend out $line
+            incr index
+            continue
+        }
+        # A run of timing groups at one indent, one after the other
+        set run {}
+        while {$index < $count && [regexp {^(\s*)timing\(\)\s*\{\s*$} [lindex $lines $index] -> other]
+               && $other eq $indent} {
+            set depth 0
+            set group {}
+            while {$index < $count} {
+                set text [lindex $lines $index]
+                lappend group $text
+                incr index
+                incr depth [expr {[regexp -all {\{} $text] - [regexp -all {\}} $text]}]
+                if {$depth == 0} {
+                    break
+                }
+            }
+            if {$depth != 0} {
+                error "sort_timing_groups: unbalanced timing group in $path"
+            }
+            lappend run [timing_group_key $group]
+            incr groups
+        }
+        foreach key [lsort -index 0 [lsort -index 1 [lsort -index 2 $run]]] {
+            lappend out {*}[split [lindex $key 2] \n]
+        }
+    }
+    if {$groups == 0} {
+        error "sort_timing_groups: no timing group in $path"
+    }
+    set copy [open $path w]
+    puts -nonewline $copy [join $out \n]
+    close $copy
+    return $groups
+}
+
 # ------------------------------------------------------------------
 #  Parasitics
 # ------------------------------------------------------------------
@@ -150,6 +219,7 @@ read_sdc $model_sdc
 
 set liberty $view_dir/hacc_$corner.lib
 write_timing_model -library_name hacc_$corner -cell_name hacc $liberty
+puts "timing groups sorted: [sort_timing_groups $liberty]"
 add_banner $liberty /* "hacc_$corner.lib  Timing model of hacc at [string toupper $corner]"
 
 report_checks -path_delay min_max -group_path_count 1 -format end > $report_dir/views_$corner.txt
