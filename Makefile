@@ -58,7 +58,7 @@ signoff: final
 	exit $$status
 
 # The stages of the build against those of the release's run record
-RELEASE_RECORD ?= runs/r25_fingerprints.txt
+RELEASE_RECORD ?= runs/r26_fingerprints.txt
 release-fingerprints: $(BUILD_DIR)/6_final.gds
 	@grep -v '^#' $(RELEASE_RECORD) | diff - $(FINGERPRINTS) \
 	    && echo "release fingerprints: all $$(grep -vc '^#' $(RELEASE_RECORD)) stages equal $(RELEASE_RECORD)" \

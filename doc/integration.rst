@@ -596,14 +596,14 @@ known.
   cells' pins and extracted no device (run r25).
 - The final database holds 88,560 cells including taps, against the
   plan's estimate of about 50,000 (run r25).
-- One mutant of the sign-off's set survives (29 of 30 and 20 of 20
-  caught, run r25). It holds ``data_busy`` at 1 in ``STATUS.idle``'s
-  logic: no test reads STATUS while a lane or link register holds a
-  word with no hit offered and the back end idle, as with an ended
-  link's start marker held until the scan ends. It needs such a test.
-- No test checks the ``hit_ready`` hold of a link whose scan count is
-  two beyond the block's number, and whether any run reaches it was
-  not measured. With two empty scans in a row on one link, that hold
+- One mutant of the sign-off's set survived in runs r24 and r25 (29 of
+  30): ``data_busy`` held at 1 in ``STATUS.idle``'s logic. The
+  testbench of release 1.3.1 reads STATUS while an ended link holds
+  the next start marker and fails with that mutant; the mutants check
+  has not yet been run with it (run r26).
+- The ``hit_ready`` hold of a link two scans beyond the block's number
+  is reached by one test (``scan_ahead``) through one core reset with a
+  late link only. With two empty scans in a row on one link, that hold
   keeps the link's ``hit_ready`` low for one cycle at the take of the
   first, since it compares with the block's number before the take.
 - The scan counts are cleared only when both synchronized resets are
@@ -626,12 +626,11 @@ known.
   ``write_sdc`` takes from sets without an order in the OpenSTA source
   that was read (section 12). A later OpenROAD that writes another such
   set would show as a views fingerprint that does not repeat.
-- The SS Liberty view does not repeat between sessions: in run r25
-  the fresh clone wrote ``reg_req``'s arcs to clk_reg and clk_core in
-  the opposite order from the main build, so its views fingerprint
-  differed and the sign-off's ``rebuilt`` check failed on
-  ``hacc_ss.lib``. The TT and FF views, the LEF and the pin order
-  repeated.
+- The SS Liberty view of run r25 did not repeat between sessions
+  (``reg_req``'s groups in the opposite order in the fresh clone). The
+  views stage sorts each pin's timing groups since run r26; whether
+  run r26's views repeat in a fresh clone had not been seen when it
+  was recorded.
 - Repeatability was shown on one machine with its installed builds of
   OpenROAD, Yosys and KLayout. The fingerprints tell at which stage
   another machine or tool build departs from run r25.

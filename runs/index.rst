@@ -113,3 +113,8 @@ Records of the runs that decided something:
   that fail on release 1.2, and a port buffer on ``scan_mode``; a new
   layout whose sign-off leaves the throughput goal open and whose
   clk_core insertion misses its limit by 0.4 ps.
+- ``r26_release_1_3_1.rst``: release 1.3.1: the ECO checks hold in
+  every hold session on its own extraction, makes the late clk_core
+  crossing stages stronger, and the timing models' groups are sorted;
+  two testbench checks (scan hold, STATUS.idle); sign-off not ended
+  when recorded.

@@ -24,6 +24,21 @@ floorplan and pin order.
 
 ## Status
 
+Release **1.3.1** is in progress at this commit, run r26. It keeps
+release 1.3's function and layout up to the route, and mends three
+items of release 1.3 in the flow: each ECO round now ends with a hold
+check at FF in func, at SS in shift and at FF in shift on its own
+extraction and runs again on a miss, the ECO makes the late clk_core
+crossing delay stages stronger, and the views stage writes the timing
+models' groups in a fixed order. Run r26's ECO ended after two rounds
+at +17.0 ps setup and +30.1 ps hold at SS and +9.7 ps hold at FF in
+both modes, on its own extraction. Its sign-off, own scripts and a
+fresh clone's build had not ended when this commit was made, so
+release 1.3.1 is **not signed off** and has no verdict yet
+(`runs/r26_release_1_3_1.rst`). Two testbench checks were added
+(`patch/tb_1_3_1.patch`). Release 1.3, described below, stays as it
+was.
+
 Release **1.3** is current, at commit efb4dcd, run r25. It replaces
 release 1.2's rule for the links that a core reset leaves behind the
 scan in progress: each link counts the start markers it transfers, a
@@ -63,7 +78,8 @@ own targets is missed:
 
 | Release | Built from | Layout | Signed off |
 |---|---|---|---|
-| 1.3 (current) | efb4dcd | run r25 | no: run r25, SIGNOFF FAIL (hold on one path; throughput goal); clk_core insertion 350.4 ps |
+| 1.3.1 (in progress) | this commit | run r26 | not yet: sign-off of run r26 not ended |
+| 1.3 | efb4dcd | run r25 | no: run r25, SIGNOFF FAIL (hold on one path; throughput goal); clk_core insertion 350.4 ps |
 | 1.2 | 3b7f6a3 | run r24 | no: run r24, SIGNOFF OPEN (throughput goal, scan_mode port buffer) |
 | 1.1.1 | db091a8 | run r22, rebuilt by r23 | run r23: `hacc` and `hacc-eco1`, `make signoff` exit 0 |
 | 1.1 | 643fed4 | run r22 | run r22: `hacc-eco1`, 31 passed |
@@ -147,7 +163,7 @@ stopped during its sign-off run (run record r25).
 | `make views`, `make copy-views` | hand-off views; the LEF, Liberty and pin order copied into `views/` |
 | `make scan-sim`, `make xprop`, `make measure` | chain flush on the scan-inserted netlist; four-state reset check; latency, close delay and idle power on the final database |
 | `make clock_report`, `make own-targets` | skew, insertion and clock slew per corner and mode; SLVT share, utilization, latency, close delay, idle power |
-| `make fingerprints`, `make release-fingerprints` | the build's stage fingerprints; held to `runs/r25_fingerprints.txt` |
+| `make fingerprints`, `make release-fingerprints` | the build's stage fingerprints; held to `runs/r26_fingerprints.txt` |
 | `make sign-function` | the function checks of `signoff/hacc.toml` |
 
 Build results go to `build/`, which may be a link to a cache folder.
@@ -166,11 +182,11 @@ signs off the layout.
 |---|---|
 | `doc/` | specification, interface, integration datasheet (releases, repeatability, weaknesses), design review table |
 | `rtl/`, `tb/`, `model/` | release 1.0.1's SystemVerilog, one module per file, and testbenches with macro and cell models; reference and cycle model |
-| `patch/` | releases 1.2 and 1.3: RTL and testbench patches, design description of the copy, planted faults |
+| `patch/` | releases 1.2, 1.3 and 1.3.1: RTL and testbench patches, design description of the copy, planted faults |
 | `eco/` | release 1.1: RTL and testbench patches (applied by every build), ECO scripts that run at db091a8 |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and `flow.mk` |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
 | `runs/` | run table, run records and fingerprint records |
-| `views/` | LEF, Liberty and pin order of release 1.3 written by `make views`; `views/eco1/` those of release 1.1 |
+| `views/` | LEF, Liberty and pin order of run r26 written by `make views`; `views/eco1/` those of release 1.1 |
 | `tests/` | run scripts of the project's own simulations |
