@@ -628,9 +628,8 @@ known.
   set would show as a views fingerprint that does not repeat.
 - The SS Liberty view of run r25 did not repeat between sessions
   (``reg_req``'s groups in the opposite order in the fresh clone). The
-  views stage sorts each pin's timing groups since run r26; whether
-  run r26's views repeat in a fresh clone had not been seen when it
-  was recorded.
+  views stage sorts each pin's timing groups since run r26, whose
+  views a fresh clone repeated.
 - Repeatability was shown on one machine with its installed builds of
   OpenROAD, Yosys and KLayout. The fingerprints tell at which stage
   another machine or tool build departs from run r25.

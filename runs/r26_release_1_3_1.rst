@@ -125,19 +125,44 @@ LEF and pin order unchanged and new timing models
 
 ``signoff run signoff/hacc.toml -j 6 --record`` on this layout and the
 project's own scripts (``make scan-sim xprop clock_report
-own-targets``) were started in the main build at 14:17. When this
-record was written, ``rebuilt`` (5 of 5, the committed views against
-the build's) and ``lock`` had passed and nothing had failed; the other
-checks had not ended, so release 1.3.1 has no sign-off verdict.
+own-targets``, at 4 threads) were started in the main build at 14:17.
+By 14:44 the sign-off had passed ``rebuilt`` (5 of 5, the committed
+views against the build's), ``lock``, ``size``, ``structure``,
+``equiv``, ``placement``, ``design``, ``crossings`` and ``lvs``, and
+nothing had failed. Its other checks (``slack``, ``drc``, ``bench``,
+``mutants`` and the rest) had not ended when this record was written,
+so release 1.3.1 has no sign-off verdict.
+
+The own scripts that had ended all passed: scan flush of the 16 chains,
+the four-state reset (STATUS 0x00000003), latency 15 and 16 cycles and
+close delay 40 cycles on the final netlist, SLVT share 4.2%. The clock
+report met every target at every corner and mode:
+
+::
+
+    ss     func   clk_core      6411     287.0     338.7      51.6      61.1  met
+    ss     func   clk_div2      2376     329.1     362.8      33.7      43.6  met
+    ss     func   crossing      2830     291.5     362.8      59.8         -  met
+    ss     shift  scan_clk      9037     303.7     374.6      70.9      61.1  met
+
+clk_core insertion fell from 350.4 to 338.7 ps and its skew from 63.4
+to 51.6 ps; the crossing skew stayed at 59.8 ps.
 
 With release 1.3's planted faults, the ``faults`` check alone
 (``signoff run --only faults``, before the testbench patch) passed 8 of
 8, ``ready_reset`` included, in 3,803 s.
 
-A fresh clone of b04cf7e (empty build folder and ``HOME``) started
-``make final views`` at 09:30. Its first 11 stages, synth to route,
-gave the main build's fingerprints, and its ECO round 1 read the same
--9.5 ps at FF; it had not ended when this record was written.
+A fresh clone of b04cf7e (empty build folder and ``HOME``), whose flow,
+patches and constraints are this release's, ran ``make final views``
+from 09:30 to 13:24 beside the main build. All 20 stages, synth to gds
+and the views, gave the main build's fingerprints
+(``runs/r26_fingerprints.txt``), and its ECO printed the same readings:
+
+::
+
+    ECO round 1: hold WNS -9.5 ps at ff in func, extracted
+    ECO round 2: setup WNS 17.0 ps, hold WNS 30.1 ps at SS in func, extracted
+    ECO round 2: hold WNS 9.7 ps at ff in func, extracted
 
 4 Not done or not checked
 =========================
@@ -145,11 +170,10 @@ gave the main build's fingerprints, and its ECO round 1 read the same
 - Release 1.3.1 is not signed off: the sign-off run and the own scripts
   of section 3 had not ended, and ``make signoff`` has not run from a
   clean checkout of the release commit.
-- Whether the ECO stage and the views repeat in a fresh clone was not
-  seen; the clone of section 3 had only reached the ECO.
-- The resized crossing stages lower the readout's beat registers by
-  about 12 ps; the crossing skew and the clk_core insertion after
-  round 2 were not read when this record was written.
+- The fresh clone ran ``make final views``, not ``make signoff``, so
+  its own scripts and sign-off were not run.
+- Idle power and utilization of the own targets had not been printed
+  when this record was written.
 - The tree stage still adds crossing stages by the arrival at their
   input, so a new tree would need the ECO's resize again.
 - The scan-ahead case reaches the hold only through one core reset with

@@ -32,8 +32,11 @@ extraction and runs again on a miss, the ECO makes the late clk_core
 crossing delay stages stronger, and the views stage writes the timing
 models' groups in a fixed order. Run r26's ECO ended after two rounds
 at +17.0 ps setup and +30.1 ps hold at SS and +9.7 ps hold at FF in
-both modes, on its own extraction. Its sign-off, own scripts and a
-fresh clone's build had not ended when this commit was made, so
+both modes, on its own extraction. The clock report meets every
+target (clk_core insertion 338.7 ps at SS, limit 350), and a fresh
+clone built all 20 stages, views included, with the main build's
+fingerprints. The sign-off run had passed its first nine checks and
+none had failed when this commit was made, but it had not ended, so
 release 1.3.1 is **not signed off** and has no verdict yet
 (`runs/r26_release_1_3_1.rst`). Two testbench checks were added
 (`patch/tb_1_3_1.patch`). Release 1.3, described below, stays as it
