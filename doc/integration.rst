@@ -279,8 +279,10 @@ from the first reset cycle until the clear pass has ended. A register
 request that the core sees while it is in reset waits and is served
 after the clear pass. One raised after the reset has ended is served at
 once, while ``STATUS.ready`` still reads 0. ``rst_reg_n`` alone ends a
-transfer without an acknowledge. Both pins low at once, as at
-power-up, also clear the links' scan counts (section 5).
+transfer without an acknowledge. Both pins seen low at once, as at
+power-up, also clear the links' scan counts (section 5). The
+specification (section 10) gives the overlap that this takes, and the
+distance that a reset of one pin alone must keep from the other.
 
 5 Link words
 ============
@@ -427,12 +429,13 @@ are these:
   scan and the next one, and however long the scan. A link that had
   already sent that scan's start marker, also one that the block was
   still holding, sits out until its next start marker (section 5).
-- Both reset pins low at once, as at power-up, clear the links' scan
-  counts, so after such a reset the aggregator must start all four
-  links with the same scan.
-- ``hit_ready`` of a link also stays low while the link has sent the
-  start markers of two scans beyond the block's, which only a core
-  reset can leave.
+- Both reset pins seen low at once, as at power-up, clear the links'
+  scan counts, so after such a reset the aggregator must start all
+  four links with the same scan. The specification (section 10) says
+  what "at once" takes at the pins.
+- ``hit_ready`` of a link also stays low from the cycle after the link
+  has sent the start markers of two scans beyond the block's, which
+  only a core reset can leave, until the block's scan advances.
 - ``scan_mode`` drives one buffer beside its pin, as every other
   input does.
 
@@ -567,12 +570,14 @@ known.
   slots closing every 260 hits a link while the readout runs. At two
   pending entries the block sustains at least 2.0 hits per cycle with
   the peak in one bank word and at least 2.6 with the peak on a
-  four-channel boundary (testbench, seeds 1 to 16: 2.018 to 2.097 and
-  2.630 to 2.688, run r25). Links drift a slot apart, so the peak bank
+  four-channel boundary (testbench, seeds 1 to 64: 2.010 to 2.097 and
+  2.629 to 2.693, run r26). Links drift a slot apart, so the peak bank
   alternates between two words, which two pending entries take at half
-  rate. No setting of PENDING_ENTRIES reaches 3.0 in the one-word case
-  (2.796 to 2.840 at eight). The requirements' figure for two pending
-  entries, 2 hits per cycle, is met.
+  rate. No setting of PENDING_ENTRIES reaches 3.0 in the one-word case:
+  eight entries sustain at least 2.75 in one word and at least 3.15 on
+  a boundary (seeds 1 to 64: 2.794 to 2.844 and 3.176 to 3.303, run
+  r26). The requirements' figure for two pending entries, 2 hits per
+  cycle, is met.
 - The scan path from ``u_link2.head_data[9]`` to the SI pin of
   ``u_regs.g_walk[27].segment[16]`` misses hold by 9.5 ps at FF and
   4.2 ps at TT, in func and in shift (run r25). In scan shift at the
@@ -606,10 +611,7 @@ known.
   late link only. With two empty scans in a row on one link, that hold
   keeps the link's ``hit_ready`` low for one cycle at the take of the
   first, since it compares with the block's number before the take.
-- The scan counts are cleared only when both synchronized resets are
-  high in the same clk_core cycle, so two pins whose low times overlap
-  by less than that may leave them; no test covers it. The testbench's
-  model takes a start marker that the rules will discard off the count
+- The testbench's model takes a start marker that the rules will discard off the count
   at the port, the RTL when it leaves the link register; they differ
   only when a core reset catches such a marker in the register, which
   no test does.

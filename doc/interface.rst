@@ -49,12 +49,15 @@ drop ``hit_valid`` at any edge, and may change ``hit_data`` while no
 word is transferred. The block may drop ``hit_ready`` at any edge and
 for any number of cycles, on each link on its own. It does so while
 the link's FIFO lacks credit, while the link's word is held by the
-marker rules, while the link has sent the start markers of two scans
-beyond the block's scan (which only a core reset leaves), during a
-table access of its lane, one cycle before the
+marker rules, during a table access of its lane, one cycle before the
 root gate stops, while the block is stopped, and from the first cycle
-of a core reset until the clear pass has ended. ``hit_ready`` never
-depends combinationally on ``hit_valid``.
+of a core reset until the clear pass has ended. It also drops
+``hit_ready`` while the link has sent the start markers of two scans
+beyond the block's scan, which only a core reset leaves, until the
+block's scan advances. It does so from the cycle after the transfer of
+the start marker that brings the link there, so one more word may be
+transferred at the next edge. ``hit_ready`` never depends
+combinationally on ``hit_valid``.
 
 Every word transferred is either passed to the lane, or discarded and
 counted in ``DROP_WORD``, by the rules of the specification (section

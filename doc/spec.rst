@@ -324,11 +324,13 @@ discarded it from the link register) or one further ahead: such a link
 sits out until the scan of its next start marker. Words of the
 interrupted scan and of any scan sat out are discarded and counted in
 ``DROP_WORD``. A link whose count is two scans beyond the block's
-number takes no word until the block's number advances, so the four
-counts stay within four of each other whatever the order of words and
-resets. When both resets are seen low at once, as at power-up, the
-scan counts are cleared too, and the block takes each link's first
-start marker as the start of one scan.
+number takes at most one more word until the block's number advances:
+hit_ready is a register set from the count before each transfer, so it
+falls one cycle after the transfer that brings the count two beyond.
+The four counts stay within four of each other whatever the order of
+words and resets. When both resets are seen low at once (section 10),
+as at power-up, the scan counts are cleared too, and the block takes
+each link's first start marker as the start of one scan.
 
 When several links offer start markers in one cycle with no base, the
 lowest-numbered link sets the base. At most one marker is taken in any
@@ -665,8 +667,16 @@ Reset           Minimum low   Effect alone
                               the free-running clk_core
 ==============  ============  ===========================================
 
-While both pins are seen low at once, as at power-up, the links' scan
-counts are cleared as well (section 6.2). The minimum low time is two
+Both pins are seen low at once when their synchronizers, both clocked
+by clk_core, sample them low at the same edge. That is sure when the
+two pins are low together for at least two clk_core periods, and never
+happens when one pin is high again at least one clk_core period before
+the other falls. Low times closer than that may be seen either way. A
+reset of both pins must therefore overlap by two clk_core periods, and
+a reset of one pin alone must keep one clk_core period clear of the
+other pin's low time. While both pins are seen low at once, as at
+power-up, the links' scan counts are cleared as well (section 6.2).
+The minimum low time is two
 periods of the sampling clock, so that at least one sampling edge sees
 the reset whatever its phase. The core
 reset is held inside the block for 8 clk_core cycles after the
@@ -772,16 +782,19 @@ per cycle, is met.
 
 PENDING_ENTRIES is 2, the setting nearest the placed-cell plan
 (section 14.3). The testbench's workload runs both readout cases in
-one scan, with the same slots and drift, and its figures over seeds 1
-to 16 are given below (run r25). The latency run measures 13 to 15
-cycles from an awake block and 16 from idle.
+one scan, with the same slots and drift, and each seed draws its own
+channels and peak position. The table gives for each case a floor
+below the lowest of seeds 1 to 64, and in brackets their spread (run
+r26). The latency run measures 13 to 15 cycles from an awake
+block and 16 from idle.
 
 ===============  ==========================  ==========================
 PENDING_ENTRIES  Peak on a boundary          Peak in one word
 ===============  ==========================  ==========================
-2                2.630 to 2.688, at least    2.018 to 2.097, at least
-                 2.6                         2.0
-8                3.186 to 3.229              2.796 to 2.840, below 3.0
+2                at least 2.6 (2.629 to      at least 2.0 (2.010 to
+                 2.693)                      2.097)
+8                at least 3.15 (3.176 to     at least 2.75, below 3.0
+                 3.303)                      (2.794 to 2.844)
 ===============  ==========================  ==========================
 
 13 Test mode

@@ -164,7 +164,33 @@ and the views, gave the main build's fingerprints
     ECO round 2: setup WNS 17.0 ps, hold WNS 30.1 ps at SS in func, extracted
     ECO round 2: hold WNS 9.7 ps at ff in func, extracted
 
-4 Not done or not checked
+4 Throughput at two and eight pending entries
+=============================================
+
+The bench's workload run (``+test=workload +seed=N``, the workload of
+the specification, section 12.1) was built with Verilator from the
+release's patched copy, and once more from a copy with the default of
+``PENDING_ENTRIES`` in ``hacc.sv`` set to 8, and run for seeds 1 to 64
+on each. All 128 runs ended with BENCH PASS. Hits per cycle over the
+15,000-cycle window:
+
+===============  ===================  ===================
+PENDING_ENTRIES  Peak on a boundary   Peak in one word
+===============  ===================  ===================
+2                2.629 to 2.693       2.010 to 2.097
+8                3.176 to 3.303       2.794 to 2.844
+===============  ===================  ===================
+
+Seeds 1 to 16 repeat run r25's figures (2: 2.630 to 2.688 and 2.018
+to 2.097; 8: 3.186 to 3.229 and 2.796 to 2.840). The lowest runs at
+eight entries are seed 49 on a boundary (3.176) and seed 26 in one
+word (2.794); at two, seed 60 (2.629, boundary) and seed 34 (2.010,
+one word). The specification (section 12.1) gives as floors 2.6 and
+2.0 at two entries, and 3.15 and 2.75 at eight, each below every run
+here; a floor is not proven by 64 seeds, and 2.0 lies 0.010 under the
+lowest.
+
+5 Not done or not checked
 =========================
 
 - Release 1.3.1 is not signed off: the sign-off run and the own scripts
