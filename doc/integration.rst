@@ -18,8 +18,8 @@ It is implemented flat on ASAP7 for 941 ps (1.0625 GHz) at SS (0.63 V,
 100 C), with 4 table and 16 bank SRAM macros inside. The outline is
 217.08 x 144.72 um (specification, section 14.1).
 
-The layout figures below are those of run r25, the layout of release
-1.3.
+The layout figures below are those of run r26, the layout of release
+1.3.1.
 
 1.1 Views
 ---------
@@ -200,7 +200,7 @@ its registers then drop out of the shift timing without a warning.
 
 The budgets assume the insertion delays below, from the clock pin to
 the block's registers and SRAM clock pins. The earliest and latest
-arrivals come from the clock report of run r25 (late arrivals with the
+arrivals come from the clock report of run r26 (late arrivals with the
 5% derate). Each port budget counts from the register whose arrival is
 nearest the mean of its clock, which the mode constraints of the views
 name with ``-reference_pin``. Both include the BUFx2_ASAP7_75t_R driver
@@ -210,11 +210,11 @@ leave out.
 ========  =====  ===============  ===============  ===============
 Clock     Mode   SS: range ps     TT: range ps     FF: range ps
 ========  =====  ===============  ===============  ===============
-clk_core  func   287 to 350       221 to 265       175 to 220
+clk_core  func   287 to 339       221 to 258       175 to 219
 clk_div2  func   329 to 363       252 to 281       212 to 238
 clk_div4  func   291 to 296       218 to 223       179 to 183
 clk_reg   func   302 to 303       227 to 228       185 to 186
-scan_clk  shift  304 to 374       227 to 289       185 to 244
+scan_clk  shift  304 to 375       227 to 289       185 to 244
 ========  =====  ===============  ===============  ===============
 
 clk_div2 and clk_div4 have no pin. They are made inside from clk_core
@@ -336,7 +336,7 @@ the dividers are bypassed, and each chain shifts from ``scan_in[n]`` to
 must be 0. The scan flip-flop has only an inverted output, so every
 stage inverts and a chain of odd length delivers its data inverted.
 The chains below are those of the scan chain report in the build of
-run r25.
+run r26.
 
 ========================================  ===========================  ======  =========
 Chains                                    Clock in function            Length  Output
@@ -373,7 +373,7 @@ M9       vertical    1.6          21.6        mesh and supply pins
 =======  ==========  ===========  ==========  ==================================
 
 Above M7 the block uses M8 and M9 for its grid only. Signals route on
-M2 to M7. In the abstract of run r25 each net has ten M9 straps, 1.6 um
+M2 to M7. In the abstract of run r26 each net has ten M9 straps, 1.6 um
 wide, from y = 2.151 to 142.569 um, with their west edges at x = 5.36 +
 21.6k um for ``VSS`` and x = 8.96 + 21.6k um for ``VDD`` (k = 0 to 9).
 
@@ -401,7 +401,7 @@ The abstract obstructs every layer from M1 to M9 over the whole width
 of the block, from its south edge to y = 142.583 um, so the chip routes
 nothing across the block and reaches it only at its pins and M9 straps.
 The 2.137 um strip above that along the north edge holds no pin and is
-left open in the abstract of run r25. No cell of the block lies within
+left open in the abstract of run r26. No cell of the block lies within
 2.16 um of its outline (the core margin). The signal pins reach
 0.096 um into the outline, so the chip must leave room to reach them
 from outside on M4 along the west and east spans and on M5 along the
@@ -415,8 +415,13 @@ turned by 90 degrees.
 9 Changes for the chip team
 ===========================
 
-9.1 Release 1.3
----------------
+9.1 Releases 1.3 and 1.3.1
+--------------------------
+
+Release 1.3.1 keeps release 1.3's function, ports, pins, pin order,
+outline, port budgets, power grid and constraints. Its layout is
+release 1.3's up to the route with a new ECO, and its timing models in
+``views/`` are new. Nothing changes at the ports.
 
 Release 1.3 is a new layout of release 1.2's function with a new rule
 for the links after a core reset and a port buffer on ``scan_mode``.
@@ -441,22 +446,26 @@ are these:
 
 Timing figures that changed for the chip team (SS unless named):
 
-===============================  ==================  ==================
-Figure                           Release 1.2 (r24)   Release 1.3 (r25)
-===============================  ==================  ==================
-clk_core insertion               340.6 ps            350.4 ps (limit
-                                                     350, missed)
-clk_div2 insertion               356.2 ps            362.6 ps
-scan_clk skew in shift           68.9 ps             70.8 ps (limit 80)
-Internal setup, worst            +17.2 ps            +2.5 ps
-Hold, worst (FF)                 +9.6 ps             -9.5 ps (one path)
-===============================  ==================  ==================
+=========================  =================  =================  =================
+Figure                     Release 1.2 (r24)  Release 1.3 (r25)  Release 1.3.1
+                                                                 (r26)
+=========================  =================  =================  =================
+clk_core insertion         340.6 ps           350.4 ps (limit    338.7 ps
+                                              350, missed)
+clk_div2 insertion         356.2 ps           362.6 ps           362.8 ps
+scan_clk skew in shift     68.9 ps            70.8 ps (limit     70.9 ps
+                                              80)
+Internal setup, worst      +17.2 ps           +2.5 ps            +17.0 ps
+Hold, worst (FF)           +9.6 ps            -9.5 ps (one       +9.7 ps
+                                              path)
+=========================  =================  =================  =================
 
 The I/O budgets assume at most 350 ps of clk_core insertion, so a
-chip-level run must take its clock arrivals from the release 1.3
-Liberty views in ``views/``.
-One scan path inside the block misses hold at FF and TT (section 10),
-so scan shift at the fast corner is not assured in this release.
+chip-level run must take its clock arrivals from the release 1.3.1
+Liberty views in ``views/``. In release 1.3 one scan path inside the
+block missed hold at FF and TT, so scan shift at the fast corner was
+not assured there; release 1.3.1 meets hold at every corner in both
+modes.
 
 9.2 Release 1.2
 ---------------
@@ -560,10 +569,10 @@ swapped to their SLVT twins in place).
 10 Known weaknesses
 ===================
 
-Release 1.3 is not signed off: the sign-off of run r25 fails hold on
-one path and leaves the throughput goal open, and clk_core's insertion
-delay misses its target by 0.4 ps (section 11.1). The limits below are
-known.
+Release 1.3.1 is not signed off: the sign-off of run r26 leaves the
+throughput goal open and fails ``record`` on two figures recorded for
+release 1.2's layout, and passes every other check (section 11.1).
+The limits below are known.
 
 - The sustained throughput misses the specification's target of at
   least 3.0 hits per cycle with the workload of its section 12.1 and
@@ -578,34 +587,22 @@ known.
   a boundary (seeds 1 to 64: 2.794 to 2.844 and 3.176 to 3.303, run
   r26). The requirements' figure for two pending entries, 2 hits per
   cycle, is met.
-- The scan path from ``u_link2.head_data[9]`` to the SI pin of
-  ``u_regs.g_walk[27].segment[16]`` misses hold by 9.5 ps at FF and
-  4.2 ps at TT, in func and in shift (run r25). In scan shift at the
-  fast corner that stage can take the next bit a cycle early. The
-  flow's ECO round repaired FF hold on the routed wires, where this
-  path had +34.0 ps, and its own route then changed the path. The flow
-  checks only SS on its extraction before it ends the ECO, so no
-  second round ran.
-- clk_core reaches its latest sink, ``u_readout.g_beat[1].stored[34]``,
-  350.4 ps after the pin at SS, against at most 350 ps, which the I/O
-  budgets assume (``make clock_report``, run r25). The tree stage left
-  that sink at 355.9 ps on estimated wires and does not hold the
-  insertion to its limit. The port budgets were met with these
-  arrivals in the sign-off's timing.
+- The clock tree stage adds clk_core's crossing delay stages by the
+  arrival at their input, so it can leave registers beyond the 350 ps
+  insertion limit; the ECO resizes those stages (run r26: 17 stages,
+  latest register 338.7 ps at SS). A new tree needs that resize again.
 - The SRAM macros have typical-only timing views, carried at SS and FF
   with a 10% derate, so every path through them is an estimate. Neither
   SRAM model has a layout, so the GDS holds the 20 macros as empty cells
-  and the sign-off's DRC and LVS take them as black boxes (run r25).
+  and the sign-off's DRC and LVS take them as black boxes (run r26).
 - The sign-off's DRC ran the kit's deck on 66 of the die's 330
   windows. The kit has no LVS deck, so LVS traced the metal to the
-  cells' pins and extracted no device (run r25).
-- The final database holds 88,560 cells including taps, against the
-  plan's estimate of about 50,000 (run r25).
-- One mutant of the sign-off's set survived in runs r24 and r25 (29 of
-  30): ``data_busy`` held at 1 in ``STATUS.idle``'s logic. The
-  testbench of release 1.3.1 reads STATUS while an ended link holds
-  the next start marker and fails with that mutant; the mutants check
-  has not yet been run with it (run r26).
+  cells' pins and extracted no device (run r26).
+- The final database holds 88,604 cells including taps, against the
+  plan's estimate of about 50,000 (run r26).
+- ``STATUS.idle`` is checked by the testbench only with a word held in
+  a link register; the lanes' and drift tracker's busy times are a few
+  cycles, too short to see across a register read.
 - The ``hit_ready`` hold of a link two scans beyond the block's number
   is reached by one test (``scan_ahead``) through one core reset with a
   late link only. With two empty scans in a row on one link, that hold
@@ -617,8 +614,9 @@ known.
   no test does.
 - Setup at SS reads worse after routing than on the global route for
   the paths that were repaired there (+14.2 ps after the global
-  route's repair, -24.4 ps routed and extracted in run r25). The flow's
-  ECO rounds close that gap.
+  route's repair, -24.4 ps routed and extracted in run r25, whose
+  route run r26 keeps). The flow's ECO rounds close that gap (+17.0 ps
+  after run r26's second round).
 - The placement stage still calls OpenROAD's ``optimize_mirroring``,
   whose order among nets of equal length follows their addresses (run
   r17, section 4). Its result repeated in every build so far, and the
@@ -634,9 +632,13 @@ known.
   views a fresh clone repeated.
 - Repeatability was shown on one machine with its installed builds of
   OpenROAD, Yosys and KLayout. The fingerprints tell at which stage
-  another machine or tool build departs from run r25.
+  another machine or tool build departs from run r26.
 - Two make runs in one build folder at once can race on the stage keys
   (run r23). Run one at a time in a folder.
+- ``make power-ratio`` builds its Verilator simulation in an object
+  folder that it does not empty first. After an interrupted build the
+  next one reused a partial folder and failed to link (run r26);
+  removing ``build/power/sim_6_final`` let it build.
 
 11 Releases
 ===========
@@ -649,8 +651,12 @@ run records give each step's cause and figures.
 ===========  =========  =============  ==========================================
 Release      Commit     Layout run     Sign-off
 ===========  =========  =============  ==========================================
+1.3.1        a0ea187    r26            run r26: SIGNOFF FAIL, ``record``
+(current)                              against release 1.2's figures; the
+                                       throughput goal listed; every other
+                                       check passed; not signed off
 1.3          efb4dcd    r25            run r25: SIGNOFF FAIL, hold on one
-(current)                              scan path; the throughput goal
+                                       scan path; the throughput goal
                                        listed; clk_core insertion 350.4
                                        ps; not signed off
 1.2          3b7f6a3    r24            run r24: SIGNOFF OPEN, the throughput
@@ -667,8 +673,33 @@ Release      Commit     Layout run     Sign-off
                                        from its commit (run r17)
 ===========  =========  =============  ==========================================
 
-11.1 Release 1.3
-----------------
+11.1 Releases 1.3 and 1.3.1
+---------------------------
+
+Release 1.3.1 is release 1.3 with three mends in the flow and two
+testbench checks. Its layout keeps run r25's stages up to the route
+and is a new ECO and final stage (run r26). What changed:
+
+- Flow: each ECO round ends with a hold check at FF in func, at SS in
+  shift and at FF in shift on its own route's extraction
+  (``flow/eco_check.tcl``), and another round runs on any miss; run
+  r26 took two. The ECO resizes to BUFx4f_ASAP7_75t_L every clk_core
+  crossing delay stage that drives a register later than 340 ps at SS.
+  The views stage sorts each pin's timing groups in the timing models,
+  so that they repeat between sessions.
+- Testbench (``patch/tb_1_3_1.patch``): ``scan_ahead`` holds a link
+  two scans ahead of the block after a core reset, and ``idle_status``
+  reads STATUS while an ended link holds the next scan's start marker.
+- Sign-off: ``signoff run signoff/hacc.toml`` on the layout of run r26
+  gives SIGNOFF FAIL: ``record`` fails on two figures that
+  ``runs/signoff.csv`` still held from release 1.2's layout (wire
+  length and excepted endpoints, moved by release 1.3's new route),
+  and the throughput goal stays open; every other check passes. Hold
+  is met at every corner in both modes, all 30 mutants of the full
+  draw are caught, and ``make clock_report`` meets every target. The
+  two figures were recorded anew from this layout. ``make signoff`` from a fresh clone of a0ea187 had not ended when
+  this was written; it had built the 19 layout stages with run r26's
+  fingerprints (run record r26, section 3.3).
 
 Release 1.3, at commit efb4dcd, is a new layout of release 1.2's
 function with the changes of section 9.1, built by ``make signoff``
@@ -879,28 +910,32 @@ and for release 1.1 (run r22, commit 643fed4; ``signoff run
 signoff/hacc_eco1.toml`` and ``make eco1-own``). Release 1.1.1 has
 release 1.1's layout; run r23 measured it again. Release 1.2's column
 is run r24's (``signoff run signoff/hacc.toml``, ``make clock_report``
-and ``make own-targets``). Release 1.3's figures are in the README (run
-r25).
+and ``make own-targets``), and so is release 1.3's (run r25). Release
+1.3.1's figures are in the README (run r26).
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 24 24 24
+   :widths: 14 10 19 19 19 19
 
    * - Target
      - Specification
      - Release 1.0.1 (r18)
      - Release 1.1 (r22)
      - Release 1.2 (r24)
+     - Release 1.3 (r25)
    * - Setup at SS, func
      - met at 941 ps
      - WNS +13.8 ps
      - +10.9 ps
      - +17.2 ps
+     - +2.5 ps
    * - Hold at SS, TT, FF, both modes
      - met
      - worst +6.8 ps (FF, shift)
      - worst +5.7 ps (FF, shift)
      - worst +9.6 ps (FF, func), +9.9 ps (FF, shift)
+     - missed on one scan path: -9.5 ps at FF, -4.2 ps at TT, both
+       modes; +6.7 ps at SS
    * - Skew within a domain
      - 80 ps
      - clk_core 54.4 ps, clk_div2 30.3 ps, clk_div4 3.3 ps, clk_reg
@@ -909,16 +944,20 @@ r25).
        2.7 ps at SS; scan_clk 75.5 ps in shift
      - clk_core 64.2 ps, clk_div2 38.9 ps, clk_div4 4.0 ps, clk_reg
        1.5 ps at SS; scan_clk 68.9 ps in shift
+     - clk_core 63.4 ps, clk_div2 33.5 ps, clk_div4 4.7 ps, clk_reg
+       1.2 ps at SS; scan_clk 70.8 ps in shift
    * - Skew across crossing endpoints
      - 80 ps
      - 55.0 ps at SS, 42.3 ps at FF, 46.2 ps at TT
      - 54.0 ps at SS, 42.4 ps at FF, 45.8 ps at TT
      - 56.3 ps at SS, 39.0 ps at FF, 44.7 ps at TT
+     - 59.8 ps at SS, 41.4 ps at FF, 46.5 ps at TT
    * - Insertion delay
      - 350 ps clk_core, 420 ps divided
      - 336.4 ps and 360.8 ps at SS
      - 337.0 ps and 357.5 ps at SS
      - 340.6 ps and 356.2 ps at SS
+     - missed: 350.4 ps; 362.6 ps at SS
    * - Sustained throughput
      - at least 3.0 hits per cycle
      - 3.48 hits per cycle (model 3.49) with a slot closing every 900
@@ -928,14 +967,18 @@ r25).
      - missed: 2.062 with the peak in one word and 2.683 on a boundary
        (seed 1), slots closing every 260 hits a link with the readout
        running
+     - missed: at least 2.0 with the peak in one word and 2.6 on a
+       boundary (seeds 1 to 16: 2.018 to 2.097 and 2.630 to 2.688)
    * - Hit latency, uncontended
      - at most 18 cycles
      - 15 awake, 16 from idle, RTL and final netlist (``make
        own-targets``)
      - 15 awake, 16 from idle, RTL and final netlist
      - 15 awake, 16 from idle, RTL and final netlist
+     - 15 awake, 16 from idle, RTL and final netlist
    * - Slot close delay
      - 40 cycles
+     - 40 cycles, RTL and final netlist
      - 40 cycles, RTL and final netlist
      - 40 cycles, RTL and final netlist
      - 40 cycles, RTL and final netlist
@@ -944,19 +987,23 @@ r25).
      - 2.5% (0.609 mW idle against 24.17 mW, standard cells at TT)
      - 2.5% (0.611 mW idle against 24.31 mW, standard cells at TT)
      - 2.43% (standard cells at TT)
+     - 2.48% (0.587 mW idle against 23.635 mW, standard cells at TT)
    * - SLVT share
      - at most 35% of cells
      - 4.4%
      - 4.41%
      - 4.05%
+     - 4.20%
    * - Static IR drop
      - at most 3% per rail
      - 2.24% on VDD
      - 2.24% on VDD
      - 2.57% on VDD, 2.46% on VSS
+     - 2.57% on VDD, 2.46% on VSS
    * - Die area
      - at most 31,416 um2
      - 31,416 um2 (217.08 x 144.72 um)
+     - 31,416 um2, unchanged
      - 31,416 um2, unchanged
      - 31,416 um2, unchanged
    * - Placed cells
@@ -965,26 +1012,31 @@ r25).
        synthesized
      - 85,423 in the final database (2,569 added, 1,401 removed)
      - 89,028 in the final database
+     - 88,560 in the final database
    * - Utilization
      - 53% at the start
      - 61.0% final
      - 61.4% final
      - 61.01% final
+     - 60.89% final
    * - Routing
      - M1 to M7, no violation
      - 0 overflow, 0 router violations, 598 mm
      - 0 router violations, 640 mm; 6,482 nets rerouted
      - 0 router violations, 589 mm
+     - 0 router violations; sign-off routing and DRC passed
    * - Bench coverage
      - 90% of lines and branches
      - 99.6% of lines, 98.3% of branches
      - 99.8% of lines, 98.5% of branches (patched RTL)
      - 99.8% of lines, 98.5% of branches (patched RTL)
+     - passed (``coverage``, 3 of 3)
    * - Mutants
      - 85% and 70% caught
      - 29 of 30 and 20 of 20
      - 29 of 30 and 20 of 20
      - 29 of 30 and 19 of 20
+     - 29 of 30 and 20 of 20
 
 12 Repeatability
 ================
@@ -1021,6 +1073,12 @@ r23:
 
 Where each build stood:
 
+- Run r26: a fresh clone of b04cf7e, whose flow, patches and
+  constraints are release 1.3.1's, wrote the main build's fingerprint
+  at all 20 stages, the views included (``runs/r26_fingerprints.txt``),
+  after the views stage began to sort the timing models' groups. A
+  fresh clone of a0ea187 running ``make signoff`` wrote the same at
+  the 19 layout stages (run record r26, section 3.3).
 - Run r25: a fresh clone of release 1.3's flow, RTL, patches and
   constraints wrote the main build's fingerprint at all 19 layout
   stages (``runs/r25_fingerprints.txt``) and not at the views, whose

@@ -39,6 +39,8 @@ r21    release 1.1 ECO and sign-off  bd4a014    +9.4     0         +4.0   -     
 r22    fresh clone; ECO clock stage  643fed4    +10.9    0         +5.7   -         0    10,891
 r23    fresh clone, make signoff     db091a8    +10.9    0         +5.7   -         0    10,891
 r24    release 1.2, new layout       3b7f6a3    +17.2    0         +9.6   0         0    10,779
+r25    release 1.3, new layout       efb4dcd    +2.5     0         -9.5   0         0    -
+r26    release 1.3.1, ECO on r25     a0ea187    +17.0    0         +9.7   -         0    10,748
 =====  ============================  =========  =======  ========  =====  ========  ===  ==========
 
 Records of the runs that decided something:
@@ -116,5 +118,7 @@ Records of the runs that decided something:
 - ``r26_release_1_3_1.rst``: release 1.3.1: the ECO checks hold in
   every hold session on its own extraction, makes the late clk_core
   crossing stages stronger, and the timing models' groups are sorted;
-  two testbench checks (scan hold, STATUS.idle); sign-off not ended
-  when recorded.
+  two testbench checks (scan hold, STATUS.idle); throughput at two and
+  eight pending entries over 64 seeds; a sign-off that fails only
+  ``record``, on two figures recorded for release 1.2's layout, with
+  the throughput goal open.

@@ -120,23 +120,25 @@ stopped once on DRT-1231 and routed on its second attempt (round 1:
 LEF and pin order unchanged and new timing models
 (``runs/r26_fingerprints.txt``).
 
-3 Sign-off, own scripts and fresh clone
-=======================================
+3 Sign-off, own scripts and fresh clones
+========================================
 
-``signoff run signoff/hacc.toml -j 6 --record`` on this layout and the
-project's own scripts (``make scan-sim xprop clock_report
-own-targets``, at 4 threads) were started in the main build at 14:17.
-By 14:44 the sign-off had passed ``rebuilt`` (5 of 5, the committed
-views against the build's), ``lock``, ``size``, ``structure``,
-``equiv``, ``placement``, ``design``, ``crossings`` and ``lvs``, and
-nothing had failed. Its other checks (``slack``, ``drc``, ``bench``,
-``mutants`` and the rest) had not ended when this record was written,
-so release 1.3.1 has no sign-off verdict.
+3.1 Main build
+--------------
+
+A first ``signoff run signoff/hacc.toml -j 6 --record`` on this layout
+and the project's own scripts (``make scan-sim xprop clock_report
+own-targets``, at 4 threads) were started in the main build at 14:17
+and stopped at the end of that session, the sign-off after ``rebuilt``
+(5 of 5, the committed views against the build's), ``lock``, ``size``,
+``structure``, ``equiv``, ``placement``, ``design``, ``crossings`` and
+``lvs`` had passed, and the own scripts before ``power-ratio`` had
+printed. It wrote no line to ``runs/signoff.csv``.
 
 The own scripts that had ended all passed: scan flush of the 16 chains,
 the four-state reset (STATUS 0x00000003), latency 15 and 16 cycles and
-close delay 40 cycles on the final netlist, SLVT share 4.2%. The clock
-report met every target at every corner and mode:
+close delay 40 cycles on the RTL and the final netlist, SLVT share
+4.22%. The clock report met every target at every corner and mode:
 
 ::
 
@@ -146,11 +148,100 @@ report met every target at every corner and mode:
     ss     shift  scan_clk      9037     303.7     374.6      70.9      61.1  met
 
 clk_core insertion fell from 350.4 to 338.7 ps and its skew from 63.4
-to 51.6 ps; the crossing skew stayed at 59.8 ps.
+to 51.6 ps; the crossing skew stayed at 59.8 ps. In the next session
+``make power-ratio utilization`` ran in the main build. Its first try
+failed to link the power simulation, whose object folder the stopped
+run had left half built; with ``build/power/sim_6_final`` removed it
+passed:
+
+::
+
+    POWER PASS 6_final netlist, extracted parasitics, TT: idle over full-load power, standard cells only, 0.587 mW / 23.638 mW = 0.0248, limit 0.15
+    UTIL PASS utilization 60.91 % within 50 to 70 %
+
+``signoff run signoff/hacc.toml -j 6`` (without ``--record``) then ran
+on the main build from 16:18 to 19:41 and gave SIGNOFF FAIL:
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  rebuilt      5 of 5 items passed, 2 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 74 s
+    PASS  structure    7 of 7 items passed, 96 s
+    PASS  design       14 of 14 items passed, 238 s
+    PASS  lvs          7 of 7 items passed, 455 s
+    PASS  placement    4 of 4 items passed, 1344 s
+    PASS  equiv        6 of 6 items passed, 1483 s
+    PASS  electrical   13 of 13 items passed, 3560 s
+    PASS  parasitics   3 of 3 items passed, 3561 s
+    PASS  slack        36 of 36 items passed, 3564 s
+    PASS  corners      11 of 11 items passed, 3564 s
+    PASS  crossings    14 of 14 items passed, 3612 s
+    PASS  bench        17 of 17 items passed, 3635 s
+    PASS  grid         7 of 7 items passed, 3657 s
+    PASS  exceptions   3 of 3 items passed, 4584 s
+    PASS  constrained  19 of 19 items passed, 4584 s
+    PASS  clocks       19 of 19 items passed, 4584 s
+    PASS  sdc          22 of 22 items passed, 4585 s
+    PASS  coverage     3 of 3 items passed, 5068 s
+    PASS  macros       11 of 11 items passed, 5768 s
+    PASS  routing      5 of 5 items passed, 5878 s
+    PASS  power        4 of 4 items passed, 6023 s
+    PASS  gatesim      24 of 24 items passed, 6151 s
+    PASS  ir           2 of 2 items passed, 6312 s
+    PASS  rtl          6 of 6 items passed, 6450 s
+    PASS  drc          3 of 3 items passed, 6522 s
+    PASS  mutants      2 of 2 items passed, 6635 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    OPEN  goals        5 of 6 items passed, 0 s
+    PASS  faults       8 of 8 items passed, 4521 s
+    FAIL  record       17 of 19 items passed, 0 s
+    SIGNOFF FAIL hacc (not signed off): 29 passed; failed: record; open: goals; not applicable: frozen, antenna, levels
+
+``record`` compared the run's figures with ``runs/signoff.csv``, which
+held release 1.2's (run r24). Two lay outside 2%:
+
+::
+
+    fail excepted_endpoints: 774, recorded as 758 (within 0.02)
+    fail wire_length_um: 5.7371e+05, recorded as 5.8921e+05 (within 1.18e+04)
+
+Both follow release 1.3's new route (run r25), which this layout
+keeps: its wires are shorter, and its 16 exceptions reach 16 more
+endpoints. The two figures were written into ``runs/signoff.csv`` by
+``signoff run signoff/hacc.toml --only routing,exceptions --record``
+(``routing`` 5 of 5 and ``exceptions`` 3 of 3 passed,
+``wire_length_um=5.7371e+05``, ``excepted_endpoints=774``). The file's
+other figures for ``hacc`` stay those of run r24, which this run met
+within 2%. No whole sign-off run has been made with the new figures.
+
+Slack at the sign-off's corners and modes, in ps (worst path of each
+report):
+
+======  ===========  ==========  ============  ===========
+Corner  Setup, func  Hold, func  Setup, shift  Hold, shift
+======  ===========  ==========  ============  ===========
+SS      +17.0        +30.1       +806.2        +30.1
+TT      +167.0       +16.8       +884.5        +16.8
+FF      +218.6       +10.0       +900.5        +9.7
+======  ===========  ==========  ============  ===========
+
+The worst setup path runs from ``u_regs.access_addr[1]`` to
+``u_regs.read_data[14]``; the worst hold path at FF from
+``u_bank6.stage_addr[0][10]`` to ``u_bank6.pend_addr[0][10]``. The
+mutants check caught 30 of 30 in the full draw and 20 of 20 in the
+control draw (two set aside by rule and redrawn, two equivalent), so
+``data_busy``, which survived in runs r24 and r25, is now caught.
+Static drop 2.57% on VDD and 2.46% on VSS, as in run r25.
 
 With release 1.3's planted faults, the ``faults`` check alone
-(``signoff run --only faults``, before the testbench patch) passed 8 of
-8, ``ready_reset`` included, in 3,803 s.
+(``signoff run --only faults``, before the testbench patch) had passed
+8 of 8, ``ready_reset`` included, in 3,803 s.
+
+3.2 Fresh clone of the flow
+---------------------------
 
 A fresh clone of b04cf7e (empty build folder and ``HOME``), whose flow,
 patches and constraints are this release's, ran ``make final views``
@@ -163,6 +254,23 @@ and the views, gave the main build's fingerprints
     ECO round 1: hold WNS -9.5 ps at ff in func, extracted
     ECO round 2: setup WNS 17.0 ps, hold WNS 30.1 ps at SS in func, extracted
     ECO round 2: hold WNS 9.7 ps at ff in func, extracted
+
+3.3 make signoff from a fresh clone of the release
+--------------------------------------------------
+
+A fresh clone of a0ea187, with ``build`` linked to an empty folder and
+an empty ``HOME``, ran ``make signoff`` from 16:18, beside the main
+build's sign-off. Its stages ended at these times: synth 16:20,
+floorplan 16:22, place 16:31, scan 16:32, tree 16:51, global route
+17:00, route 17:50, ECO 17:52 to 20:07 (two rounds; each round's
+route stopped once on DRT-1231, on the same pins as in the main
+build, and routed on its second attempt), GDS 20:08. All 19 layout
+stages, synth to gds, wrote run r26's fingerprints
+(``runs/r26_fingerprints.txt``), and its ECO printed the main build's
+readings. Its scan flush passed on all 16 chains and its four-state
+reset check read STATUS 0x00000003 (XPROP PASS). The clock report,
+own targets, views, sign-off and fingerprint comparison had not ended
+when this record was written.
 
 4 Throughput at two and eight pending entries
 =============================================
@@ -193,16 +301,21 @@ lowest.
 5 Not done or not checked
 =========================
 
-- Release 1.3.1 is not signed off: the sign-off run and the own scripts
-  of section 3 had not ended, and ``make signoff`` has not run from a
-  clean checkout of the release commit.
-- The fresh clone ran ``make final views``, not ``make signoff``, so
-  its own scripts and sign-off were not run.
-- Idle power and utilization of the own targets had not been printed
-  when this record was written.
+- Release 1.3.1 is not signed off. Its sign-off in the main build
+  failed ``record`` on two figures recorded for release 1.2's layout,
+  and the throughput goal is open. The two figures were recorded anew,
+  but no whole sign-off run has been made since.
+- ``make signoff`` from a clean checkout of a0ea187 had not ended when
+  this record was written (section 3.3), so the release has no run of
+  that target to its end.
+- ``runs/signoff.csv`` holds run r26's wire length and excepted
+  endpoints and run r24's other figures for ``hacc``; a whole run with
+  ``--record`` would renew them all.
 - The tree stage still adds crossing stages by the arrival at their
   input, so a new tree would need the ECO's resize again.
 - The scan-ahead case reaches the hold only through one core reset with
   a late link; STATUS.idle is checked only with a word held in a link
   register, since the lanes' and drift tracker's busy times are a few
   cycles, too short to see across a register read.
+- The floors of the specification's section 12.1 rest on 64 seeds at
+  each setting; 2.0 at two entries lies 0.010 under the lowest of them.

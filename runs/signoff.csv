@@ -6,7 +6,7 @@ hacc,bench_word_hits_per_cycle,2.062
 hacc,cell_area_um2,10778.5
 hacc,core_area_um2,29871.5
 hacc,die_area_um2,31415.8
-hacc,excepted_endpoints,758
+hacc,excepted_endpoints,774
 hacc,exceptions,16
 hacc,hold_slack_ns,0.009619
 hacc,max_delays_ns,12.882
@@ -15,7 +15,7 @@ hacc,power_mw,104.088
 hacc,setup_slack_ns,0.017178
 hacc,synth_cells,73087
 hacc,timed_endpoints,50970
-hacc,wire_length_um,589206
+hacc,wire_length_um,573705
 hacc-eco1,bench_cycles,13985
 hacc-eco1,bench_hits_per_cycle,3.477
 hacc-eco1,cell_area_um2,10891.4

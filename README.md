@@ -13,10 +13,10 @@ the five event counts can also be read and cleared in one access. The
 block is implemented flat on ASAP7 at 1.0625 GHz (SS, 0.63 V, 100 C, 5%
 OCV) with 4 table macros and 16 bank macros.
 
-![Routed block, run r25](doc/images/layout.png)
+![Routed block, run r26](doc/images/layout.png)
 
-Routed and filled block of run r25 (picture drawn by `flow/image.tcl`
-through `make build/flow/6_final.png`, reduced to 600 pixels):
+Routed and filled block of run r26 (picture drawn by `flow/image.tcl`
+through `make build/flow/6_final.png`, reduced to 600 by 400 pixels in 256 colours by ImageMagick's `convert`):
 correction tables in facing pairs at the west corners, bank macros in
 facing pairs along the north and south edges, link pins on the west
 edge, the stream at the east edge. Every release since 1.0.1 keeps this
@@ -24,41 +24,37 @@ floorplan and pin order.
 
 ## Status
 
-Release **1.3.1** is in progress at this commit, run r26. It keeps
-release 1.3's function and layout up to the route, and mends three
-items of release 1.3 in the flow: each ECO round now ends with a hold
-check at FF in func, at SS in shift and at FF in shift on its own
-extraction and runs again on a miss, the ECO makes the late clk_core
-crossing delay stages stronger, and the views stage writes the timing
-models' groups in a fixed order. Run r26's ECO ended after two rounds
-at +17.0 ps setup and +30.1 ps hold at SS and +9.7 ps hold at FF in
-both modes, on its own extraction. The clock report meets every
-target (clk_core insertion 338.7 ps at SS, limit 350), and a fresh
-clone built all 20 stages, views included, with the main build's
-fingerprints. The sign-off run had passed its first nine checks and
-none had failed when this commit was made, but it had not ended, so
-release 1.3.1 is **not signed off** and has no verdict yet
-(`runs/r26_release_1_3_1.rst`). Two testbench checks were added
-(`patch/tb_1_3_1.patch`). Release 1.3, described below, stays as it
-was.
-
-Release **1.3** is current, at commit efb4dcd, run r25. It replaces
-release 1.2's rule for the links that a core reset leaves behind the
-scan in progress: each link counts the start markers it transfers, a
-core reset alone keeps the counts, and the block numbers its scans by
-them (specification, section 6.2). Placement now buffers `scan_mode`
-as it does every other input. The RTL and testbench are release
+Release **1.3.1** is current, at commit a0ea187, run r26. It
+keeps release 1.3's function, RTL, constraints and layout up to the
+route, and mends three items of release 1.3 in the flow: each ECO round
+now ends with a hold check at FF in func, at SS in shift and at FF in
+shift on its own extraction and runs again on a miss, the ECO makes the
+late clk_core crossing delay stages stronger, and the views stage
+writes the timing models' groups in a fixed order. The testbench gains
+two checks (`patch/tb_1_3_1.patch`). The RTL and testbench are release
 1.0.1's with the patches of release 1.1 (`eco/rtl.patch`,
-`eco/tb.patch`), release 1.2 (`patch/rtl.patch`, `patch/tb.patch`) and
-release 1.3 (`patch/rtl_1_3.patch`, `patch/tb_1_3.patch`) applied to a
-copy, and the layout is a new run of the release flow.
+`eco/tb.patch`), release 1.2 (`patch/rtl.patch`, `patch/tb.patch`),
+release 1.3 (`patch/rtl_1_3.patch`, `patch/tb_1_3.patch`) and release
+1.3.1 (`patch/tb_1_3_1.patch`) applied to a copy.
 
-Release 1.3 is **not signed off**. `signoff run signoff/hacc.toml` on
-the layout of run r25 gives SIGNOFF FAIL: `slack` fails on one hold
-path and `goals` stays open for the throughput; `electrical` now
-passes. The throughput goal is open
-(`signoff/pending`), hold fails on one path, and one of the project's
-own targets is missed:
+Release 1.3.1 is **not signed off**. `signoff run signoff/hacc.toml`
+on the layout of run r26, in the main build, gives SIGNOFF FAIL: 29
+checks pass (slack, electrical, mutants with 30 of 30 and faults with
+8 of 8 among them), `goals` stays open for the throughput, which
+`signoff/pending` lists, and `record` fails because `runs/signoff.csv`
+still held two figures of release 1.2's layout that release 1.3's new
+route moved (wire length 573,705 against 589,206 um, excepted
+endpoints 774 against 758). Those two figures were then recorded from
+this layout by `signoff run --only routing,exceptions --record`; no
+whole sign-off run has been made since. Every target of the
+specification but the throughput is met, the clock report included
+(clk_core insertion 338.7 ps at SS, limit 350).
+
+`make signoff` from a fresh clone of a0ea187 (empty build folder and
+`HOME`) was still running when this commit was made: it had built all
+19 layout stages, synth to GDS, with run r26's fingerprints, and its
+scan flush and four-state reset check had passed (run record r26,
+section 3.3).
 
 - Throughput: the workload with slots closing while the readout runs
   sustains at least 2.0 hits per cycle with the peak in one bank word
@@ -66,22 +62,10 @@ own targets is missed:
   (specification, section 12.1). The requirements' figure for two
   pending entries, 2 hits per cycle, is met. Meeting 3.0 needs a
   change of the crossbar and the banks' take rule.
-- Hold: the scan path from `u_link2.head_data[9]` to
-  `u_regs.g_walk[27].segment[16]` (SI) misses hold by 9.5 ps at FF and
-  4.2 ps at TT, in both modes. The flow's ECO round repaired hold at
-  FF on the routed wires (+34.0 ps on this path), but its own route
-  then changed the path, and the flow checks only SS after that route
-  before it stops (-9.5 ps on the ECO's extraction). Mending it needs
-  the ECO loop to check FF hold as well, and a new layout run.
-- Insertion delay: clk_core reaches its latest sink
-  (`u_readout.g_beat[1].stored[34]`) 350.4 ps after the pin at SS,
-  against at most 350 ps (`make clock_report`), so `make signoff` ends
-  with a failure. The tree was built with this sink already at 355.9
-  ps on estimated wires; mending it needs a change of the clock tree.
 
 | Release | Built from | Layout | Signed off |
 |---|---|---|---|
-| 1.3.1 (in progress) | this commit | run r26 | not yet: sign-off of run r26 not ended |
+| 1.3.1 | a0ea187 | run r26 | no: run r26, SIGNOFF FAIL (record: two figures of release 1.2 recorded; throughput goal open), every other check passed |
 | 1.3 | efb4dcd | run r25 | no: run r25, SIGNOFF FAIL (hold on one path; throughput goal); clk_core insertion 350.4 ps |
 | 1.2 | 3b7f6a3 | run r24 | no: run r24, SIGNOFF OPEN (throughput goal, scan_mode port buffer) |
 | 1.1.1 | db091a8 | run r22, rebuilt by r23 | run r23: `hacc` and `hacc-eco1`, `make signoff` exit 0 |
@@ -99,30 +83,30 @@ the known weaknesses are in the integration datasheet, sections 10 to
 
 ## Targets
 
-Each target of the specification against release 1.3, measured on the
-layout of run r25 (`signoff run signoff/hacc.toml`, `make
-clock_report` and `make own-targets`). The figures of earlier releases
-are in the integration datasheet, section 11.7.
+Each target of the specification against release 1.3.1, measured on
+the layout of run r26 (`signoff run signoff/hacc.toml`, `make
+clock_report` and `make own-targets` in the main build). The figures of
+earlier releases are in the integration datasheet, section 11.7.
 
-| Target | Specification | Release 1.3 | Run |
+| Target | Specification | Release 1.3.1 | Run |
 |---|---|---|---|
-| Setup at SS, func | met at 941 ps | WNS +2.5 ps (`u_link3.scan_count[3]`) | r25 |
-| Hold at SS, TT, FF, both modes | met | **missed** on one scan path: -9.5 ps at FF, -4.2 ps at TT, both modes; +6.7 ps at SS | r25 |
-| Skew within a domain | 80 ps | clk_core 63.4, clk_div2 33.5, clk_div4 4.7, clk_reg 1.2 ps at SS; scan_clk 70.8 ps in shift | r25 |
-| Skew across crossing endpoints | 80 ps | 59.8 ps at SS, 41.4 ps at FF, 46.5 ps at TT | r25 |
-| Insertion delay | 350 ps clk_core, 420 ps divided | **missed**: 350.4 ps clk_core; 362.6 ps divided, at SS | r25 |
-| Sustained throughput | at least 3.0 hits per cycle | **missed**: at least 2.0 (peak in one word) and 2.6 (peak on a boundary) with slots closing every 260 hits a link and the readout running (seeds 1 to 16: 2.018 to 2.097 and 2.630 to 2.688); the requirements' 2 hits per cycle at two pending entries is met | r25 |
-| Hit latency, uncontended | at most 18 cycles | 15 awake, 16 from idle, RTL and final netlist | r25 |
-| Slot close delay | 40 cycles | 40 cycles, RTL and final netlist | r25 |
-| Idle power | at most 15% of full load | 2.48% (0.587 mW idle against 23.635 mW, standard cells at TT) | r25 |
-| SLVT share | at most 35% of cells | 4.20% | r25 |
-| Static IR drop | at most 3% per rail | 2.57% on VDD, 2.46% on VSS | r25 |
-| Die area | at most 31,416 um2 | 31,416 um2 (217.08 x 144.72 um) | r25 |
-| Placed cells | about 50,000 (estimate) | 88,560 in the final database, fillers left out (4,874 taps and 20 macros included) | r25 |
-| Utilization | 53% at the start | 60.89% final | r25 |
-| Routing | M1 to M7, no violation | 0 router violations; sign-off routing and DRC passed | r25 |
-| Bench coverage | 90% of lines and branches | passed (`coverage`, 3 of 3) | r25 |
-| Mutants | 85% and 70% caught | 29 of 30 and 20 of 20 | r25 |
+| Setup at SS, func | met at 941 ps | WNS +17.0 ps (`u_regs.read_data[14]`) | r26 |
+| Hold at SS, TT, FF, both modes | met | worst +9.7 ps (FF, func and shift), +16.8 ps at TT, +30.1 ps at SS | r26 |
+| Skew within a domain | 80 ps | clk_core 51.6, clk_div2 33.7, clk_div4 4.7, clk_reg 1.2 ps at SS; scan_clk 70.9 ps in shift | r26 |
+| Skew across crossing endpoints | 80 ps | 59.8 ps at SS, 41.7 ps at FF, 46.8 ps at TT | r26 |
+| Insertion delay | 350 ps clk_core, 420 ps divided | 338.7 ps clk_core; 362.8 ps divided, at SS | r26 |
+| Sustained throughput | at least 3.0 hits per cycle | **missed**: at least 2.0 (peak in one word) and 2.6 (peak on a boundary) with slots closing every 260 hits a link and the readout running (seeds 1 to 64: 2.010 to 2.097 and 2.629 to 2.693); the requirements' 2 hits per cycle at two pending entries is met | r26 |
+| Hit latency, uncontended | at most 18 cycles | 15 awake, 16 from idle, RTL and final netlist | r26 |
+| Slot close delay | 40 cycles | 40 cycles, RTL and final netlist | r26 |
+| Idle power | at most 15% of full load | 2.48% (0.587 mW idle against 23.638 mW, standard cells at TT) | r26 |
+| SLVT share | at most 35% of cells | 4.22% | r26 |
+| Static IR drop | at most 3% per rail | 2.57% on VDD, 2.46% on VSS | r26 |
+| Die area | at most 31,416 um2 | 31,416 um2 (217.08 x 144.72 um) | r26 |
+| Placed cells | about 50,000 (estimate) | 88,604 in the final database, fillers left out (taps and 20 macros included) | r26 |
+| Utilization | 53% at the start | 60.91% final | r26 |
+| Routing | M1 to M7, no violation | 0 router violations; sign-off routing and DRC passed | r26 |
+| Bench coverage | 90% of lines and branches | passed (`coverage`, 3 of 3) | r26 |
+| Mutants | 85% and 70% caught | 30 of 30 and 20 of 20 | r26 |
 
 ## Build and test
 
@@ -144,18 +128,18 @@ The whole hand-off, from a clean checkout:
 
     make signoff
 
-It builds release 1.3 to GDS, runs the scan flush, four-state reset,
+It builds release 1.3.1 to GDS, runs the scan flush, four-state reset,
 clock report and own targets, writes the views, runs `signoff run
 signoff/hacc.toml --record` and `make release-fingerprints`. Any
 failure fails the target. SIGNOFF OPEN, where every failure stands in
 `signoff/pending`, exits 0, so the target can pass while the release is
-not signed off: read the verdict line. For release 1.3 the target
-fails on the clock report's insertion miss, and the sign-off fails on
-the hold path above. In a fresh clone (empty build folder and `HOME`)
-`make signoff` of release 1.3 built all 19 layout stages with the main
-build's fingerprints, but its SS Liberty view wrote two arcs of
-`reg_req` in the other order, so its `rebuilt` check failed; it was
-stopped during its sign-off run (run record r25).
+not signed off: read the verdict line. For release 1.3.1 a fresh clone of a0ea187 (empty build folder and
+`HOME`) had built all 19 layout stages with run r26's fingerprints
+and passed its scan flush and four-state reset check when this commit
+was made; its run had not ended (run record r26, section 3.3). In the
+main build the sign-off fails `record` on two figures recorded for
+release 1.2's layout (recorded anew since), and leaves the throughput
+goal open.
 
 | Target | What it does |
 |---|---|
