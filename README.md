@@ -16,7 +16,7 @@ OCV) with 4 table macros and 16 bank macros.
 ![Routed block, run r26](doc/images/layout.png)
 
 Routed and filled block of run r26 (picture drawn by `flow/image.tcl`
-through `make build/flow/6_final.png`, reduced to 600 by 400 pixels in 256 colours by ImageMagick's `convert`):
+through `make build/flow/6_final.png`, reduced to 600 by 400 pixels in 256 colors by ImageMagick's `convert`):
 correction tables in facing pairs at the west corners, bank macros in
 facing pairs along the north and south edges, link pins on the west
 edge, the stream at the east edge. Every release since 1.0.1 keeps this
