@@ -697,9 +697,10 @@ and is a new ECO and final stage (run r26). What changed:
   and the throughput goal stays open; every other check passes. Hold
   is met at every corner in both modes, all 30 mutants of the full
   draw are caught, and ``make clock_report`` meets every target. The
-  two figures were recorded anew from this layout. ``make signoff`` from a fresh clone of a0ea187 had not ended when
-  this was written; it had built the 19 layout stages with run r26's
-  fingerprints (run record r26, section 3.3).
+  two figures were recorded anew from this layout. ``make signoff`` from a fresh clone of a0ea187 built
+  all 20 stages with run r26's fingerprints and passed every own
+  script; its sign-off had not ended when this was written (run record
+  r26, section 3.3).
 
 Release 1.3, at commit efb4dcd, is a new layout of release 1.2's
 function with the changes of section 9.1, built by ``make signoff``
@@ -1078,7 +1079,7 @@ Where each build stood:
   at all 20 stages, the views included (``runs/r26_fingerprints.txt``),
   after the views stage began to sort the timing models' groups. A
   fresh clone of a0ea187 running ``make signoff`` wrote the same at
-  the 19 layout stages (run record r26, section 3.3).
+  all 20 stages (run record r26, section 3.3).
 - Run r25: a fresh clone of release 1.3's flow, RTL, patches and
   constraints wrote the main build's fingerprint at all 19 layout
   stages (``runs/r25_fingerprints.txt``) and not at the views, whose

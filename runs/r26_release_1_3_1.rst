@@ -260,17 +260,48 @@ and the views, gave the main build's fingerprints
 
 A fresh clone of a0ea187, with ``build`` linked to an empty folder and
 an empty ``HOME``, ran ``make signoff`` from 16:18, beside the main
-build's sign-off. Its stages ended at these times: synth 16:20,
-floorplan 16:22, place 16:31, scan 16:32, tree 16:51, global route
-17:00, route 17:50, ECO 17:52 to 20:07 (two rounds; each round's
-route stopped once on DRT-1231, on the same pins as in the main
-build, and routed on its second attempt), GDS 20:08. All 19 layout
-stages, synth to gds, wrote run r26's fingerprints
-(``runs/r26_fingerprints.txt``), and its ECO printed the main build's
-readings. Its scan flush passed on all 16 chains and its four-state
-reset check read STATUS 0x00000003 (XPROP PASS). The clock report,
-own targets, views, sign-off and fingerprint comparison had not ended
-when this record was written.
+build's sign-off until 19:41. Its stages ended at these times: synth
+16:20, floorplan 16:22, place 16:31, scan 16:32, tree 16:51, global
+route 17:00, route 17:50, ECO 17:52 to 20:07 (two rounds; each round's
+route stopped once on DRT-1231, on the same pins as in the main build,
+and routed on its second attempt), GDS 20:08, clock report 20:12 to
+20:20, views 20:46 to 20:50. All 20 stages, synth to gds and the views,
+wrote run r26's fingerprints (``runs/r26_fingerprints.txt``; compared
+with ``diff``), and its ECO printed the main build's readings.
+
+Every own script passed, with the main build's figures: scan flush of
+the 16 chains, four-state reset (STATUS 0x00000003), the clock report
+(every target met at SS, TT and FF in both modes; clk_core insertion
+338.7 ps at SS), SLVT share 4.22%, utilization 60.91%, latency 15 and
+16 cycles and close delay 40 on the RTL and the final netlist, idle
+power 2.48%.
+
+Its ``signoff run signoff/hacc.toml -j 8 --record`` started at 20:50.
+By 21:45, when this record was written, it had printed:
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      5 of 5 items passed, 1 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 47 s
+    PASS  structure    7 of 7 items passed, 70 s
+    PASS  placement    4 of 4 items passed, 79 s
+    PASS  crossings    14 of 14 items passed, 185 s
+    PASS  design       14 of 14 items passed, 249 s
+    PASS  lvs          7 of 7 items passed, 462 s
+    PASS  equiv        6 of 6 items passed, 1487 s
+    PASS  electrical   13 of 13 items passed, 1924 s
+    PASS  parasitics   3 of 3 items passed, 1927 s
+    PASS  slack        36 of 36 items passed, 1929 s
+    PASS  corners      11 of 11 items passed, 1929 s
+    PASS  grid         7 of 7 items passed, 3082 s
+
+The line of ``lock``, which did not apply in the clone (it found no
+copy of the locked limits to compare with), is left out above. The run
+had not ended, so neither its verdict nor ``make
+release-fingerprints`` is known, and the ``runs/signoff.csv`` that it
+writes in the clone was not taken into the project.
 
 4 Throughput at two and eight pending entries
 =============================================

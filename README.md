@@ -51,10 +51,12 @@ specification but the throughput is met, the clock report included
 (clk_core insertion 338.7 ps at SS, limit 350).
 
 `make signoff` from a fresh clone of a0ea187 (empty build folder and
-`HOME`) was still running when this commit was made: it had built all
-19 layout stages, synth to GDS, with run r26's fingerprints, and its
-scan flush and four-state reset check had passed (run record r26,
-section 3.3).
+`HOME`) was still running its sign-off when this commit was made. It
+had built all 19 layout stages and the views with run r26's
+fingerprints, and every own script had passed: scan flush, four-state
+reset, clock report (every target met), SLVT share, utilization,
+latency, close delay and idle power. Its sign-off had passed
+13 checks and failed none by 21:45 (run record r26, section 3.3).
 
 - Throughput: the workload with slots closing while the readout runs
   sustains at least 2.0 hits per cycle with the peak in one bank word
@@ -134,9 +136,9 @@ signoff/hacc.toml --record` and `make release-fingerprints`. Any
 failure fails the target. SIGNOFF OPEN, where every failure stands in
 `signoff/pending`, exits 0, so the target can pass while the release is
 not signed off: read the verdict line. For release 1.3.1 a fresh clone of a0ea187 (empty build folder and
-`HOME`) had built all 19 layout stages with run r26's fingerprints
-and passed its scan flush and four-state reset check when this commit
-was made; its run had not ended (run record r26, section 3.3). In the
+`HOME`) built all 20 stages, the views included, with run r26's
+fingerprints and passed every own script; its sign-off run had not
+ended when this commit was made (run record r26, section 3.3). In the
 main build the sign-off fails `record` on two figures recorded for
 release 1.2's layout (recorded anew since), and leaves the throughput
 goal open.
